@@ -1,6 +1,78 @@
 Cloquet-MQE plan
 ================
 
+Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an options exchange gateway. It checks each block of quotes against its session, checks each entry against its series and class, and sends every accepted entry as a bid/ask replacement to one of four book shards. It is built in ASAP7 at 1.09375 GHz as a top level, ``mqe_top``, with four instances of one hardened partition, ``mqe_slice``. This plan is the specification of its structure: units, pipelines, memories, clocks, floorplan and the budgets derived from them. What is seen at the ports is in the interface specification (``doc/interface.rst``), and every size and width is in ``rtl/mqe_params.vh``.
+
+Units
+-----
+
+====================== ======= ============================================================================
+unit                   level   work
+====================== ======= ============================================================================
+ingest                 top     skid register, block framing with ``in_first`` and ``in_last``, malformed headers
+session check          top     session limits and state macros, sequence compare and write-back, armed vector
+class lookup           top     class table macro, both price x quantity products
+steering               top     one boundary register set per slice, slice credits, draining
+tracker                top     ``BLOCKS_IN_FLIGHT`` slots of 32 status nibbles, acknowledgement in block order
+ring node              both    frame delay, hop decode, the crossing to the core clock
+entry queue            slice   boundary register, queue, credit return, issue on even cycles
+series table           slice   two definition macros
+checks                 slice   band, tick, bid below ask, quantities, notional on both sides
+quote store            slice   four quote macros, forwarding by quote word, merge and write
+output buffer          slice   replacement buffer, output skid register, status register
+====================== ======= ============================================================================
+
+Memories
+--------
+
+Every macro sits behind a wrapper (``mqe_sram_*``) with a simulation model of its own, because the platform's models OR each write into the old word.
+
+=================== ============================ ======= ===========================================================
+table               macro                        count   addressing
+=================== ============================ ======= ===========================================================
+session limits      ``fakeram_256x64``           1       session
+session state       ``fakeram_256x64``           1       session
+class table         ``fakeram7_2048x39``         1       class index (series number bits [21:11])
+series definitions  ``fakeram_256x64``           2 x 4   macro = local series bit 8, word = bits [7:0]
+quote state         ``fakeram_256x128``          4 x 4   macro = maker slot, word = local series bits [8:1], half = bit 0
+=================== ============================ ======= ===========================================================
+
+That is 3 macros at the top and 6 in each slice, 27 in all.
+
+Top pipeline
+------------
+
+Cycle 0 is the edge at which a beat is taken on ``in_`` into the ingest register.
+
+======= ========================================================= ===================================================================
+cycle   header                                                    entry
+======= ========================================================= ===================================================================
+0       framing, HEADER_ONLY and BAD_COUNT, tracker slot request   framing, position, slice select, credit request
+1       read both session macros                                  read the class table, first half of both price x quantity products
+2       compare the sequence, write the state back, register      finish the products, load the slice's top-side boundary register
+        the block's fate
+======= ========================================================= ===================================================================
+
+The top stalls only in front of cycle 1, because a beat's data lives on an SRAM output for one cycle after it. A header enters cycle 1 only with a tracker slot reserved, and an entry only with a credit for its slice. A ring access to a top table takes its macro slot as a bubble at cycle 1, never in the cycle of a header's write-back, so it is ordered with the headers. Two headers are at least two beats apart once malformed headers are removed in the ingest register, so the session state needs no forwarding, and the path from the state macro's output through the compare to its input closes in one cycle.
+
+Slice pipeline
+--------------
+
+======= ======================================================================================
+stage   work
+======= ======================================================================================
+Q       slice-side boundary register, queue, issue on an even cycle with output room reserved
+R1      address the series definition and quote macros
+R2      register the macro data
+C1      band, tick, bid below ask, quantities, first half of notional x multiplier
+C2      rest of notional x multiplier, compare with the session limit
+M       status priority, select the newest in-flight word for this quote word, merge the new half
+W       write the 128-bit word, build the replacement and the status
+O       output buffer and skid register for ``rep_``, status register for ``sts_``
+======= ======================================================================================
+
+A slice takes one entry every other cycle, because its macros have one port. Reads issue on even cycles and the quote write lands on an odd cycle, five cycles after R1. At an entry's M stage the accesses issued two and four cycles earlier may have written after its read, so their merged words are forwarded by quote word (maker slot and local series bits [8:1]), the newest first. A ring access to quote state goes down the pipeline as an access of its own and joins the forwarding history, which orders it with the entries around it.
+
 Slice ports
 -----------
 
