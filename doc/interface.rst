@@ -224,7 +224,7 @@ The top's node is hop 0 and the node of ``u_sliceN`` is hop ``N+1``, so the next
 
 The selected node answers error, and changes nothing, for a nonzero bit in [6:2], an unknown table, an address out of range, a frame longer or shorter than 13 bytes, a core domain in reset, and a frame that a reset cuts. It answers done only where the access took place. A read takes place at most once and changes nothing. A write is started only when the cycle after byte 12 shows valid low, so it takes place at most once, and only for a frame of exact length. A ring read returns the table as it is at the access. Frames to one node may follow each other with the one idle cycle between them: an access waits until the node's previous access has finished its handshake, and the node answers error only where an access cannot finish before the bytes that it fills leave the node. The data bytes of a read that answers error are undefined.
 
-A node takes a frame only where ``ring_rx_valid`` rises. A frame that was already under way when the ring reset ended is dropped to its end and not forwarded. While the ring domain is in reset the nodes send nothing.
+A node takes a frame only where ``ring_rx_valid`` rises, judged against its value in the previous cycle, also when that cycle was still in reset. A frame that was already under way when the ring reset ended is therefore dropped to its end and not forwarded, and a frame whose first byte comes in the first cycle after the reset is taken. While the ring domain is in reset the nodes send nothing.
 
 Ordering where requests meet
 ----------------------------

@@ -73,6 +73,38 @@ O       output buffer and skid register for ``rep_``, status register for ``sts_
 
 A slice takes one entry every other cycle, because its macros have one port. Reads issue on even cycles and the quote write lands on an odd cycle, five cycles after R1. At an entry's M stage the accesses issued two and four cycles earlier may have written after its read, so their merged words are forwarded by quote word (maker slot and local series bits [8:1]), the newest first. A ring access to quote state goes down the pipeline as an access of its own and joins the forwarding history, which orders it with the entries around it.
 
+Latency and the tracker
+-----------------------
+
+The count below is in core cycles from the edge at which a beat is taken on ``in_`` (edge 0), with every ready high and no other traffic in the slice.
+
+=========================================== ============ ============================================
+step                                        edge         note
+=========================================== ============ ============================================
+ingest register                             0
+cycle 1 (session or class read)             1
+top-side boundary register                  2
+slice-side boundary register                3
+issue (R1)                                  3 or 4       4 when the entry waits for an even cycle
+``rep_valid`` on the pins                   10 or 11     the replacement completes at the next edge
+``sts_valid`` on the slice's pins           9 or 10
+top status register, tracker update         11, 12
+``ack_valid`` on the pins                   13 or 14     the acknowledgement completes at the next edge
+=========================================== ============ ============================================
+
+An entry's replacement therefore completes 11 or 12 cycles after the entry, against the limit of 14, and a block's acknowledgement 14 or 15 cycles after its last beat, against 17.
+
+A tracker slot is reserved when a header enters cycle 1 and freed by the acknowledgement's handshake. For back-to-back blocks of a header and six entries, the header enters cycle 1 at edge 1, the last entry is taken at edge 6, and its acknowledgement completes at edge 20 or 21, so a slot is busy for 20 or 21 cycles. Blocks arrive every 7 cycles, so three slots (21 cycles) sustain them with no stall and two do not. The catalogue sets ``BLOCKS_IN_FLIGHT`` to 4, which leaves 7 cycles of margin for a slice that waits on its even cycle or a ring access taking an issue slot. Each slot costs about 1,300 cells.
+
+Flow control
+------------
+
+An entry takes a credit of its slice when it enters cycle 1, and the credit returns when the slice pops the entry from its queue. The loop is the boundary registers on both sides (2 cycles), the issue decision, the registered ``ent_credit`` pulse and the top's credit register, about 6 cycles. A slice takes one entry every other cycle, so 3 credits keep it busy, and ``SLICE_QUEUE_DEPTH`` is 4. Entries already known to be drained enter cycle 1 without a credit. The first two entries of a block take a credit before their block's fate is registered, and the credit of such an entry returns in its cycle 2 if it is drained.
+
+An entry issues only when the output buffer has room reserved for its replacement, so nothing after issue stalls. The buffer holds ``REP_BUFFER_DEPTH`` (4) words, which covers the three accesses in the pipeline and the skid register. A ring access takes the next issue slot, needs no room, and is answered within 16 core cycles.
+
+The ``ack_ready`` and ``rep_ready`` inputs reach only a few gates (the output register's reload enable, its valid and the read pointer) before a register, so that a transfer is seen at the edge at which it happens. The return of buffer room and the freeing of a tracker slot are taken from the registered handshake.
+
 Slice ports
 -----------
 

@@ -1,0 +1,40 @@
+Integration notes
+=================
+
+These notes are for the chip team that places eight Cloquet-MQE engines, one behind each 100GbE client port, and connects them to the MACs, the book shards and the configuration ring.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``. Nothing in it is committed.
+
+================== ==================================================================
+view               contents
+================== ==================================================================
+GDS                ``mqe_top.gds`` and ``mqe_slice.gds``
+LEF                abstracts of both levels
+Liberty            timing views of both levels, one file per corner (SS, TT, FF)
+netlist            the final Verilog netlist of both levels
+SPEF               extracted parasitics of both levels, one file per corner
+SDC                the constraints of both levels, by mode (``func``, ``shift``)
+================== ==================================================================
+
+Placement and pins
+------------------
+
+The engine's outline is an L whose notch, at the northeast corner, takes the port's MAC and PCS. Ingest enters on the notch's west edge, the acknowledgement leaves on the notch's south edge next to the inner corner, and ``core_clk`` enters at that corner, so the MAC side of the engine needs no wire across the block. The replacement streams of slices 0 and 1 leave on the west edge, those of slices 2 and 3 on the south edge, toward the book shards. The configuration ring, ``ring_clk``, both resets and the scan ports are on the south edge.
+
+Clocks
+------
+
+``core_clk`` must come from the port's 156.25 MHz Ethernet reference multiplied by seven (1.09375 GHz), and ``ring_clk`` at 100 MHz from any source, since the two are asynchronous. The block's own tree starts at the ``core_clk`` pin, so the chip's tree must deliver its edge there with the insertion delay of the chip's budget and no more skew than that budget allows against the MAC's registers.
+
+Resets and resynchronization
+----------------------------
+
+``core_rst_n`` must be held low for at least 64 ``core_clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, both synchronous to their own clock. A core reset alone keeps every table, disarms every session, and loses every block in flight without an acknowledgement and every replacement not yet taken. After it, the host must re-arm each session through the ring with the sequence it expects next, and each book shard must resync its copy of the quote state, for example by reading it back through the ring. A ring reset alone leaves the core running.
+
+Configuration ring
+------------------
+
+Each node delays every byte by 16 ``ring_clk`` cycles, so one engine delays a frame by 80 cycles and the ring of eight engines by 640. An engine has five nodes, so the top of engine ``e`` (counting from 0 along the ring) is hop ``5e`` and its slice ``N`` is hop ``5e + N + 1``. Quote words are undefined after power-up, so the host writes every quote word it uses before traffic starts. A ring write of quote state emits no replacement, so the host that writes one tells the book shard itself.

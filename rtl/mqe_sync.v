@@ -1,0 +1,24 @@
+// Two-flop synchronizer
+
+module mqe_sync #(
+    parameter WIDTH = 1
+) (
+    input clk,
+    input [WIDTH-1:0] d,
+    output [WIDTH-1:0] q
+);
+    /* verilator lint_off UNUSEDPARAM */
+    `include "mqe_params.vh"
+    /* verilator lint_on UNUSEDPARAM */
+
+    reg [WIDTH-1:0] stage1;
+    reg [WIDTH-1:0] stage2;
+
+    always @(posedge clk) begin
+        stage1 <= d;
+        stage2 <= stage1;
+    end
+
+    assign q = stage2;
+
+endmodule

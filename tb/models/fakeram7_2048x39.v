@@ -1,0 +1,56 @@
+// fakeram7_2048x39 simulation model
+
+module fakeram7_2048x39
+(
+   rd_out,
+   addr_in,
+   we_in,
+   wd_in,
+   clk,
+   ce_in
+);
+   parameter BITS = 39;
+   parameter WORD_DEPTH = 2048;
+   parameter ADDR_WIDTH = 11;
+   parameter corrupt_mem_on_X_p = 1;
+
+   output reg [BITS-1:0]    rd_out;
+   input  [ADDR_WIDTH-1:0]  addr_in;
+   input                    we_in;
+   input  [BITS-1:0]        wd_in;
+   input                    clk;
+   input                    ce_in;
+
+   reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
+
+   integer j;
+
+   always @(posedge clk)
+   begin
+      if (ce_in)
+      begin
+         // corrupt the whole array on an unknown write enable or address
+         if (corrupt_mem_on_X_p &&
+             ((^we_in === 1'bx) || (^addr_in === 1'bx))
+            )
+         begin
+            for (j = 0; j < WORD_DEPTH; j = j + 1)
+               mem[j] <= 'x;
+            $display("warning: ce_in=1, we_in is %b, addr_in = %x in fakeram7_2048x39", we_in, addr_in);
+         end
+         // replace the word, where the platform model ORs into it
+         else if (we_in)
+         begin
+            mem[addr_in] <= wd_in;
+         end
+
+         // read the old word, also in a write cycle
+         rd_out <= mem[addr_in];
+      end
+      else
+      begin
+         rd_out <= 'x;
+      end
+   end
+
+endmodule
