@@ -74,7 +74,7 @@
       "+test=backpressure +seed=1",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_access"
     ],
     "instance": "dut.u_slice0"

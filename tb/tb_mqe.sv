@@ -151,7 +151,7 @@ module tb_mqe;
     return next_random(main_random) % limit;
   endfunction
 
-  // reset windows, edge k to edge m as in the interface specification
+  // reset windows from edge k to edge m
   int core_reset_first[$];
   int core_reset_last[$];
   realtime core_reset_first_time[$];
@@ -1035,7 +1035,7 @@ module tb_mqe;
       if (ack_seen.size() != ack_base + item.acks.size()) fail("acknowledgement count");
     endtask
 
-    // workload: sustained ingest rate
+    // sustained ingest rate
     task run_workload(string case_name);
       mqe_case item = new;
       int first_id;
@@ -1213,7 +1213,7 @@ module tb_mqe;
         if (j < x_cut && in_taken_time[x_ids[j]] > ring_seen_time[write_index]) fail("an entry taken after the write answered was ordered before it");
       end
 
-      // a read behind the write sees it or a later entry
+      // check that the read behind the write sees it or a later entry
       read_value = frame_data(ring_seen[read_index]);
       read_ok = read_value == written;
       for (int j = x_cut; j < x_quotes.size(); j++) if (read_value == x_quotes[j]) read_ok = 1'b1;
@@ -1258,7 +1258,7 @@ module tb_mqe;
       write_index = ring_write(0, TOP_TABLE_STATE, own_session, {written_rejected, written_accepted, written_sequence});
       wait_streams();
 
-      // accepted headers first, then replays against the written sequence
+      // check for accepted headers first, then replays against the written sequence
       cut = BLOCKS;
       for (int b = 0; b < BLOCKS; b++) begin
         ack_t got = ack_seen[ack_base + b];
@@ -1334,7 +1334,7 @@ module tb_mqe;
       write_index = ring_write(hop, table_id, address, value);
       wait_streams();
 
-      // old word up to one entry or header in ingest order, the new word from there on
+      // check for the old word up to one entry or header in ingest order, the new word from there on
       cut = quotes.size();
       for (int b = 0; b < blocks; b++) begin
         ack_t got = ack_seen[ack_base + b];
@@ -1359,7 +1359,7 @@ module tb_mqe;
       $display("%s: the write fell before entry %0d of %0d", phase, cut, quotes.size());
       if (cut == 0 || cut == quotes.size()) fail("the write did not land among the entries, so the race was not exercised");
 
-      // replacements of the entries still accepted
+      // expect the replacements of the entries still accepted
       foreach (quotes[j]) begin
         bit rejected = j >= cut && (both_series || j % 2 == 0);
         if (!rejected) begin
@@ -1440,7 +1440,7 @@ module tb_mqe;
             table_value.exists(table_key(0, TOP_TABLE_STATE, int'(item.beats[i][SESSION_BITS-1:0]))))
           armed_case_session = int'(item.beats[i][SESSION_BITS-1:0]);
 
-      // own tables and the train's old values
+      // write own tables and the train's old values
       phase = "reset_core setup";
       setup_own_tables();
       target_write = '{1, 0, 1, 1, 1, 0, 1, 1};
@@ -1449,7 +1449,7 @@ module tb_mqe;
       frame_target = '{0, 0, 1, 5, 2, 5, 3, 4};
       write_train_old_values();
 
-      // case traffic and the train timed so that the reset falls a third into the traffic as the top's write starts
+      // time the traffic and the train so that the reset falls a third into the traffic as the top's write starts
       phase = {item.name, " traffic before the core reset"};
       lead = real'(item.beats.size() / 3) * core_period_ns;
       access_lead = ring_period_ns * (RING_FRAME_BYTES + 1);
@@ -1498,7 +1498,7 @@ module tb_mqe;
       wait_streams();
       $display("%s: header offered at edge %0d taken at edge %0d", phase, release_edge + 1, in_taken_edge[header_id]);
 
-      // each train frame answers done or error, and a read shows which
+      // check that each train frame answers done or error, and that a read shows which
       foreach (train_hop[t]) value.push_back(train_old[t]);
       foreach (frame_target[f]) begin
         frame_t got = ring_seen[ring_base + f];
@@ -1527,7 +1527,7 @@ module tb_mqe;
       expect_quiet(300);
       print_counts("core reset checked");
 
-      // the whole case again
+      // run the whole case again
       phase = {item.name, " after the core reset"};
       run_case(item, first_id);
     endtask
@@ -1560,7 +1560,7 @@ module tb_mqe;
       first_after_target = add_train_target(0);
       write_train_old_values();
 
-      // writes in flight through the nodes
+      // send writes that are in flight through the nodes at the first reset
       phase = "traffic during ring resets";
       extend_watchdog(400000.0);
       ring_base = ring_expected.size();
@@ -1569,7 +1569,7 @@ module tb_mqe;
         sent_index.push_back(send_frame(train_frame(t, 1'b1), 1));
       end
 
-      // own traffic long enough to cover both resets
+      // offer own traffic long enough to cover both resets
       while (ring_sent_start.size() <= sent_index[6]) @(negedge core_clk);
       for (int b = 0; b < 300; b++) begin
         int series[$];
@@ -1577,7 +1577,7 @@ module tb_mqe;
         void'(own_block(series));
       end
 
-      // first reset cuts a frame at byte 3 and ends at byte 7 of it
+      // cut a frame with the first reset at byte 3 and release it at byte 7
       frame_target.push_back(cut_target);
       cut_index = send_frame(train_frame(cut_target, 1'b1), 1);
       sent_index.push_back(cut_index);
@@ -1586,7 +1586,7 @@ module tb_mqe;
       $display("[%0.3f ns] %s: ring reset at ring edge %0d, frame started at %0d", $realtime, phase, ring_sent_start[cut_index] + 3,
                ring_sent_start[cut_index]);
 
-      // second reset ends the cycle before a new frame starts
+      // end the second reset in the cycle before a new frame starts
       while (ring_cycle < ring_sent_start[cut_index] + 40) @(negedge ring_clk);
       frame_target.push_back(late_target);
       late_index = send_frame(train_frame(late_target, 1'b1), 1);
@@ -1603,7 +1603,7 @@ module tb_mqe;
       while (ring_cycle < ring_sent_start[after_index] + ENGINE_HOPS * RING_NODE_DELAY + 2 * RING_FRAME_BYTES) @(negedge ring_clk);
       wait_streams();
 
-      // whole frames out are answers to sent frames, in order and once each
+      // match whole frames out to sent frames, in order and once each
       foreach (frame_target[f]) seen_whole.push_back(1'b0);
       next_seen = 0;
       for (int i = ring_base; i < ring_seen.size(); i++) begin
@@ -1628,7 +1628,7 @@ module tb_mqe;
       if (seen_whole[frame_target.size() - 2]) fail("the frame cut before its last byte was forwarded");
       if (!seen_whole[frame_target.size() - 1]) fail("the frame in the first cycle after the ring reset was not taken");
 
-      // cut writes took place at most once, the others exactly once
+      // check that cut writes took place at most once and the others exactly once
       for (int t = 0; t < train_hop.size(); t++) value.push_back(train_old[t]);
       foreach (frame_target[f]) if (seen_whole[f]) value[frame_target[f]] = train_new[frame_target[f]];
       foreach (train_hop[t]) begin
