@@ -48,9 +48,11 @@
   "bench": {
     "top": "tb_mqe",
     "files": [
+      "rtl/mqe_sram_2048x39.v",
       "rtl/mqe_top.v",
       "rtl/mqe_top_class.v",
       "rtl/mqe_top_ingest.v",
+      "rtl/mqe_top_product.v",
       "rtl/mqe_top_ring_access.v",
       "rtl/mqe_top_session.v",
       "rtl/mqe_top_steer.v",
