@@ -105,6 +105,18 @@ An entry issues only when the output buffer has room reserved for its replacemen
 
 The ``ack_ready`` and ``rep_ready`` inputs reach only a few gates (the output register's reload enable, its valid and the read pointer) before a register, so that a transfer is seen at the edge at which it happens. The return of buffer room and the freeing of a tracker slot are taken from the registered handshake.
 
+Ring crossing
+-------------
+
+Each node holds the command in registers without reset on the ring side and the read data in registers without reset on the core side. A four-phase request and acknowledge pair crosses through two-flop synchronizers, and each domain's reset state crosses to the other through a synchronizer too. The protocol models (``model/murphi``) decided these rules, and the RTL keeps them:
+
+- The core side starts an access only on a rising edge of its synchronized request, and its previous-request register resets to 1, so a request still high after a core reset never runs twice.
+- An answer in the first cycle of a core reset still sets the acknowledge, and the acknowledge then stays up through the reset until the ring side drops its request. Without this, a write that took place could answer error.
+- The ring side drops its request and answers error in the first ring cycle in which its synchronizer shows the core in reset. The minimum core reset (64 cycles, 58.5 ns) covers that synchronizer and one more ring cycle.
+- A core access takes at most ``RING_ACCESS_MAX_CYCLES`` (16 core cycles, 14.6 ns), well inside the minimum ring reset (40 ns), so a ring reset never ends while the core side is still using the hold registers.
+- The access unit of a level takes effect no later than the cycle of its answer, and after a core reset has dropped a request it makes no access.
+- An entry issues only when the replacement buffer has room for every entry already issued and not yet written, and for itself. A ring access never waits for room.
+
 Slice ports
 -----------
 
