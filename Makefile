@@ -1,0 +1,48 @@
+# Cloquet-MQE build
+
+# ---------------------------------------------------------------------------
+# Physical flow
+# ---------------------------------------------------------------------------
+
+include flow/common/flow.mk
+
+SLICE_RESULTS = build/mqe_slice/results/asap7/mqe_slice/base
+SLICE_FLOW = $(call orfs,mqe_slice)
+SLICE_SCRIPTS = flow/common/setup.tcl flow/common/helpers.tcl flow/mqe_slice/setup.tcl
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
+.PHONY: slice-check slice-clean
+
+slice-synth:
+	$(call restart,$(SLICE_RESULTS)/1_2_yosys.v,constraints/mqe_common.sdc $(wildcard constraints/mqe_slice*.sdc))
+	$(SLICE_FLOW) synth
+
+slice-floorplan: slice-synth
+	$(call restart,$(SLICE_RESULTS)/2_1_floorplan.odb,flow/mqe_slice/config.mk $(SLICE_SCRIPTS) flow/common/scan_swap.tcl)
+	$(SLICE_FLOW) floorplan
+
+slice-place: slice-floorplan
+	$(call restart,$(SLICE_RESULTS)/3_3_place_gp.odb,$(SLICE_SCRIPTS) flow/common/scan_stitch.tcl)
+	$(SLICE_FLOW) place
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing \
+		MQE_REPORT_DB=3_place.odb MQE_REPORT=$(CURDIR)/build/mqe_slice/place_timing.rpt
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=3_place_image \
+		MQE_IMAGE_DB=3_place.odb MQE_IMAGE=$(CURDIR)/build/mqe_slice/place.png
+
+slice-cts: slice-place
+	$(call restart,$(SLICE_RESULTS)/4_1_cts.odb,$(SLICE_SCRIPTS) flow/mqe_slice/clock.tcl flow/mqe_slice/clock_repair.tcl)
+	$(SLICE_FLOW) cts
+
+slice-route: slice-cts
+	$(SLICE_FLOW) route
+
+slice-final: slice-route
+	$(SLICE_FLOW) finish
+
+# Hold the placed slice to its floorplan and scan targets. CHECK_DB names another database.
+slice-check:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_DB=$(if $(CHECK_DB),$(abspath $(CHECK_DB)),$(CURDIR)/$(SLICE_RESULTS)/3_place.odb)
+
+slice-clean:
+	rm -rf build/mqe_slice

@@ -1,0 +1,40 @@
+# Cloquet-MQE margins, modes and crossings
+
+# Load the port budget helper
+source /opt/signoff/sdc.tcl
+
+# Set clock uncertainty
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they take twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# Hold the scan enable
+# scan_en is held at 0 in functional mode and at 1 in shift mode. A flow run that sets
+# MQE_SCAN_FREE leaves it free instead, so that the shift paths get hold repair too.
+if {![info exists ::env(MQE_SCAN_FREE)]} {
+    set_case_analysis $scan_mode [get_ports scan_en]
+}
+
+# Drive the inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# Bound the crossings
+# ring_clk and core_clk are asynchronous. Each path between them ends in a two-flop
+# synchronizer or in a held register that a synchronized handshake loads, so the bound
+# only keeps the data one core period ahead of the synchronizer, whatever the skew.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
+
+# The two clocks have no phase relation, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,60 @@
+# Cloquet-MQE slice constraints
+
+# Define the clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# The top's trunk reaches every slice clock pin 250 ps after the core_clk port. With it as
+# source latency, the slice's registers are clocked where the top's are.
+set_clock_latency -source 250 [get_clocks core_clk]
+
+source constraints/mqe_common.sdc
+
+# Load the outputs
+# An output drives a top register placed at the slice pins (SDFH D, 0.6 fF) over about
+# 15 um of wire (2.4 fF).
+set_load 3 [all_outputs]
+
+# Split the boundary budgets
+# Every port meets one register of the other level, or of the next slice on the ring. That
+# register and its wire get 45% of the period (411 ps in functional mode, 4500 ps at
+# 10 ns), and the slice keeps the rest. The trees of the two levels may differ by 40 ps at
+# the registers. A top register's fastest clock-to-output at FF is 23 ps (SDFHx1, SLVT,
+# 5 ps slew, 0.72 fF), so inputs may change 23 - 40 = -17 ps after the mean clock. Its
+# largest hold at FF is 11 ps (SDFH, slews up to 40 ps), so outputs hold for 11 + 40 = 51 ps.
+set boundary_share 0.45
+set core_budget [expr {$boundary_share * $core_period}]
+set ring_budget [expr {$boundary_share * $ring_period}]
+set input_min -17
+set output_min -51
+
+# Time entries, statuses and replacements
+set core_inputs [get_ports -filter "direction == input" {core_rst_n ent_* rep_ready}]
+set core_outputs [get_ports {ent_credit sts_* rep_data* rep_tag* rep_valid}]
+set_input_delay {*}[at_mean_arrival core_clk] -max $core_budget $core_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min $input_min $core_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max $core_budget $core_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min $output_min $core_outputs
+
+# Time the configuration ring
+set ring_inputs [get_ports {ring_rst_n ring_rx_*}]
+set ring_outputs [get_ports {ring_tx_*}]
+set_input_delay {*}[at_mean_arrival ring_clk] -max $ring_budget $ring_inputs
+set_input_delay {*}[at_mean_arrival ring_clk] -min $input_min $ring_inputs
+set_output_delay {*}[at_mean_arrival ring_clk] -max $ring_budget $ring_outputs
+set_output_delay {*}[at_mean_arrival ring_clk] -min $output_min $ring_outputs
+
+# Time the scan chains
+# Chains 0 to 3 hold core_clk registers and chain 4 the ring_clk registers. The top wires
+# them straight to its own scan ports, whose budget and wire make the other side. A top
+# port holds for 0 ps against the top's mean clock, so -40 ps against the slice's.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}[at_mean_arrival core_clk] -max $core_budget $core_scan_in
+set_input_delay {*}[at_mean_arrival core_clk] -min -40 $core_scan_in
+set_output_delay {*}[at_mean_arrival core_clk] -max $core_budget $core_scan_out
+set_output_delay {*}[at_mean_arrival core_clk] -min -40 $core_scan_out
+set_input_delay {*}[at_mean_arrival ring_clk] -max $ring_budget [get_ports {scan_in[4]}]
+set_input_delay {*}[at_mean_arrival ring_clk] -min -40 [get_ports {scan_in[4]}]
+set_output_delay {*}[at_mean_arrival ring_clk] -max $ring_budget [get_ports {scan_out[4]}]
+set_output_delay {*}[at_mean_arrival ring_clk] -min -40 [get_ports {scan_out[4]}]

@@ -1,0 +1,7 @@
+# Cloquet-MQE slice, scan shift mode
+
+set core_period 10000.0
+set ring_period 10000.0
+set scan_mode 1
+
+source constraints/mqe_slice.sdc

@@ -1,0 +1,74 @@
+# Cloquet-MQE top level constraints
+
+# Define the clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+source constraints/mqe_common.sdc
+
+# Load the outputs
+# Every output feeds the first buffer of a neighbouring block (MAC, book shard, next engine
+# or tester) over a short wire.
+set_load 5 [all_outputs]
+
+# Time ingest and acknowledgement
+set mac_inputs [get_ports {in_data* in_first in_last in_valid ack_ready}]
+set mac_outputs [get_ports {in_ready ack_data* ack_tag* ack_valid}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 320 $mac_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $mac_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 320 $mac_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $mac_outputs
+
+# Time the replacement streams
+set shard_inputs [get_ports {rep0_ready rep1_ready rep2_ready rep3_ready}]
+set shard_outputs [get_ports {rep*_data* rep*_tag* rep*_valid}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 500 $shard_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $shard_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 500 $shard_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $shard_outputs
+
+# Time the configuration ring
+set_input_delay {*}[at_mean_arrival ring_clk] -max 5000 [get_ports {ring_rx_*}]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {ring_rx_*}]
+set_output_delay {*}[at_mean_arrival ring_clk] -max 5000 [get_ports {ring_tx_*}]
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {ring_tx_*}]
+
+# Time the resets
+# core_rst_n comes from the port's reset logic beside the MAC, so it gets the MAC's 320 ps.
+# ring_rst_n travels with the ring and gets the ring's 5 ns.
+set_input_delay {*}[at_mean_arrival core_clk] -max 320 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] -max 5000 [get_ports ring_rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
+
+# Time the scan chains
+# Chain 5L+k belongs to level L, on ring_clk for k = 4 and on core_clk otherwise (SCAN_CHAINS
+# and CHAINS_PER_LEVEL in the parameter catalogue). The tester's side of each scan port gets
+# 30% of the period (3 ns in shift), which leaves the slices' chains 15% for the top's wire
+# between port and slice pin.
+set scan_chains 25
+set chains_per_level 5
+set scan_share 0.30
+set core_scan_in {}
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain % $chains_per_level == $chains_per_level - 1} {
+        lappend ring_scan_in "scan_in\[$chain\]"
+        lappend ring_scan_out "scan_out\[$chain\]"
+    } else {
+        lappend core_scan_in "scan_in\[$chain\]"
+        lappend core_scan_out "scan_out\[$chain\]"
+    }
+}
+set core_scan_budget [expr {$scan_share * $core_period}]
+set ring_scan_budget [expr {$scan_share * $ring_period}]
+set_input_delay {*}[at_mean_arrival core_clk] -max $core_scan_budget [get_ports $core_scan_in]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $core_scan_in]
+set_output_delay {*}[at_mean_arrival core_clk] -max $core_scan_budget [get_ports $core_scan_out]
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $core_scan_out]
+set_input_delay {*}[at_mean_arrival ring_clk] -max $ring_scan_budget [get_ports $ring_scan_in]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}[at_mean_arrival ring_clk] -max $ring_scan_budget [get_ports $ring_scan_out]
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports $ring_scan_out]

@@ -1,0 +1,149 @@
+# Cloquet-MQE scan stitch by location
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Sort the flops by clock
+set clock_of [::mqe::flop_clocks]
+set by_clock [dict create]
+foreach flop [::mqe::flops] {
+    set clock [dict get $clock_of [$flop getName]]
+    if {$clock ni $::mqe::scan_clocks} {
+        error "[$flop getName] is clocked by '$clock', which no chain takes"
+    }
+    if {![regexp $::mqe::scan_flop_pattern [[$flop getMaster] getName]]} {
+        error "[$flop getName] is still a [[$flop getMaster] getName]"
+    }
+    dict lappend by_clock $clock $flop
+}
+
+# Walk rows in a snake
+# A snake row is eight cell rows tall, which keeps the hops short without zigzags.
+proc snake {flops downward} {
+    set row [::mqe::dbu 2.16]
+    set keyed {}
+    foreach flop $flops {
+        lassign [::mqe::center $flop] x y
+        set band [expr {$downward ? -($y / $row) : $y / $row}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flop]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Order one strip
+# The chain runs down the strip's west half and back up its east half, so that it starts
+# and ends at the north edge, where the scan ports are.
+proc strip_order {flops} {
+    set by_x [lsort -integer -index 0 [lmap flop $flops {list [lindex [::mqe::center $flop] 0] $flop}]]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set east [lmap entry [lrange $by_x $half end] {lindex $entry 1}]
+    return [concat [snake $west 1] [snake $east 0]]
+}
+
+# Cut strips, one a chain
+set chains [lrepeat [llength $::mqe::scan_clocks] {}]
+foreach clock [lsort -unique $::mqe::scan_clocks] {
+    set members [lsearch -all -exact $::mqe::scan_clocks $clock]
+    set flops [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]
+    set by_x [lmap entry [lsort -integer -index 0 [lmap flop $flops {list [lindex [::mqe::center $flop] 0] $flop}]] {lindex $entry 1}]
+    set count [llength $members]
+    for {set part 0} {$part < $count} {incr part} {
+        set first [expr {$part * [llength $by_x] / $count}]
+        set last [expr {($part + 1) * [llength $by_x] / $count - 1}]
+        lset chains [lindex $members $part] [strip_order [lrange $by_x $first $last]]
+    }
+}
+
+# Keep synchronizers whole
+# A synchronizer's first stage may feed only its second stage, so that stage follows it
+# in the chain, and no chain ends on a first stage.
+set pairs 0
+foreach flop [::mqe::flops] {
+    set next [::mqe::synchronizer_next $flop $clock_of]
+    if {$next eq "NULL"} continue
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set chain [lindex $chains $index]
+        set at [lsearch -exact $chain $next]
+        if {$at >= 0} {
+            lset chains $index [lreplace $chain $at $at]
+        }
+    }
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set chain [lindex $chains $index]
+        set at [lsearch -exact $chain $flop]
+        if {$at >= 0} {
+            lset chains $index [linsert $chain [expr {$at + 1}] $next]
+        }
+    }
+    incr pairs
+}
+::mqe::log "$pairs synchronizer pairs kept together"
+
+# Find the nets at both ends of a hop
+proc output_net {flop} {
+    set iterm [::mqe::pin $flop QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [::mqe::block] "[$flop getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc input_net {port} {
+    set net [[[::mqe::block] findBTerm $port] getNet]
+    foreach load [::mqe::loads $net] {
+        if {![::mqe::is_bterm $load] && [::mqe::is_repeater [$load getInst]]} {
+            return [[lindex [::mqe::signal_iterms [$load getInst] output] 0] getNet]
+        }
+    }
+    return $net
+}
+
+# Drive a scan port
+# The RTL ties scan_out low. The load behind the port buffers moves from the tie cell, or
+# from the last flop of an earlier stitch, to the chain's last flop.
+proc drive_port {port net} {
+    set bterm [[::mqe::block] findBTerm $port]
+    set load $bterm
+    set current [$bterm getNet]
+    while {1} {
+        set source [::mqe::driver $current]
+        if {$source eq "NULL" || [::mqe::is_bterm $source] || ![::mqe::is_repeater [$source getInst]]} break
+        set load [lindex [::mqe::signal_iterms [$source getInst] input] 0]
+        set current [$load getNet]
+    }
+    $load disconnect
+    $load connect $net
+    if {$source ne "NULL" && ![::mqe::is_bterm $source] && [regexp {^TIE} [[[$source getInst] getMaster] getName]]} {
+        if {![llength [::mqe::loads [$source getNet]]]} {
+            odb::dbInst_destroy [$source getInst]
+        }
+    }
+}
+
+# Connect the chains
+foreach flop [::mqe::flops] {
+    [::mqe::pin $flop SI] disconnect
+}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set chain [lindex $chains $index]
+    if {![llength $chain]} {
+        error "chain $index has no flops"
+    }
+    set net [input_net "scan_in\[$index\]"]
+    set length 0
+    set previous {}
+    foreach flop $chain {
+        [::mqe::pin $flop SI] connect $net
+        if {$previous ne ""} {
+            lassign [::mqe::center $previous] x0 y0
+            lassign [::mqe::center $flop] x1 y1
+            set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        set net [output_net $flop]
+        set previous $flop
+    }
+    drive_port "scan_out\[$index\]" $net
+    ::mqe::log [format "chain %d on %s: %d flops, %.0f um between them" $index [lindex $::mqe::scan_clocks $index] [llength $chain] [::mqe::microns $length]]
+}

@@ -1,0 +1,6 @@
+# Cloquet-MQE slice clock tree setup
+
+# Estimate clock wires on M5
+# The platform takes 51 ohm/um for clock nets. The tree is routed on M4 and up, and M5
+# has 19 ohm/um, so the stock figure overstates insertion delay.
+set_wire_rc -clock -layer M5
