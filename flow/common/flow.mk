@@ -17,10 +17,17 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# $(call restart,FILE,INPUTS) removes a saved stage that is older than one of its inputs,
-# so that the flow picks up again from that stage.
-restart = @for input in $(2); do \
-	if [ -e $(1) ] && [ $$input -nt $(1) ]; then \
-		echo "flow: $$input changed, rebuilding from $(notdir $(1))"; rm -f $(1); break; \
+# $(call restart,FILE,INPUTS) decides by content, not by date, whether a saved stage stands.
+# The sum of its inputs is kept beside it. Where the sum still matches, the stage's files are
+# touched in order, so that a checkout laid anew over an old build folder keeps its stages.
+# Where it differs, the stage is removed and the flow picks up again from it.
+restart = @mkdir -p $(dir $(1)); \
+	sum=$$(cat $(2) /dev/null | sha256sum | cut -c1-64); \
+	if [ -e $(1) ] && [ -e $(1).inputs ]; then \
+		if [ "$$(cat $(1).inputs)" = "$$sum" ]; then \
+			for file in $$(ls $(dir $(1))$(firstword $(subst _, ,$(notdir $(1))))_* | sort); do touch $$file; done; \
+		else \
+			echo "flow: inputs of $(notdir $(1)) changed, rebuilding from it"; rm -f $(1); \
+		fi; \
 	fi; \
-done
+	echo "$$sum" > $(1).inputs
