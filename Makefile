@@ -5,6 +5,7 @@
 # ---------------------------------------------------------------------------
 
 include flow/common/flow.mk
+include flow/mqe_top/top.mk
 
 SLICE_RESULTS = build/mqe_slice/results/asap7/mqe_slice/base
 SLICE_FLOW = $(call orfs,mqe_slice)

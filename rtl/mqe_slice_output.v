@@ -122,11 +122,17 @@ always @* begin
 end
 
 // Refill the skid register
-// rep_ready only decides whether the skid register takes the buffer head,
-// which keeps its path from the pin short. The reservation comes back a
-// cycle later, still in time for the next issue cycle.
+// rep_ready comes from a book shard across the top, so it arrives late. Every
+// next state is made for both of its values in advance, and rep_ready only
+// selects between them. The reservation comes back a cycle later, still in
+// time for the next issue cycle.
 wire buffer_empty = (fill == {FILL_BITS{1'b0}});
-wire load = ~buffer_empty & (~rep_valid | rep_ready);
+wire load_if_ready = ~buffer_empty;
+wire load_if_waiting = ~buffer_empty & ~rep_valid;
+wire load = rep_ready ? load_if_ready : load_if_waiting;
+wire [FILL_BITS-1:0] fill_if_load = accepted ? fill : fill - 1'b1;
+wire [FILL_BITS-1:0] fill_if_hold = accepted ? fill + 1'b1 : fill;
+wire [REP_BUFFER_DEPTH-1:0] read_rotated = {read_select[REP_BUFFER_DEPTH-2:0], read_select[REP_BUFFER_DEPTH-1]};
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -140,19 +146,9 @@ always @(posedge clk) begin
         if (accepted) begin
             write_select <= {write_select[REP_BUFFER_DEPTH-2:0], write_select[REP_BUFFER_DEPTH-1]};
         end
-        if (load) begin
-            read_select <= {read_select[REP_BUFFER_DEPTH-2:0], read_select[REP_BUFFER_DEPTH-1]};
-        end
-        if (accepted & ~load) begin
-            fill <= fill + 1'b1;
-        end else if (load & ~accepted) begin
-            fill <= fill - 1'b1;
-        end
-        if (load) begin
-            rep_valid <= 1'b1;
-        end else if (rep_ready) begin
-            rep_valid <= 1'b0;
-        end
+        read_select <= load ? read_rotated : read_select;
+        fill <= load ? fill_if_load : fill_if_hold;
+        rep_valid <= load | (rep_valid & ~rep_ready);
     end
 end
 

@@ -22,6 +22,11 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the top's class table, which the testbench simulates around the slice
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
 # Scan flops and chains are added by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
@@ -59,6 +64,15 @@ name = "ring_*"
 modes = ["func"]
 input_ns = [-0.017, 4.5]
 output_ns = [-0.051, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+# func mode: replacement stream, the top's 500 ps port budget and 180 ps of top wire
+[[timing.port]]
+name = "rep_*"
+modes = ["func"]
+input_ns = [-0.017, 0.68]
+output_ns = [-0.051, 0.68]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 

@@ -1,0 +1,133 @@
+# Cloquet-MQE top level boundary registers
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+set block [::mqe::block]
+set geometry [::mqe::top_geometry]
+dict with geometry {}
+set slices [::mqe::instances_of $::mqe::slice_master]
+lassign $slices slice0 slice1
+
+proc pin_x {iterm} {
+    set box [$iterm getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Find the boundary registers
+# A register that loads a slice input, or captures a slice output, belongs to that slice
+# when it serves no other. It is placed in front of the pin it serves.
+set owners [dict create]
+set pins [dict create]
+foreach slice $slices {
+    foreach iterm [::mqe::signal_iterms $slice input] {
+        if {![string match ent_* [[$iterm getMTerm] getName]]} continue
+        set source [::mqe::data_source $iterm]
+        if {$source ne "NULL" && ![::mqe::is_bterm $source] && [::mqe::is_flop $source]} {
+            dict lappend owners [$source getName] [$slice getName]
+            dict set pins [$source getName] [pin_x $iterm]
+        }
+    }
+    foreach iterm [::mqe::signal_iterms $slice output] {
+        if {![regexp {^(ent_credit|sts_)} [[$iterm getMTerm] getName]]} continue
+        foreach load [::mqe::data_loads $iterm] {
+            if {![::mqe::is_bterm $load] && [::mqe::is_flop [$load getInst]]} {
+                dict lappend owners [[$load getInst] getName] [$slice getName]
+                dict set pins [[$load getInst] getName] [pin_x $iterm]
+            }
+        }
+    }
+}
+set members [dict create]
+dict for {name slice_names} $owners {
+    if {[llength [lsort -unique $slice_names]] == 1} {
+        dict lappend members [lindex $slice_names 0] $name
+    }
+}
+
+# Find the free stretches of each channel row
+# Tap cells and end caps are already placed, and each row keeps its occupied intervals.
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $slice_height && [$box yMax] <= $step_y} {
+        lappend rows $row
+        set taken($row) {}
+    }
+}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach row $rows {
+        set row_box [$row getBBox]
+        if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+            lappend taken($row) [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+proc first_fit {row x width} {
+    upvar taken taken
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set x [expr {max($x, [$box xMin])}]
+    set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
+    foreach interval [lsort -integer -index 0 $taken($row)] {
+        lassign $interval low high
+        if {$x + $width <= $low} break
+        if {$x < $high} {
+            set x [expr {[$box xMin] + (($high - [$box xMin] + $site - 1) / $site) * $site}]
+        }
+    }
+    if {$x + $width > [$box xMax]} {
+        return ""
+    }
+    return $x
+}
+
+# Place each slice's registers in its stretch of the channel
+# u_slice0 and u_slice1 face the same stretch, so each takes the rows on its own side of the
+# middle. A register goes to the row and place nearest its pin, the pin edge's row first.
+# They stay fixed through global placement and are released for repair afterwards.
+set middle [expr {($slice_height + $step_y) / 2}]
+foreach slice $slices {
+    set name [$slice getName]
+    if {![dict exists $members $name]} {
+        error "no boundary registers found for $name"
+    }
+    set edge [expr {$slice eq $slice0 ? $step_y : $slice_height}]
+    set band {}
+    foreach row $rows {
+        set box [$row getBBox]
+        if {($slice eq $slice0 && [$box yMin] < $middle) || ($slice eq $slice1 && [$box yMax] > $middle)} continue
+        lappend band [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $edge)}] $row]
+    }
+    set band [lmap entry [lsort -integer -index 0 $band] {lindex $entry 1}]
+    set order [lsort -integer -index 0 [lmap flop [dict get $members $name] {list [dict get $pins $flop] $flop}]]
+    set moved 0
+    foreach entry $order {
+        lassign $entry wanted flop_name
+        set inst [$block findInst $flop_name]
+        set width [[$inst getMaster] getWidth]
+        set target [expr {$wanted - $width / 2}]
+        set best ""
+        foreach row $band {
+            set x [first_fit $row $target $width]
+            if {$x eq ""} continue
+            set row_box [$row getBBox]
+            set cost [expr {abs($x - $target) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $edge)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $row $x]
+            }
+        }
+        if {$best eq ""} {
+            error "no room in the channel for $flop_name of $name"
+        }
+        lassign $best cost row x
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        lappend taken($row) [list $x [expr {$x + $width}]]
+        set moved [expr {max($moved, abs($x - $target))}]
+    }
+    ::mqe::log [format "%d boundary registers of %s placed in front of its pins, at most %.3f um aside" \
+        [llength $order] $name [::mqe::microns $moved]]
+}

@@ -1,0 +1,66 @@
+# Cloquet-MQE top level flow settings
+
+ifndef MQE_ROOT
+MQE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+
+export PLATFORM = asap7
+export DESIGN_NAME = mqe_top
+export DESIGN_NICKNAME = mqe_top
+
+# Design
+# The slices are hardened blocks, so their RTL stays out and their views stand in.
+export VERILOG_FILES = $(filter-out $(MQE_ROOT)/rtl/mqe_slice%,$(sort $(wildcard $(MQE_ROOT)/rtl/mqe_*.v)))
+export VERILOG_INCLUDE_DIRS = $(MQE_ROOT)/rtl
+export SDC_FILE = $(MQE_ROOT)/constraints/mqe_top_func.sdc
+export MQE_SDC = $(SDC_FILE)
+
+# Macros
+# make top-abstract writes the slice's LEF and one Liberty view a corner into SLICE_VIEWS.
+export SLICE_VIEWS ?= $(MQE_ROOT)/build/mqe_top/slice
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+	$(SLICE_VIEWS)/mqe_slice.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/mqe_slice_slow.lib
+
+# Corners
+# Synthesis maps at the slow corner. Repair sees slow and fast, with the slice's view of
+# each corner and the SRAMs' typical views in both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/mqe_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/mqe_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(MQE_ROOT)/flow/mqe_top/layer_rc.tcl
+
+# The flow times the functional SDC with scan_en free, so that shift paths get hold repair.
+export MQE_SCAN_FREE = 1
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 914
+
+# Floorplan
+# outline.tcl sets the L-shaped die from the slice's LEF before the floorplan starts.
+export PRE_FLOORPLAN_TCL = $(MQE_ROOT)/flow/mqe_top/outline.tcl
+export FOOTPRINT_TCL = $(MQE_ROOT)/flow/mqe_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(MQE_ROOT)/flow/common/scan_swap.tcl
+# The scan swap replaces every flop, and the tap cells take their places in the channel,
+# so the boundary registers are placed after both.
+export POST_TAPCELL_TCL = $(MQE_ROOT)/flow/mqe_top/boundary.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(MQE_ROOT)/flow/mqe_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(MQE_ROOT)/flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(MQE_ROOT)/flow/mqe_top/release.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(MQE_ROOT)/flow/mqe_top/clock.tcl
