@@ -117,6 +117,58 @@ Each node holds the command in registers without reset on the ring side and the 
 - The access unit of a level takes effect no later than the cycle of its answer, and after a core reset has dropped a request it makes no access.
 - An entry issues only when the replacement buffer has room for every entry already issued and not yet written, and for itself. A ring access never waits for room.
 
+Boundary budgets
+----------------
+
+Every path between the top and a slice has one register on each side of the boundary. One slice constraint set (``constraints/mqe_slice.sdc``) serves all four instances. It sets the trunk's 250 ps as the core clock's source latency, so the slice's registers are timed where the top's are, and gives each port a budget counted from the mean clock arrival at the registers.
+
+===================================== ================ ================ =================================================================
+ports                                 slice side       outside          derivation
+===================================== ================ ================ =================================================================
+``ent_*``, ``sts_*``, ``ent_credit``  502.9 ps         411.4 ps         the top-side register and its wire get 45% of 914.3 ps
+``rep_*``                             234.3 ps         680 ps           the top's 500 ps port budget plus 180 ps of top wire to the farthest pins
+``ring_*``, ring chain                5.5 ns           4.5 ns           45% of the 10 ns ring period
+minimum input delay                                    -17 ps           fastest top scan flop clock-to-output at FF (22.9 ps) less the 40 ps between the trees
+minimum output delay                                   -51 ps           largest top flop hold at FF (10.8 ps) plus the 40 ps between the trees
+===================================== ================ ================ =================================================================
+
+The replacement streams pass the top without a register, because a register at the top's pins would take the entry latency from 13 cycles to the limit of 14. Their ready input reaches only a two-way select in front of the slice's output registers, which is what lets the slice take its share in 234 ps.
+
+Clock budget
+------------
+
+The top's tree reaches each slice's clock pin on its port edge through a balanced trunk along the channel, and each slice builds its own tree from that pin. These targets hold at the slow corner.
+
+=================================================== ==============================================
+segment                                             target
+=================================================== ==============================================
+``core_clk`` port to each slice clock pin (trunk)   250 ps, matched within 10 ps across the four instances
+slice clock pin to its flops                        260 ps plus or minus 15 ps
+``core_clk`` port to the top's flops                510 ps plus or minus 20 ps
+SRAM clock pins, both levels                        40 to 50 ps earlier than the flops of their level, within 10 ps of each other
+largest insertion delay, any sink                   595 ps
+spread of all sinks, SRAMs included, both levels    100 ps
+=================================================== ==============================================
+
+The SRAMs are clocked early because their inputs need 50 ps of hold at every corner. Clocking them early meets that with few hold buffers and gives their read paths the time back.
+
+Floorplan
+---------
+
+The slice's core is 109.62 x 170.10 um (die 113.94 x 174.42 um). Its height holds two quote macros (84 um each) and their halos. Its width follows from the synthesized cells (2,323 um2 for 3,905 flops), the scan swap (285 um2), taps (60 um2) and the six SRAMs (7,022 um2): 9,690 um2 at 52% is 18,630 um2. The quote macros stand in two columns flush with the west and east edges, the west column mirrored so that both columns' pins (left edge, M4) face the logic between them. The two series macros stand back to back at the middle of the south edge. Each macro has a 1.08 um halo and a 5.4 um soft blockage in front of its pin edge for the hold buffers that its inputs need. All 451 signal pins lie on the north edge between the quote columns, alternating M3 and M5. Signals route on M2 to M6, and the supply pins are the M6 straps.
+
+The top's outline is an L: a box of 383.6 x 354.2 um with the notch for the MAC and PCS at its northeast corner. ``u_slice1`` to ``u_slice3`` form the south row in R0, and ``u_slice0`` stands above ``u_slice1``, mirrored (MX) so that its port edge faces south. Every slice's port edge therefore faces the horizontal channel below the top logic. Channels between slices are under 12 um. The top logic lies between ``u_slice0`` and the notch and holds the class table (20.33 x 166.6 um, which sets the region's height), the two session macros, ingest, the tracker and the ring node. The top-side boundary registers of each slice are placed in the channel in front of the pins that they serve. Ingest enters on the notch's west edge, the acknowledgement leaves on its south edge next to the inner corner, and ``core_clk`` enters at that corner. The replacements of ``u_slice0`` and ``u_slice1`` leave on the west edge, and those of ``u_slice2`` and ``u_slice3`` turn down the channels beside them to the south edge. The ring, ``ring_clk``, the resets and scan use the south edge. The top routes signals up to M7, over the slices on M7 only, and puts its supply straps on M8 and M9, joined to each slice's M6 straps through stacked vias.
+
+Power
+-----
+
+The 3% static drop limit is shared out as 1% inside a slice and 2% at the top, because the drops of the two levels add. Each SRAM macro is taken at 3 mW.
+
+Scan
+----
+
+Every flop is an ASAP7 scan flop (SDFH, which has only an inverted output, so chains invert). Each level has four ``core_clk`` chains and one ``ring_clk`` chain, stitched by location, and no chain crosses a level or a clock domain or ends on a synchronizer's first stage. The slices' chains go straight to top ports, which gives 25 chains at the top. The slice's core chains hold 885 flops each and its ring chain 365.
+
 Slice ports
 -----------
 
