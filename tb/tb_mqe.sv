@@ -1661,12 +1661,18 @@ module tb_mqe;
     // core reset in each ring cycle of a slice quote write
     task run_reset_access();
       localparam integer OFFSETS = 32;
+      localparam integer START_CYCLES = 3;
+      localparam integer CORE_STEPS = 11;
+      localparam integer ALIGNED_PASSES = START_CYCLES * CORE_STEPS;
       int target [OFFSETS];
+      int aligned_target [ENGINE_HOPS];
       logic [63:0] value [$];
       int done_count = 0;
+      int aligned_done = 0;
       startup();
       phase = "reset_access setup";
       for (int o = 0; o < OFFSETS; o++) target[o] = add_train_target(1 + o % SLICES);
+      for (int h = 0; h < ENGINE_HOPS; h++) aligned_target[h] = add_train_target(h);
       write_train_old_values();
       foreach (train_hop[t]) value.push_back(train_old[t]);
       for (int o = 0; o < OFFSETS; o++) begin
@@ -1711,8 +1717,86 @@ module tb_mqe;
         ring_deferred -= 2;
         while (core_cycle <= core_reset_last[core_reset_last.size() - 1] + 8) @(negedge core_clk);
       end
+
+      // Send one write to every node so that all five reach their node in the same ring cycle, then start the
+      // core reset in each core cycle of the three ring cycles in which the writes start their handshakes.
+      for (int p = 0; p < ALIGNED_PASSES; p++) begin
+        int start_cycle = RING_FRAME_BYTES + p / CORE_STEPS;
+        int core_step = p % CORE_STEPS;
+        int base = ring_seen.size();
+        int sent [ENGINE_HOPS];
+        int node_start;
+        int read_start;
+        string results = "";
+        phase = $sformatf("reset_access aligned pass %0d", p);
+        for (int h = 0; h < ENGINE_HOPS; h++) begin
+          int t = aligned_target[h];
+          train_new[t] = stored_value(train_hop[t], train_table[t], fresh_quote());
+        end
+        for (int h = ENGINE_HOPS - 1; h >= 0; h--)
+          sent[h] = send_frame(train_frame(aligned_target[h], 1'b1), h == 0 ? 1 : RING_NODE_DELAY - RING_FRAME_BYTES);
+        ring_deferred += ENGINE_HOPS;
+        while (ring_sent_start.size() <= sent[0]) @(negedge core_clk);
+        node_start = ring_sent_start[sent[0]];
+        for (int h = 1; h < ENGINE_HOPS; h++)
+          if (ring_sent_start[sent[h]] + RING_NODE_DELAY * h != node_start) fail("the aligned writes do not reach their nodes together");
+        while (ring_cycle <= node_start + start_cycle) @(negedge core_clk);
+        repeat (core_step) @(negedge core_clk);
+        core_reset_wanted.push_back(core_cycle + 1);
+        while (ring_seen.size() < base + ENGINE_HOPS) begin
+          @(negedge core_clk);
+          if (ring_cycle > node_start + 200) report_missing();
+        end
+
+        // check that each write answers done or error and keeps its data
+        for (int f = 0; f < ENGINE_HOPS; f++) begin
+          int h = ENGINE_HOPS - 1 - f;
+          int t = aligned_target[h];
+          frame_t got = ring_seen[base + f];
+          if ((got & ~frame_t'(8'hff)) != (ring_answer(train_frame(t, 1'b1), 0, train_new[t]) & ~frame_t'(8'hff))) begin
+            $display("  sent %s", frame_text(train_frame(t, 1'b1)));
+            $display("  got  %s", frame_text(got));
+            fail("aligned write came back changed");
+          end
+          if (frame_result(got) != RESULT_DONE && frame_result(got) != RESULT_ERROR) fail("an aligned write answered neither done nor error");
+          if (frame_result(got) == RESULT_DONE) aligned_done++;
+          results = {results, $sformatf(" %0d:%s", h, result_name(frame_result(got)))};
+          void'(expect_frame(got, '1));
+        end
+        ring_deferred -= ENGINE_HOPS;
+        $display("[%0.3f ns] %s: reset %0d ring cycles and %0d core cycles after the writes arrived, answers of hops%s",
+                 $realtime, phase, start_cycle, core_step, results);
+
+        // read every target back once the reset is over
+        while (core_cycle <= core_reset_last[core_reset_last.size() - 1] + 8) @(negedge core_clk);
+        read_start = ring_seen.size();
+        for (int h = 0; h < ENGINE_HOPS; h++) begin
+          int t = aligned_target[h];
+          void'(send_frame(ring_frame(train_hop[t], 1'b0, train_table[t], train_address[t], 64'h0), 1));
+        end
+        ring_deferred += ENGINE_HOPS;
+        while (ring_seen.size() < read_start + ENGINE_HOPS) begin
+          @(negedge core_clk);
+          if (ring_cycle > node_start + 400) report_missing();
+        end
+        for (int h = 0; h < ENGINE_HOPS; h++) begin
+          int t = aligned_target[h];
+          frame_t got = ring_seen[read_start + h];
+          bit done = frame_result(ring_seen[base + ENGINE_HOPS - 1 - h]) == RESULT_DONE;
+          if ((got & data_mask()) != (ring_answer(ring_frame(train_hop[t], 1'b0, train_table[t], train_address[t], 64'h0), RESULT_DONE, 64'h0) & data_mask()))
+            fail($sformatf("read back of hop %0d came back wrong: %s", h, frame_text(got)));
+          if (done) value[t] = train_new[t];
+          if (frame_data(got) != value[t])
+            fail($sformatf("hop %0d: the write answered %s, but the table holds %h where %h was expected", h, done ? "done" : "error",
+                           frame_data(got), value[t]));
+          void'(expect_frame(got, '1));
+        end
+        ring_deferred -= ENGINE_HOPS;
+      end
+
       phase = "reset_access read back";
-      $display("%s: %0d of %0d writes answered done", phase, done_count, OFFSETS);
+      $display("%s: %0d of %0d writes answered done, %0d of %0d aligned writes", phase, done_count, OFFSETS,
+               aligned_done, ALIGNED_PASSES * ENGINE_HOPS);
       read_train_back(value);
       expect_quiet(300);
     endtask

@@ -29,28 +29,73 @@ proc snake {flops downward} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# Order one strip
-# The chain runs down the strip's west half and back up its east half, so that it starts
-# and ends at the north edge, where the scan ports are.
-proc strip_order {flops} {
-    set by_x [lsort -integer -index 0 [lmap flop $flops {list [lindex [::mqe::center $flop] 0] $flop}]]
-    set half [expr {[llength $by_x] / 2}]
-    set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 1}]
-    set east [lmap entry [lrange $by_x $half end] {lindex $entry 1}]
-    return [concat [snake $west 1] [snake $east 0]]
+# Find the cell that clocks a flop
+# Before the clock tree that is a clock gate or the port, after it a leaf buffer.
+proc clock_driver {flop} {
+    set source [::mqe::driver [[::mqe::pin $flop CLK] getNet]]
+    if {$source eq "NULL"} {
+        return ""
+    }
+    if {[::mqe::is_bterm $source]} {
+        return [$source getName]
+    }
+    return [[$source getInst] getName]
 }
 
-# Cut strips, one a chain
+proc distance {from flop} {
+    lassign [::mqe::center $flop] x y
+    return [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+}
+
+# Order one clock's flops
+# Flops that share a clock driver follow each other, so that a hop between two flops
+# of different gated branches, whose clock arrivals differ, occurs only once a branch.
+# Each branch is walked in a snake, and the next branch is the one whose start lies
+# nearest to the last flop.
+proc branch_order {flops start} {
+    set branches [dict create]
+    foreach flop $flops {
+        dict lappend branches [clock_driver $flop] $flop
+    }
+    set walks [dict create]
+    dict for {driver members} $branches {
+        dict set walks $driver [list [snake $members 1] [snake $members 0]]
+    }
+    set order {}
+    set here $start
+    while {[dict size $walks]} {
+        set best ""
+        dict for {driver pair} $walks {
+            foreach walk $pair {
+                set gap [distance $here [lindex $walk 0]]
+                if {$best eq "" || $gap < $best_gap} {
+                    set best $walk
+                    set best_gap $gap
+                    set best_driver $driver
+                }
+            }
+        }
+        lappend order {*}$best
+        set here [::mqe::center [lindex $best end]]
+        dict unset walks $best_driver
+    }
+    return $order
+}
+
+# Cut each clock's order into its chains
+# The order starts at the middle of the north edge, where the scan ports are.
+set die [[::mqe::block] getDieArea]
+set start [list [expr {([$die xMin] + [$die xMax]) / 2}] [$die yMax]]
 set chains [lrepeat [llength $::mqe::scan_clocks] {}]
 foreach clock [lsort -unique $::mqe::scan_clocks] {
     set members [lsearch -all -exact $::mqe::scan_clocks $clock]
     set flops [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]
-    set by_x [lmap entry [lsort -integer -index 0 [lmap flop $flops {list [lindex [::mqe::center $flop] 0] $flop}]] {lindex $entry 1}]
+    set order [branch_order $flops $start]
     set count [llength $members]
     for {set part 0} {$part < $count} {incr part} {
-        set first [expr {$part * [llength $by_x] / $count}]
-        set last [expr {($part + 1) * [llength $by_x] / $count - 1}]
-        lset chains [lindex $members $part] [strip_order [lrange $by_x $first $last]]
+        set first [expr {$part * [llength $order] / $count}]
+        set last [expr {($part + 1) * [llength $order] / $count - 1}]
+        lset chains [lindex $members $part] [lrange $order $first $last]
     }
 }
 
