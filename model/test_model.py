@@ -98,6 +98,11 @@ ENTRY_CASES = [
     ('notional at limit', entry(SIBLING, 9, 5000, 1, 5001, 0), 1),
     ('notional', entry(SIBLING, 9, 4999, 0, 5000, 2), 10),
     ('skipped side', entry(SERIES, 9, 9999, 0, 5004, 30), 1),
+    ('pulled bid off the tick', entry(SERIES, 9, 4997, 0, 5004, 30), 1),
+    ('pulled bid above the ask', entry(SERIES, 9, 5008, 0, 5004, 30), 1),
+    ('pulled ask outside the band', entry(SERIES, 9, 4996, 20, 9000, 0), 1),
+    ('pulled ask off the tick', entry(SERIES, 9, 4996, 20, 4999, 0), 1),
+    ('pulled ask below the bid', entry(SERIES, 9, 4996, 20, 4992, 0), 1),
 ]
 
 
@@ -107,6 +112,21 @@ def test_entry_status(engine, name, data, status):
     block(engine, [data])
     assert engine.acks == [(0x0_00000029_03, status)]
     assert len(engine.replacements[1]) == (status == 1)
+
+
+NOTIONAL_CASES = [
+    ('bid at the limit', 999800, entry(SIBLING, 9, 4999, 1, 5000, 0), 1),
+    ('ask one above', 999999, entry(SIBLING, 9, 4999, 1, 5000, 1), 10),
+    ('bid one above', 999799, entry(SIBLING, 9, 4999, 1, 5000, 0), 10),
+]
+
+
+@pytest.mark.parametrize('name, limit, data, status', NOTIONAL_CASES, ids=[case[0] for case in NOTIONAL_CASES])
+def test_notional_step(engine, name, limit, data, status):
+    print(f'notional {name}')
+    write(engine, 0, 0, SESSION, 1 | SLOT << 1 | 100 << 3 | limit << 15)
+    block(engine, [data])
+    assert engine.acks == [(0x0_00000029_03, status)]
 
 
 def test_pull(engine):

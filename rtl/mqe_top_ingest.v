@@ -82,7 +82,7 @@ output reserve;
 output credit_take;
 output [SLICE_SELECT_BITS-1:0] credit_slice;
 
-output reg c1_ring;
+output c1_ring;
 output c1_header_access;
 output c1_entry_read;
 output [SESSION_BITS-1:0] c1_session;
@@ -262,14 +262,21 @@ always @(posedge clk) begin
     end
 end
 
+// Hold back a ring access in a reset cycle
+// The answer to a ring access is registered at the edge that ends cycle 1, and
+// a reset at that edge drops it. The table write is held back with it, so that
+// an access that answers error never took place.
+reg c1_ring_taken;
+assign c1_ring = c1_ring_taken & rst_n;
+
 // Load cycle 1
 always @(posedge clk) begin
     if (!rst_n) begin
-        c1_ring <= 1'b0;
+        c1_ring_taken <= 1'b0;
         c1_header <= 1'b0;
         c1_entry <= 1'b0;
     end else begin
-        c1_ring <= ring_take;
+        c1_ring_taken <= ring_take;
         c1_header <= header_go;
         c1_entry <= entry_go;
     end

@@ -1129,6 +1129,8 @@ module tb_mqe;
       phase = "ring races setup";
       setup_own_tables();
       race_quote_writes();
+      race_quote_reads();
+      ring_spacing();
       race_session_write();
 
       // pass names in variables, because string temporaries in coroutine calls are not safe in this compiler
@@ -1226,6 +1228,86 @@ module tb_mqe;
       quote_state[quote_key(series_neighbour, own_slot)] = neighbour_value;
       expect_quiet(300);
       print_counts("quote race checked");
+    endtask
+
+    // reads of quote words that no entry uses, one in each slice, while entries flow through every slice
+    task race_quote_reads();
+      localparam integer BLOCKS = 120;
+      int bystander [SLICES];
+      int read_sent [SLICES];
+      int taken_before = in_taken_total;
+      int last_id;
+      phase = "ring reads racing entries";
+      extend_watchdog(400000.0);
+      for (int s = 0; s < SLICES; s++) begin
+        bystander[s] = SERIES_PER_SLICE + free_quote_word(s, 1);
+        void'(ring_write(s + 1, SLICE_TABLE_QUOTE, bystander[s], fresh_quote()));
+      end
+      wait_streams();
+      $display("[%0.3f ns] %s: %0d blocks of 8 entries, reads of slot 1 words %0d %0d %0d %0d", $realtime, phase, BLOCKS,
+               bystander[0] % SERIES_PER_SLICE, bystander[1] % SERIES_PER_SLICE, bystander[2] % SERIES_PER_SLICE,
+               bystander[3] % SERIES_PER_SLICE);
+      for (int b = 0; b < BLOCKS; b++) begin
+        int series[$];
+        for (int e = 0; e < 2 * SLICES; e++) series.push_back(own_series[e % SLICES] + e / SLICES * SLICES);
+        void'(own_block(series));
+      end
+      last_id = in_next_id - 1;
+
+      // send the reads once traffic runs, the farthest slice first so that they arrive together
+      while (in_taken_total < taken_before + 100) @(negedge core_clk);
+      for (int s = SLICES - 1; s >= 0; s--) begin
+        read_sent[s] = ring_pushed;
+        void'(ring_read(s + 1, SLICE_TABLE_QUOTE, bystander[s]));
+      end
+      wait_streams();
+      for (int s = 0; s < SLICES; s++)
+        if (in_taken_time[last_id] < ring_sent_time[read_sent[s]] + ring_period_ns * (RING_NODE_DELAY * (s + 1) + RING_FRAME_BYTES))
+          fail("the reads did not land among the entries, so the race was not exercised");
+      x_final = quote_state[quote_key(own_series[0], own_slot)];
+      neighbour_value = quote_state[quote_key(own_series[0] + SLICES, own_slot)];
+      expect_quiet(300);
+      print_counts("quote reads checked");
+    endtask
+
+    // a write and a read to one node at every spacing, the read deferred behind the write's handshake
+    task ring_spacing();
+      localparam integer MAX_GAP = 8;
+      int write_word [ENGINE_HOPS];
+      int read_word [ENGINE_HOPS][2];
+      logic [1:0] table_id;
+      phase = "ring frame spacing";
+      extend_watchdog(400000.0);
+      for (int h = 0; h < ENGINE_HOPS; h++) begin
+        table_id = h == 0 ? TOP_TABLE_CLASS : SLICE_TABLE_QUOTE;
+        if (h == 0) begin
+          write_word[h] = free_address(0, TOP_TABLE_CLASS, CLASSES - 1);
+          read_word[h][0] = free_address(0, TOP_TABLE_CLASS, CLASSES - 1);
+          read_word[h][1] = free_address(0, TOP_TABLE_CLASS, CLASSES - 1);
+        end else begin
+          write_word[h] = free_quote_word(h - 1, 0);
+          read_word[h][0] = free_quote_word(h - 1, 0);
+          read_word[h][1] = free_quote_word(h - 1, 0);
+        end
+        void'(ring_write(h, table_id, write_word[h], stored_value(h, table_id, fresh_quote())));
+        void'(ring_write(h, table_id, read_word[h][0], stored_value(h, table_id, fresh_quote())));
+        void'(ring_write(h, table_id, read_word[h][1], stored_value(h, table_id, fresh_quote())));
+      end
+      wait_streams();
+      for (int gap = 1; gap <= MAX_GAP; gap++) begin
+        for (int h = 0; h < ENGINE_HOPS; h++) begin
+          table_id = h == 0 ? TOP_TABLE_CLASS : SLICE_TABLE_QUOTE;
+          for (int r = 0; r < 2; r++) begin
+            frame_t frame = ring_frame(h, 1'b1, table_id, write_word[h], stored_value(h, table_id, fresh_quote()));
+            table_value[table_key(h, table_id, write_word[h])] = frame_data(frame);
+            void'(send_frame(frame, r == 0 ? 1 : gap));
+            void'(expect_frame(ring_answer(frame, RESULT_DONE, frame_data(frame)), '1));
+            void'(ring_read(h, table_id, read_word[h][r]));
+          end
+        end
+        wait_streams();
+        print_counts($sformatf("reads %0d idle cycles behind writes checked", gap));
+      end
     endtask
 
     // a session state write while headers of the session flow
@@ -1729,6 +1811,7 @@ module tb_mqe;
         int read_start;
         string results = "";
         phase = $sformatf("reset_access aligned pass %0d", p);
+        extend_watchdog(20000.0);
         for (int h = 0; h < ENGINE_HOPS; h++) begin
           int t = aligned_target[h];
           train_new[t] = stored_value(train_hop[t], train_table[t], fresh_quote());
