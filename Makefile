@@ -6,6 +6,7 @@
 
 include flow/common/flow.mk
 include flow/mqe_top/top.mk
+include scripts/checks.mk
 
 SLICE_RESULTS = build/mqe_slice/results/asap7/mqe_slice/base
 SLICE_FLOW = $(call orfs,mqe_slice)
@@ -67,6 +68,7 @@ cases:
 
 # The test command of continuous integration
 test: test-model test-function test-flow
+	$(MAKE) --no-print-directory check-xcheck
 	@echo "test: every step passed"
 
 test-model:
