@@ -92,3 +92,28 @@ The plan was reviewed against the statement of work by working concrete cases th
      - medium
      - A new port, ``in_first``, marks header beats. Ingest discards beats without it while it expects a header.
      - ``reset_core``, ``malformed`` (beats before a header)
+
+Found in verification
+---------------------
+
+These faults were found by runs after the review, and each run stays in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A ring write to a top table took place at the edge that ends cycle 1, while a core reset at that same edge dropped its answer, so the frame answered error for a write that had happened.
+     - high
+     - The write is gated by the registered reset like its answer, so a ring access that answers error never takes place.
+     - ``reset_access`` (a core reset in each core cycle of three ring cycles around writes to all five nodes)
+   * - V2
+     - The protocol models showed that the core side's previous-request register and the ring side's acknowledge synchronizer must come out of reset at 1, that the acknowledge must stay up through a core reset until the request drops, and that output room must count every entry already issued.
+     - high
+     - Each rule is in the plan's ring crossing section and in the RTL.
+     - ``make model``; ``reset_access``, ``reset_core``, ``backpressure``
