@@ -29,7 +29,6 @@ module mqe_slice_output (
 /* verilator lint_on UNUSEDPARAM */
 
 localparam integer WORD_BITS = REP_TAG_BITS + REP_BITS;
-localparam integer FILL_BITS = $clog2(REP_BUFFER_DEPTH + 1);
 
 input clk;
 input rst_n;
@@ -55,7 +54,7 @@ output reg [REP_TAG_BITS-1:0] rep_tag;
 
 reg [REP_BUFFER_DEPTH-1:0] write_select;
 reg [REP_BUFFER_DEPTH-1:0] read_select;
-reg [FILL_BITS-1:0] fill;
+reg [REP_BUFFER_DEPTH-1:0] word_valid;
 wire [WORD_BITS-1:0] buffer_word [0:REP_BUFFER_DEPTH-1];
 reg [WORD_BITS-1:0] buffer_head;
 wire status_clk;
@@ -122,23 +121,23 @@ always @* begin
 end
 
 // Refill the skid register
-// rep_ready comes from a book shard across the top, so it arrives late. Every
-// next state is made for both of its values in advance, and rep_ready only
-// selects between them. The reservation comes back a cycle later, still in
-// time for the next issue cycle.
-wire buffer_empty = (fill == {FILL_BITS{1'b0}});
+// rep_ready comes from a book shard across the top, so it arrives late. It
+// only selects between next states made in advance, and it stays off the
+// clock gate's enable. The reservation comes back a cycle later, still in time
+// for the next issue cycle.
+wire buffer_empty = ~|(word_valid & read_select);
 wire load_if_ready = ~buffer_empty;
 wire load_if_waiting = ~buffer_empty & ~rep_valid;
 wire load = rep_ready ? load_if_ready : load_if_waiting;
-wire [FILL_BITS-1:0] fill_if_load = accepted ? fill : fill - 1'b1;
-wire [FILL_BITS-1:0] fill_if_hold = accepted ? fill + 1'b1 : fill;
 wire [REP_BUFFER_DEPTH-1:0] read_rotated = {read_select[REP_BUFFER_DEPTH-2:0], read_select[REP_BUFFER_DEPTH-1]};
+wire [REP_BUFFER_DEPTH-1:0] word_written = write_select & {REP_BUFFER_DEPTH{accepted}};
+wire [REP_BUFFER_DEPTH-1:0] word_kept_if_load = word_valid & ~read_select;
 
 always @(posedge clk) begin
     if (!rst_n) begin
         write_select <= {{(REP_BUFFER_DEPTH-1){1'b0}}, 1'b1};
         read_select <= {{(REP_BUFFER_DEPTH-1){1'b0}}, 1'b1};
-        fill <= {FILL_BITS{1'b0}};
+        word_valid <= {REP_BUFFER_DEPTH{1'b0}};
         rep_valid <= 1'b0;
         rep_released <= 1'b0;
     end else begin
@@ -147,20 +146,22 @@ always @(posedge clk) begin
             write_select <= {write_select[REP_BUFFER_DEPTH-2:0], write_select[REP_BUFFER_DEPTH-1]};
         end
         read_select <= load ? read_rotated : read_select;
-        fill <= load ? fill_if_load : fill_if_hold;
+        word_valid <= (load ? word_kept_if_load : word_valid) | word_written;
         rep_valid <= load | (rep_valid & ~rep_ready);
     end
 end
 
+// The gate opens whenever the buffer has a word, and rep_ready then decides
+// whether the register takes it or keeps its own.
 mqe_clock_gate u_gate_rep (
     .clk(clk),
-    .enable(load),
+    .enable(load_if_ready),
     .scan_en(scan_en),
     .gated_clk(rep_clk)
 );
 
 always @(posedge rep_clk) begin
-    {rep_tag, rep_data} <= buffer_head;
+    {rep_tag, rep_data} <= load ? buffer_head : {rep_tag, rep_data};
 end
 
 endmodule
