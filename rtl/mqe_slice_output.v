@@ -122,9 +122,8 @@ end
 
 // Refill the skid register
 // rep_ready comes from a book shard across the top, so it arrives late. It
-// only selects between next states made in advance, and it stays off the
-// clock gate's enable. The reservation comes back a cycle later, still in time
-// for the next issue cycle.
+// only selects between next states made in advance. The reservation comes
+// back a cycle later, still in time for the next issue cycle.
 wire buffer_empty = ~|(word_valid & read_select);
 wire load_if_ready = ~buffer_empty;
 wire load_if_waiting = ~buffer_empty & ~rep_valid;
@@ -151,17 +150,17 @@ always @(posedge clk) begin
     end
 end
 
-// The gate opens whenever the buffer has a word, and rep_ready then decides
-// whether the register takes it or keeps its own.
+// Load the skid register through its clock gate, so that rep_ready reaches
+// one gate enable rather than a select on every bit.
 mqe_clock_gate u_gate_rep (
     .clk(clk),
-    .enable(load_if_ready),
+    .enable(load),
     .scan_en(scan_en),
     .gated_clk(rep_clk)
 );
 
 always @(posedge rep_clk) begin
-    {rep_tag, rep_data} <= load ? buffer_head : {rep_tag, rep_data};
+    {rep_tag, rep_data} <= buffer_head;
 end
 
 endmodule
