@@ -10,13 +10,14 @@ include scripts/checks.mk
 
 SLICE_RESULTS = build/mqe_slice/results/asap7/mqe_slice/base
 SLICE_FLOW = $(call orfs,mqe_slice)
+SLICE_RTL = $(filter-out rtl/mqe_top%,$(wildcard rtl/*.v)) $(wildcard rtl/*.vh)
 SLICE_SCRIPTS = flow/common/setup.tcl flow/common/helpers.tcl flow/mqe_slice/setup.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views
 .PHONY: slice-check slice-clean
 
 slice-synth:
-	$(call restart,$(SLICE_RESULTS)/1_2_yosys.v,$(wildcard rtl/*.v rtl/*.vh) constraints/mqe_common.sdc $(wildcard constraints/mqe_slice*.sdc) flow/mqe_slice/config.mk flow/common/flow.mk)
+	$(call restart,$(SLICE_RESULTS)/1_2_yosys.v,$(SLICE_RTL) constraints/mqe_common.sdc $(wildcard constraints/mqe_slice*.sdc) flow/mqe_slice/config.mk flow/common/flow.mk)
 	$(SLICE_FLOW) synth
 
 slice-floorplan: slice-synth
@@ -35,11 +36,40 @@ slice-cts: slice-place
 	$(call restart,$(SLICE_RESULTS)/4_1_cts.odb,$(SLICE_RESULTS)/3_place.odb $(SLICE_SCRIPTS) flow/mqe_slice/clock.tcl flow/mqe_slice/clock_repair.tcl)
 	$(SLICE_FLOW) cts
 
-slice-route: slice-cts
+slice-grt: slice-cts
+	$(call restart,$(SLICE_RESULTS)/5_1_grt.odb,$(SLICE_RESULTS)/4_1_cts.odb flow/mqe_slice/config.mk)
+	$(SLICE_FLOW) grt
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=5_grt_image \
+		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_slice/grt.png
+
+# The ECO stage runs between detailed routing and fill (flow/mqe_slice/eco.tcl).
+slice-route: slice-grt
+	$(call restart,$(SLICE_RESULTS)/5_2_route.odb,$(SLICE_RESULTS)/5_1_grt.odb)
+	$(call restart,$(SLICE_RESULTS)/5_3_fillcell.odb,$(SLICE_RESULTS)/5_2_route.odb flow/mqe_slice/eco.tcl)
 	$(SLICE_FLOW) route
 
 slice-final: slice-route
+	$(call restart,$(SLICE_RESULTS)/6_1_fill.odb,$(SLICE_RESULTS)/5_route.odb)
 	$(SLICE_FLOW) finish
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_image \
+		MQE_IMAGE_DB=6_final.odb MQE_IMAGE=$(CURDIR)/build/mqe_slice/final.png
+
+# Write the slice's abstract and one timing view a corner for the top, each corner in a
+# session of its own
+SLICE_VIEWS = build/mqe_slice/views
+SLICE_VIEW_CORNERS = slow typical fast
+
+slice-views: slice-final
+	$(call restart,$(SLICE_VIEWS)/mqe_slice_fast.lib,$(SLICE_RESULTS)/6_final.odb flow/mqe_slice/views.tcl \
+		constraints/mqe_common.sdc constraints/mqe_slice.sdc constraints/mqe_slice_views.sdc)
+	@if [ ! -e $(SLICE_VIEWS)/mqe_slice_fast.lib ]; then \
+		rm -f $(SLICE_VIEWS)/mqe_slice*.lib $(SLICE_VIEWS)/mqe_slice.lef; \
+		for corner in $(SLICE_VIEW_CORNERS); do \
+			$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+				CORNERS=$$corner MQE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) \
+				MQE_VIEWS_SDC=$(CURDIR)/constraints/mqe_slice_views.sdc || exit 1; \
+		done; \
+	fi
 
 # Hold the placed slice to its floorplan and scan targets. CHECK_DB names another database.
 slice-check:
@@ -79,8 +109,8 @@ test-model:
 
 test-function:
 	signoff lock
-	signoff run signoff/mqe_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/ci/mqe_top
-	signoff run signoff/mqe_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/ci/mqe_slice
+	signoff run signoff/mqe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/ci/mqe_top
+	signoff run signoff/mqe_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/ci/mqe_slice
 
 # Stop on a constraint that matches nothing, an unconstrained endpoint, an illegal
 # placement or a loose supply pin in the placed slice
@@ -95,3 +125,17 @@ test-flow: slice-place
 	$(MAKE) --no-print-directory slice-gate
 	$(MAKE) --no-print-directory slice-check
 	signoff run signoff/mqe_slice.toml --early $(SLICE_PLACED) -j $(SIGNOFF_THREADS) --out build/ci/mqe_slice.early
+	$(MAKE) --no-print-directory top-synth
+	signoff run signoff/mqe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_THREADS) --out build/ci/mqe_top.early
+
+# ---------------------------------------------------------------------------
+# Sign-off of both levels, from a clean checkout to GDS
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory slice-views
+	signoff run signoff/mqe_slice.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory top-final
+	signoff run signoff/mqe_top.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory checks

@@ -25,8 +25,12 @@ if {![info exists ::env(MQE_SCAN_FREE)]} {
 }
 
 # Drive the inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# A block's timing view is written without drivers, because write_timing_model would
+# count the clock driver into every arc and the top's own cells drive the pins.
+if {![info exists block_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 
 # Bound the crossings
 # ring_clk and core_clk are asynchronous. Each path between them ends in a two-flop

@@ -72,3 +72,19 @@ set_input_delay {*}[at_mean_arrival ring_clk] -max $ring_scan_budget [get_ports 
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports $ring_scan_in]
 set_output_delay {*}[at_mean_arrival ring_clk] -max $ring_scan_budget [get_ports $ring_scan_out]
 set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports $ring_scan_out]
+
+# Time the scan enable in the flow
+# A flow run leaves scan_en free (MQE_SCAN_FREE in the common constraints). Without a delay
+# every SE pin is an unconstrained endpoint and its buffer tree goes untimed. The tester
+# moves scan_en once a pattern, far from any clock edge, so it gets one fixed arrival, the
+# scan ports' share, and no hold buffers.
+if {[info exists ::env(MQE_SCAN_FREE)]} {
+    set_input_delay {*}[at_mean_arrival core_clk] -max $core_scan_budget [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min $core_scan_budget [get_ports scan_en]
+
+    # The slices time scan_en from their own pins, and the ring_clk flops take it across
+    # the crossing bound. Every mode of sign-off holds scan_en by case analysis, so these
+    # paths are left out of the flow.
+    set_false_path -to [get_pins u_slice*/scan_en]
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+}

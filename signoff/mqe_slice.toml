@@ -126,3 +126,26 @@ input_ns = [-0.017, 4.5]
 output_ns = [-0.051, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+# Ring node crossings: a four-phase handshake between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_request", "u_ring_node.u_access.active", "u_ring_node.u_access.done"]
+reason = "request, active and done of the ring access handshake, each through a two-flop mqe_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n_q", "ring_rst_n_q"]
+modes = ["func"]
+reason = "each domain's registered reset reaches the other only through a two-flop mqe_sync, so that each side sees the other in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_write", "u_ring_node.hold_table", "u_ring_node.hold_address", "u_ring_node.hold_data"]
+reason = "ring-side command registers without reset, held from before the request rises until done is seen; the core side uses them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_access.response_error", "u_ring_node.u_access.response_data"]
+to = ["u_ring_node.result_error", "u_ring_node.result_data"]
+reason = "core-side answer registers without reset, loaded before done rises and held until the ring side drops its request; the ring side loads them only once the synchronized done is seen"

@@ -16,7 +16,14 @@ proc picture {} {
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::fit
-    save_image -resolution 0.1 $::env(MQE_IMAGE)
+    save_image -resolution $::mqe_image_resolution $::env(MQE_IMAGE)
+}
+
+# Choose the scale
+# MQE_IMAGE_RESOLUTION gives um per pixel, for a picture small enough to commit.
+set ::mqe_image_resolution 0.1
+if {[info exists ::env(MQE_IMAGE_RESOLUTION)]} {
+    set ::mqe_image_resolution $::env(MQE_IMAGE_RESOLUTION)
 }
 
 # The picture needs the GUI's renderer, which runs offscreen here

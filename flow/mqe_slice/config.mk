@@ -17,11 +17,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_
 
 # Corners
 # Synthesis maps at the slow corner. Repair sees slow and fast, and the SRAMs' typical
-# views stand in both.
+# views stand in both. The typical set serves only the timing views for the top.
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The flow times the functional SDC with scan_en free, so that shift paths get hold repair.
 export MQE_SCAN_FREE = 1
@@ -61,7 +62,14 @@ export POST_GLOBAL_PLACE_TCL = $(MQE_ROOT)/flow/common/scan_stitch.tcl
 # exists, from the constraints read again. SDC_FILE is unset by then, hence MQE_SDC. Hold
 # is repaired to 10 ps, because a block's hold reads 4 to 6 ps worse in flat timing.
 export SKIP_CTS_REPAIR_TIMING = 1
+# BUFx12 alone gives the shallowest tree over the slice. The stock choice, BUFx24, put
+# 293 ps between the clock pin and the flops.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(MQE_ROOT)/flow/mqe_slice/clock.tcl
 export POST_CTS_TCL = $(MQE_ROOT)/flow/mqe_slice/clock_repair.tcl
 export MQE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# The ECO stage repairs what the extracted parasitics show, between detailed routing and fill.
+export PRE_FILLCELL_TCL = $(MQE_ROOT)/flow/mqe_slice/eco.tcl

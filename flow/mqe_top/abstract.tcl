@@ -13,6 +13,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(SLICE_STAGE).odb
 puts "mqe: slice views from $::env(SLICE_STAGE).odb at the $view_corner corner"
 
+# Propagate the slice's own tree
+# From the clock tree stage on, every arc counts the slice's tree from its clock pin, and
+# the port budgets count from its registers' mean arrival.
+if {![string match 3_* $::env(SLICE_STAGE)]} {
+    set ::clock_tree_built 1
+}
+
 # Read the constraints without driving cells
 # write_timing_model counts a clock port's driving cell into every arc, which the top's
 # own tree already provides.
@@ -27,6 +34,7 @@ rename ::mqe_set_driving_cell set_driving_cell
 set_clock_latency -source 0 [all_clocks]
 unset_timing_derate
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Write the views

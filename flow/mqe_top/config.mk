@@ -63,4 +63,17 @@ export POST_GLOBAL_PLACE_TCL = $(MQE_ROOT)/flow/common/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(MQE_ROOT)/flow/mqe_top/release.tcl
 
 # Clock tree
+# clock.tcl takes the slices and SRAMs off core_clk, so that the tree builder makes the
+# register tree alone. clock_tree.tcl then lays the trunk and the SRAM branches, and
+# repairs timing from the constraints read again, since port budgets count from the tree's
+# mean arrival. SDC_FILE is unset by then, hence MQE_SDC.
 export PRE_CTS_TCL = $(MQE_ROOT)/flow/mqe_top/clock.tcl
+export POST_CTS_TCL = $(MQE_ROOT)/flow/mqe_top/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Paths into the slices are timed against their Liberty views, which read hold up to
+# 6 ps better than flat timing, so hold is repaired to 15 ps.
+export HOLD_SLACK_MARGIN = 15
+
+# Final
+export USE_FILL = 1

@@ -34,8 +34,12 @@ SLICE_VIEW_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top-abstract: $(TOP_VIEWS)/mqe_slice_fast.lib
 
 # Write one corner a session, the fast one last
+# The top's flow reads the slow and fast views. Sign-off also times the typical corner,
+# which the slice's settings leave out, so its libraries are named here.
 $(TOP_VIEWS)/mqe_slice_fast.lib: $(SLICE_DB) flow/mqe_top/abstract.tcl
 	rm -f $(TOP_VIEWS)/mqe_slice*
+	$(SLICE_VIEW_FLOW) CORNERS=typical RUN_LOG_NAME_STEM=typical \
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 	$(SLICE_VIEW_FLOW) CORNERS=slow RUN_LOG_NAME_STEM=slow
 	$(SLICE_VIEW_FLOW) CORNERS=fast RUN_LOG_NAME_STEM=fast
 
@@ -61,6 +65,26 @@ top-place: top-floorplan
 		MQE_REPORT_DB=3_place.odb MQE_REPORT=$(CURDIR)/build/mqe_top/place_timing.rpt
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=3_place_image \
 		MQE_IMAGE_DB=3_place.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/place.png
+
+.PHONY: top-cts top-grt top-route top-final
+
+top-cts: top-place
+	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS) \
+		flow/mqe_top/clock.tcl flow/mqe_top/clock_tree.tcl)
+	$(TOP_FLOW) cts
+
+top-grt: top-cts
+	$(TOP_FLOW) grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=5_grt_image \
+		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/grt.png
+
+top-route: top-grt
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_image \
+		MQE_IMAGE_DB=6_final.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/final.png
 
 # Hold the placed top to its floorplan targets. CHECK_DB names another database.
 top-check:

@@ -1,0 +1,51 @@
+# Cloquet-MQE top level bump sites
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+# Load the grid
+read_db $::env(MQE_BUMP_DB)
+set block [::mqe::block]
+
+# Collect the M9 straps of each supply
+foreach net_name {VDD VSS} {
+    set straps($net_name) {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps($net_name) [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set straps($net_name) [lsort -integer -index 0 $straps($net_name)]
+}
+if {![llength $straps(VDD)] || [llength $straps(VDD)] != [llength $straps(VSS)]} {
+    error "expected pairs of M9 straps, found [llength $straps(VDD)] VDD and [llength $straps(VSS)] VSS"
+}
+
+# Lay the bumps on every second strap pair
+# Bumps stand on a square grid of two strap pitches, VDD and VSS alternating like a
+# checkerboard, so that each supply has a bump every two pitches along both diagonals.
+# A bump feeds its strap at three points across a 16 um pad, 6 um apart.
+set strap_pitch [expr {[lindex $straps(VDD) 1 0] - [lindex $straps(VDD) 0 0]}]
+set pitch [expr {2 * $strap_pitch}]
+set height [[$block getDieArea] yMax]
+set sites {VDD {} VSS {}}
+set count {VDD 0 VSS 0}
+for {set column 0} {2 * $column < [llength $straps(VDD)]} {incr column} {
+    for {set row 0} {$pitch / 2 + $row * $pitch < $height} {incr row} {
+        set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        lassign [lindex $straps($net_name) [expr {2 * $column}]] x low high
+        set y [expr {$pitch / 2 + $row * $pitch}]
+        if {$y - [::mqe::dbu 6.0] < $low || $y + [::mqe::dbu 6.0] > $high} continue
+        foreach offset {-6.0 0.0 6.0} {
+            dict lappend sites $net_name [format {["M9", %.3f, %.3f]} [::mqe::microns $x] [expr {[::mqe::microns $y] + $offset}]]
+        }
+        dict incr count $net_name
+    }
+}
+::mqe::log [format "bump pitch %.3f um, %d VDD and %d VSS bumps" [::mqe::microns $pitch] [dict get $count VDD] [dict get $count VSS]]
+
+# Print the sign-off sources
+foreach net_name {VDD VSS} {
+    puts "sources.$net_name = \[[join [dict get $sites $net_name] {, }]\]"
+}

@@ -1,0 +1,335 @@
+# Cloquet-MQE top level clock trunk and SRAM branches
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+set block [::mqe::block]
+set db [ord::get_db]
+
+# Read the channel from the slices
+# u_slice1 ends at the channel's south edge and u_slice0 starts at its north edge, which
+# is also the notch's south edge.
+set slice_height [[[$block findInst u_slice1] getBBox] yMax]
+set step_y [[[$block findInst u_slice0] getBBox] yMin]
+set notch_y $step_y
+set middle_y [expr {($slice_height + $step_y) / 2}]
+set row [[[lindex [$block getRows] 0] getSite] getHeight]
+set detached $::mqe::detached_clocks
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock budget at the slow corner, as late arrivals from the core_clk port in ps
+set trunk_latency 250.0
+set flop_latency 510.0
+set sram_lead 45.0
+
+# Chain buffers
+# Chains use the tree's LVT buffers. Trimming swaps one stage at a time among the sizes.
+set ::mqe::chain_master BUFx4_ASAP7_75t_L
+set ::mqe::chain_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12}
+set ::mqe::chain_flavour _ASAP7_75t_L
+
+# Late arrival at a pin, which is the slow corner's
+proc ::mqe::arrival {pin_name} {
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "no clock arrival at $pin_name"
+    }
+    return $arrival
+}
+
+# Late arrivals at the top's core_clk flops
+set ::mqe::clock_flops {}
+foreach flop [::mqe::flops] {
+    if {[::mqe::flop_clock $flop] eq "core_clk"} {
+        lappend ::mqe::clock_flops [get_pins [$flop getName]/CLK]
+    }
+}
+proc ::mqe::flop_arrivals {} {
+    return [lmap pin $::mqe::clock_flops {get_property $pin arrival_max_rise}]
+}
+
+proc ::mqe::mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Lay a chain of buffers from a net to its sinks
+# The stages stand evenly from one point to the other, and the last drives the sinks.
+proc ::mqe::build_chain {name driver sinks from to count} {
+    set block [::mqe::block]
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set net $driver
+    set stages {}
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set fraction [expr {$count == 1 ? 1.0 : double($stage) / ($count - 1)}]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::mqe::chain_master] ${name}_$stage]
+        $inst setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+        $inst setPlacementStatus PLACED
+        [::mqe::pin $inst A] connect $net
+        set net [odb::dbNet_create $block ${name}_net_$stage]
+        $net setSigType CLOCK
+        [::mqe::pin $inst Y] connect $net
+        lappend stages $inst
+    }
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+    }
+    return $stages
+}
+
+proc ::mqe::remove_chain {stages} {
+    set nets {}
+    foreach inst $stages {
+        lappend nets [[::mqe::pin $inst Y] getNet]
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# Build a chain to its target arrival
+# The stage count comes from the delay per stage of the last try. Then the last three
+# stages are resized, one at a time from the end, until the chain is within a picosecond.
+# measure is a command that returns the arrival that the target is for.
+proc ::mqe::tune_chain {name driver sinks from to target measure} {
+    set count 4
+    set tried {}
+    while {1} {
+        set stages [::mqe::build_chain $name $driver $sinks $from $to $count]
+        estimate_parasitics -placement
+        set driver_arrival [::mqe::arrival ${name}_0/A]
+        set value [{*}$measure]
+        dict set tried $count $value
+        set per_stage [expr {max(5.0, ($value - $driver_arrival) / $count)}]
+        set next [expr {max(1, $count + round(($target - $value) / $per_stage))}]
+        if {$next == $count || [dict exists $tried $next]} break
+        ::mqe::remove_chain $stages
+        set count $next
+    }
+
+    set error [expr {$value - $target}]
+    set last [expr {max(0, $count - 3)}]
+    for {set stage [expr {$count - 1}]} {$stage >= $last && abs($error) > 1.0} {incr stage -1} {
+        set inst [lindex $stages $stage]
+        set best [list $error [[$inst getMaster] getName]]
+        foreach size $::mqe::chain_sizes {
+            $inst swapMaster [[ord::get_db] findMaster $size$::mqe::chain_flavour]
+            estimate_parasitics -placement
+            set trial [expr {[{*}$measure] - $target}]
+            if {abs($trial) < abs([lindex $best 0])} {
+                set best [list $trial $size$::mqe::chain_flavour]
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        set error [lindex $best 0]
+    }
+    estimate_parasitics -placement
+    ::mqe::log [format "%s: %d stages, %.1f ps against %.1f" $name $count [{*}$measure] $target]
+    return $stages
+}
+
+# Find the register tree's roots
+# The tree builder drives its root buffers straight from the port, one for the clock gates
+# and one for the flops that no gate serves. Each root's flops are found by tracing their
+# clock pins back to it.
+set port_net [[$block findBTerm core_clk] getNet]
+set roots [::mqe::loads $port_net]
+if {![llength $roots]} {
+    error "core_clk drives no tree"
+}
+set root_names [lmap iterm $roots {[$iterm getInst] getName}]
+set groups [dict create]
+foreach pin $::mqe::clock_flops {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set source [::mqe::driver $net]
+        if {$source eq "NULL" || [::mqe::is_bterm $source]} break
+        set inst [$source getInst]
+        if {[$inst getName] in $root_names} {
+            dict lappend groups [$inst getName] $pin
+            break
+        }
+        set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? [::mqe::pin $inst CLK] : [lindex [::mqe::signal_iterms $inst input] 0]}]
+        set net [$input getNet]
+    }
+}
+proc ::mqe::group_mean {pins} {
+    return [::mqe::mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+foreach iterm $roots {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $groups $name]} {
+        error "no flops found behind the tree root $name"
+    }
+    set pins [dict get $groups $name]
+    set root_pin($name) $name/[[$iterm getMTerm] getName]
+    set tree_delay($name) [expr {[::mqe::group_mean $pins] - [::mqe::arrival $root_pin($name)]}]
+    ::mqe::log [format "tree root %s: %d flops, %.1f ps past it" $name [llength $pins] $tree_delay($name)]
+}
+
+# Buffer the port
+# One buffer at the inner corner takes the port's load, so that every chain behind it sees
+# a fixed driver. The tree's roots move behind it first, because their long wire on the
+# port would slow every chain tuned before them.
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set corner_x [expr {[$port_box xMin] - [::mqe::dbu 2.0]}]
+set corner_y [expr {$notch_y - [::mqe::dbu 2.0]}]
+set root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] core_clk_root]
+$root setLocation $corner_x $corner_y
+$root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block core_clk_root_net]
+$root_net setSigType CLOCK
+[::mqe::pin $root A] connect $port_net
+[::mqe::pin $root Y] connect $root_net
+foreach iterm $roots {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+
+# Delay the register trees
+# A chain from the corner to each root brings its flops to their latency. A tree's own
+# delay shifts a little with the slew at its root, so the chain is built again against the
+# measured average of its flops until that is within 2 ps.
+set stem_net ""
+set largest 0
+foreach iterm $roots {
+    set name [[$iterm getInst] getName]
+    set pins [dict get $groups $name]
+    set box [[$iterm getInst] getBBox]
+    set target [expr {$flop_latency - $tree_delay($name)}]
+    for {set round 0} {$round < 3} {incr round} {
+        set stem [::mqe::tune_chain ${name}_stem $root_net [list $iterm] [list $corner_x $corner_y] \
+            [list [$box xMin] [$box yMin]] $target [list ::mqe::arrival $root_pin($name)]]
+        set mean [::mqe::group_mean $pins]
+        ::mqe::log [format "flops behind %s at %.1f ps on average" $name $mean]
+        if {abs($mean - $flop_latency) <= 2.0 || $round == 2} break
+        set target [expr {$target + $flop_latency - $mean}]
+        ::mqe::remove_chain $stem
+    }
+    if {[llength $pins] > $largest} {
+        set largest [llength $pins]
+        set stem_net [[::mqe::pin [lindex $stem end] Y] getNet]
+        set root_at [list [$box xMin] [$box yMin]]
+    }
+}
+
+# Bring in the far leaves
+# The tree builder leaves the boundary registers at the far ends of the channel up to 60 ps
+# late. A leaf buffer whose flops average more than 12 ps past the latency is driven
+# instead by a chain of its own from the corner, tuned to their average.
+set leaves [dict create]
+foreach pin $::mqe::clock_flops {
+    set driver [::mqe::driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "NULL" || [::mqe::is_bterm $driver] || ![::mqe::is_repeater [$driver getInst]]} continue
+    dict lappend leaves [[$driver getInst] getName] $pin
+}
+proc ::mqe::behind_gate {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set source [::mqe::driver [[lindex [::mqe::signal_iterms $inst input] 0] getNet]]
+        if {$source eq "NULL" || [::mqe::is_bterm $source]} {
+            return 0
+        }
+        set inst [$source getInst]
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set moved 0
+dict for {leaf pins} $leaves {
+    set inst [$block findInst $leaf]
+    if {$leaf in $root_names || [::mqe::behind_gate $inst] || [::mqe::group_mean $pins] <= $flop_latency + 12.0} continue
+    set input [lindex [::mqe::signal_iterms $inst input] 0]
+    set old_net [$input getNet]
+    set box [$inst getBBox]
+    ::mqe::tune_chain [string map {. _ [ _ ] _} $leaf]_feed $root_net [list $input] [list $corner_x $middle_y] \
+        [list [$box xMin] [$box yMin]] $flop_latency [list ::mqe::group_mean $pins]
+    incr moved
+
+    # Remove tree buffers that drive nothing now
+    while {![llength [::mqe::loads $old_net]]} {
+        set source [::mqe::driver $old_net]
+        if {$source eq "NULL" || [::mqe::is_bterm $source] || ![::mqe::is_repeater [$source getInst]]} break
+        set next [[lindex [::mqe::signal_iterms [$source getInst] input] 0] getNet]
+        odb::dbInst_destroy [$source getInst]
+        odb::dbNet_destroy $old_net
+        set old_net $next
+    }
+}
+::mqe::log "$moved far leaves fed from the corner"
+
+# Branch the SRAMs off the stem
+# Each SRAM clock pin gets a chain from the root of the larger tree to the logic in front
+# of its pin, past the 1.08 um halo, to arrive ahead of the flops by the lead.
+set sram_target [expr {[::mqe::mean [::mqe::flop_arrivals]] - $sram_lead}]
+set gap [::mqe::dbu 2.2]
+foreach entry $detached {
+    lassign $entry inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {[[$inst getMaster] getName] eq $::mqe::slice_master} continue
+    set pin [::mqe::pin $inst $pin_name]
+    set box [$pin getBBox]
+    set macro_box [$inst getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set pin_x [expr {[$macro_box xMin] - $gap - [::mqe::dbu 1.0]}]
+    } else {
+        set pin_x [expr {[$macro_box xMax] + $gap}]
+    }
+    ::mqe::tune_chain [string map {. _} $inst_name]_clock $stem_net [list $pin] $root_at [list $pin_x $pin_y] \
+        $sram_target [list ::mqe::arrival $inst_name/$pin_name]
+}
+
+# Lay the trunk
+# Each slice clock pin gets a chain of its own along the channel, from the corner to the
+# row beside the pin. The trunk comes last, so that it is tuned with every other chain
+# already loading the corner buffer.
+foreach entry $detached {
+    lassign $entry inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {[[$inst getMaster] getName] ne $::mqe::slice_master} continue
+    set pin [::mqe::pin $inst $pin_name]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {[$box yMin] > $middle_y ? $step_y - $row : $slice_height}]
+    ::mqe::tune_chain ${inst_name}_trunk $root_net [list $pin] [list $corner_x $middle_y] [list $pin_x $pin_y] \
+        $trunk_latency [list ::mqe::arrival $inst_name/$pin_name]
+}
+
+# Keep the chains as built
+# Repair leaves clock nets alone, and the chains are marked so that nothing resizes them.
+foreach inst [$block getInsts] {
+    if {[regexp {^(core_clk_root|.*_(stem|trunk|clock|feed)_[0-9]+)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Report the clock after legalization
+set flops [::mqe::flop_arrivals]
+::mqe::log [format "top flops: %d from %.1f to %.1f ps, %.1f on average" [llength $flops] \
+    [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] [::mqe::mean $flops]]
+foreach entry $detached {
+    ::mqe::log [format "%s/%s at %.1f ps" {*}$entry [::mqe::arrival [join $entry /]]]
+}
+
+# Reread the constraints
+# Port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(MQE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair and legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
