@@ -16,9 +16,10 @@ slice, SRAM taps         clock tree        --           --          --          
 slice, gate branches     clock tree        --           --          --           --         --      --            ``slice_branches.rst``
 slice, hold delay cells  clock tree        --           --          -6.6 ps      --         --      --            ``slice_hold_cells.rst``
 slice, routed            detailed route    -60.2        -60.2       --           0          0       --            ``slice_rep_ready.rst``
+top, clock tree          clock tree        -84.5        -146.0      +14.8 ps     --         --      3,111 um2     (``build/mqe_top/cts_timing.rpt``)
 ======================== ================= ============ =========== ============ ========== ======= ============= =========================
 
-The first three rows come from each level's placement report (``build/LEVEL/place_timing.rpt``, written by ``make slice-place`` and ``make top-place``). The routed slice's figures come from the route stage's own log: global routing ended with no overflow on any layer (M3 the fullest at 32.3%), detailed routing with 0 violations, and the fill stage's timing repair stopped on the one setup endpoint left, ``u_output.u_gate_rep`` (the clock gate enable that ``rep_ready`` reaches), at -60.2 ps. The top's clock tree was still being built when these figures were taken, and neither level has been through a whole sign-off run.
+The first three rows come from each level's placement report (``build/LEVEL/place_timing.rpt``, written by ``make slice-place`` and ``make top-place``). The routed slice's figures come from the route stage's own log: global routing ended with no overflow on any layer (M3 the fullest at 32.3%), detailed routing with 0 violations, and the fill stage's timing repair stopped on the one setup endpoint left, ``u_output.u_gate_rep`` (the clock gate enable that ``rep_ready`` reaches), at -60.2 ps. The top's clock tree, with placement parasitics, left three setup endpoints, all on the replacement ready inputs (rep2_ready -84.5 ps, rep3_ready -61.4 ps, rep1_ready -0.0 ps), met hold at the fast corner with 1,682 hold buffers (3.9% of cell area), and was in global routing when these figures were taken. Neither level has been through a whole sign-off run.
 
 The slice's global-route picture:
 

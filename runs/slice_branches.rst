@@ -31,5 +31,3 @@ fast corner spread                    22.3 ps          13.3 ps          13.2 ps
 
 What remains is mostly the free flops, 10 ps early, and the spread inside the branches,
 up to 9 ps.
-
-.. image:: slice_branches.png

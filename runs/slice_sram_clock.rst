@@ -34,5 +34,3 @@ The first column gives late arrivals from the flow's log, the others the mean of
 and late, as sign-off measures them. The target lead is 42 ps at this stage, because
 routing moved the flops about 5 ps more than the SRAMs in the global-route trial. The
 routed figures are in ``slice_route.rst``.
-
-.. image:: slice_sram_clock.png

@@ -4,7 +4,7 @@ Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an 
 
 ![The top level after placement: the L outline with the MAC's notch at the northeast, the four slices, and the top logic with its three SRAMs between u_slice0 and the notch](runs/mqe_top_place.png)
 
-The design is **not signed off**. Neither level has been through a whole `signoff run`; the slice is routed, and the top's clock tree was being built when this table was written. The table gives the state of every target, from the runs named in its last column on the commit that carries this README; `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss.
+The design is **not signed off**. Neither level has been through a whole `signoff run`; the slice is routed, and the top was in global routing when this table was written. The one timing problem left at both levels is the replacement ready input of the two slices farthest from the south edge, whose 500 ps port budget leaves too little for 171 um of channel and the slice's own path. The table gives the state of every target, from the runs named in its last column on the commit that carries this README; `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss.
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
@@ -20,7 +20,8 @@ The design is **not signed off**. Neither level has been through a whole `signof
 | slice cells | plan 28,000 | 16,658 synthesized, 17,267 placed | estimate missed, reported | `make slice-place` |
 | top cells (own logic) | plan 18,000 | 17,057 synthesized, 18,345 placed | near the plan | `make top-place` |
 | slice setup at SS | no negative slack | routed: -60.2 ps at the rep_ready gate enable | open | slice route stage |
-| top setup at SS | no negative slack | placed: -77.1 ps on rep2_ready and rep3_ready | open | `make top-place` |
+| top setup at SS | no negative slack | after the clock tree: -84.5 ps on rep2_ready, -61.4 ps on rep3_ready, all else met | open | top clock tree stage |
+| top hold at FF | no negative slack | +14.8 ps after the clock tree, 1,682 hold buffers (3.9% of cell area) | met so far | top clock tree stage |
 | slice routing | no overflow, no DRC | 0 overflow, 0 detailed-route violations | met so far | slice route stage |
 | hold buffers | under 10% of cell area | slice 2.8% after the tree | met so far | `runs/slice_hold_cells.rst` |
 | SLVT share | at most 32% | slice 10.8%, top 3.1%, flat 9.2% (placed) | met so far | `make check-vt-share` |
