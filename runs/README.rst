@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Setup figures are at the slow corner with the functional constraints, hold at the fast corner. A dash means the stage did not produce that figure. The records beside this file give the tool's own lines, the diagnosis, the fix and the figures before and after.
+Each row is one flow run that decided something. Setup figures are at the slow corner with the functional constraints, hold at the fast corner. A dash means the stage did not produce that figure. The slice's clock tree and global-route rows are the flow's own view (``scan_en`` free) with that stage's estimated parasitics, the routed rows use OpenRCX extraction, and the sign-off rows are the command's own. From ``slice, scan by driver`` on, the slice's ``rep_`` ports carry the 680 ps budget, and the rows before ``slice, routed`` precede an RTL change in the ring node (3,906 flops). The records beside this file give the tool's own lines, the diagnosis, the fix and the figures before and after.
 
 ======================== ================= ============ =========== ============ ========== ======= ============= =========================
 run                      stage reached     WNS (ps)     TNS (ps)    worst hold   overflow   DRC     cell area     record
@@ -9,17 +9,25 @@ run                      stage reached     WNS (ps)     TNS (ps)    worst hold  
 slice, first placement   placed            0            0           -46.5 ps     --         --      2,815 um2     (placement, ideal clocks)
 top, first placement     placed            -112.9       -258.5      +0.8 ps      --         --      2,786 um2     ``rep_ready`` budget
 top, new slice views     placed            -77.1        -151.8      -14.4 ps     --         --      2,783 um2     ``rep_ready`` path
-slice, stock tree        clock tree        --           --          -67.0 ps     --         --      --            ``slice_cts_tree.rst``
-slice, BUFx12 tree       clock tree        --           --          --           --         --      --            ``slice_cts_tree.rst``
-slice, scan by driver    clock tree        --           --          -78.6 ps     --         --      --            ``slice_scan_order.rst``
-slice, SRAM taps         clock tree        --           --          --           --         --      --            ``slice_sram_clock.rst``
-slice, gate branches     clock tree        --           --          --           --         --      --            ``slice_branches.rst``
-slice, hold delay cells  clock tree        --           --          -6.6 ps      --         --      --            ``slice_hold_cells.rst``
-slice, routed            detailed route    -60.2        -60.2       --           0          0       --            ``slice_rep_ready.rst``
+slice, stock tree        clock tree        +72.9        0           -86.9 ps     --         --      3,040 um2     ``slice_cts_tree.rst``
+slice, BUFx12 tree       clock tree        +112.5       0           -82.0 ps     --         --      2,968 um2     ``slice_cts_tree.rst``
+slice, scan by driver    clock tree        -153.0       -850.1      -101.3 ps    --         --      2,969 um2     ``slice_scan_order.rst``
+slice, SRAM taps         clock tree        -88.4        -205.1      -30.7 ps     --         --      3,020 um2     ``slice_sram_clock.rst``
+slice, all HB cells      clock tree        -90.0        -145.4      -11.5 ps     --         --      3,001 um2     ``slice_hold_cells.rst``
+slice, HB1xp67 only      clock tree        -88.5        -241.4      -6.6 ps      --         --      3,047 um2     ``slice_hold_cells.rst``
+slice, first global rt.  global route      -93.2        -305.1      -4.2 ps      0          --      3,050 um2     ``slice_route.rst``
+slice, gate branches     clock tree        -92.5        -437.0      +6.2 ps      --         --      3,053 um2     ``slice_branches.rst``
+slice, gate at a leaf    clock tree trial  -37.4        --          --           --         --      --            ``slice_rep_ready.rst``
+slice, routed            detailed route    -62.9        --          -23.3 ps     0          0       3,074 um2     ``slice_route.rst``
+slice, ECO in two rounds final (GDS)       -62.9        --          -4.7 ps      0          0       3,082 um2     ``slice_route.rst``
+slice, first sign-off    sign-off          -98.5        -285.7      +2.7 ps      0          8,561   3,082 um2     ``slice_signoff.rst``
+slice, rebuilt, routed   detailed route    -42.4        --          -26.3 ps     0          0       --            ``slice_route.rst``
+slice, second sign-off   sign-off          -77.9        -244.5      +3.4 ps      0          0       3,078 um2     ``slice_signoff.rst``
+slice, third sign-off    sign-off          -78.7        -243.7      +2.9 ps      0          0       3,078 um2     ``slice_signoff.rst``
 top, clock tree          clock tree        -84.5        -146.0      +14.8 ps     --         --      3,111 um2     (``build/mqe_top/cts_timing.rpt``)
 ======================== ================= ============ =========== ============ ========== ======= ============= =========================
 
-The first three rows come from each level's placement report (``build/LEVEL/place_timing.rpt``, written by ``make slice-place`` and ``make top-place``). The routed slice's figures come from the route stage's own log: global routing ended with no overflow on any layer (M3 the fullest at 32.3%), detailed routing with 0 violations, and the fill stage's timing repair stopped on the one setup endpoint left, ``u_output.u_gate_rep`` (the clock gate enable that ``rep_ready`` reaches), at -60.2 ps. The top's clock tree, with placement parasitics, left three setup endpoints, all on the replacement ready inputs (rep2_ready -84.5 ps, rep3_ready -61.4 ps, rep1_ready -0.0 ps), met hold at the fast corner with 1,682 hold buffers (3.9% of cell area), and was in global routing when these figures were taken. Neither level has been through a whole sign-off run.
+The first three rows come from each level's placement report (``build/LEVEL/place_timing.rpt``, written by ``make slice-place`` and ``make top-place``). The routed slice's figures come from OpenRCX extraction in the ECO stage: global routing ended with no overflow on any layer (M3 the fullest at 32.3%), detailed routing with 0 violations, and the one setup endpoint left is ``u_output.u_gate_rep`` (the clock gate enable that ``rep_ready`` reaches). The top's clock tree, with placement parasitics, left three setup endpoints, all on the replacement ready inputs (rep2_ready -84.5 ps, rep3_ready -61.4 ps, rep1_ready -0.0 ps), met hold at the fast corner with 1,682 hold buffers (3.9% of cell area), and was in global routing when these figures were taken. The slice has had a whole sign-off run (``slice_signoff.rst``), the top has not.
 
 The slice's global-route picture:
 

@@ -31,3 +31,8 @@ fast corner spread                    22.3 ps          13.3 ps          13.2 ps
 
 What remains is mostly the free flops, 10 ps early, and the spread inside the branches,
 up to 9 ps.
+
+On the final database sign-off reads the flops at 508.8 ps on average with a skew of
+24.8 ps at the slow corner, and 14.2 ps of spread at the fast corner.
+
+.. image:: slice_branches.png

@@ -34,3 +34,5 @@ functional D pins and 159 outputs. That led to the scan order by clock driver
 (``slice_scan_order.rst``).
 
 Unchecked here: routed parasitics, the ring clock (153 ps, spread 11 ps), and clock slew.
+
+.. image:: slice_cts_tree.png

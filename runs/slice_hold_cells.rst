@@ -25,3 +25,5 @@ worst setup slack (slow)                      -90.0 ps      -88.5 ps
 ============================================= ============= ============
 
 The global-route stage sets the platform's list again, so its own hold repair uses BUFx2.
+
+.. image:: slice_hold_cells.png

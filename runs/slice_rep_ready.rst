@@ -37,3 +37,5 @@ No arrangement of the tree closes this: the enable path alone takes 108 ps from 
 The miss stands in ``signoff/pending``. It needs the enable out of the ``rep_ready`` cone
 (a reload register with a hold multiplexer, or the gate's enable made a cycle ahead) or a
 different split of the 914 ps between the top and the slice.
+
+.. image:: slice_rep_ready.png

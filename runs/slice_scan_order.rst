@@ -31,3 +31,5 @@ The worst scan input before the change was a chain's first flop behind its ``sca
 port, whose -40 ps minimum input delay needs a few buffers whatever the order. The worst one
 after the change was not traced. The chains are 2.5 times longer in wire, which costs
 nothing at the shift period.
+
+.. image:: slice_scan_order.png

@@ -34,3 +34,10 @@ The first column gives late arrivals from the flow's log, the others the mean of
 and late, as sign-off measures them. The target lead is 42 ps at this stage, because
 routing moved the flops about 5 ps more than the SRAMs in the global-route trial. The
 routed figures are in ``slice_route.rst``.
+
+On the final database, extracted, the six pins arrive 453.1 to 465.2 ps at the slow
+corner, 43.6 to 55.7 ps ahead of the flops' mean of 508.8 ps. Routing moved them apart by
+6 ps more than the clock tree stage showed, and two of them are more than 50 ps ahead, so
+the SRAM target is missed by up to 5.7 ps and 2.1 ps of spread.
+
+.. image:: slice_sram_clock.png
