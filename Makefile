@@ -12,16 +12,19 @@ SLICE_RESULTS = build/mqe_slice/results/asap7/mqe_slice/base
 SLICE_FLOW = $(call orfs,mqe_slice)
 SLICE_RTL = $(filter-out rtl/mqe_top%,$(wildcard rtl/*.v)) $(wildcard rtl/*.vh)
 SLICE_SCRIPTS = flow/common/setup.tcl flow/common/helpers.tcl flow/mqe_slice/setup.tcl
+SLICE_SDC = constraints/mqe_common.sdc $(wildcard constraints/mqe_slice*.sdc)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views
 .PHONY: slice-check slice-clean
 
 slice-synth:
-	$(call restart,$(SLICE_RESULTS)/1_2_yosys.v,$(SLICE_RTL) constraints/mqe_common.sdc $(wildcard constraints/mqe_slice*.sdc) flow/mqe_slice/config.mk flow/common/flow.mk)
+	$(call restart,$(SLICE_RESULTS)/1_2_yosys.v,$(SLICE_RTL) $(SLICE_SDC) flow/mqe_slice/config.mk flow/common/flow.mk)
 	$(SLICE_FLOW) synth
 
+# A new constraint may leave the netlist as it was, and every later stage reads it, so the
+# constraints are inputs of the floorplan too.
 slice-floorplan: slice-synth
-	$(call restart,$(SLICE_RESULTS)/2_1_floorplan.odb,$(SLICE_RESULTS)/1_2_yosys.v flow/mqe_slice/config.mk $(SLICE_SCRIPTS) flow/mqe_slice/floorplan.tcl flow/mqe_slice/pdn.tcl flow/common/scan_swap.tcl)
+	$(call restart,$(SLICE_RESULTS)/2_1_floorplan.odb,$(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SDC) flow/mqe_slice/config.mk $(SLICE_SCRIPTS) flow/mqe_slice/floorplan.tcl flow/mqe_slice/pdn.tcl flow/common/scan_swap.tcl)
 	$(SLICE_FLOW) floorplan
 
 slice-place: slice-floorplan
@@ -42,10 +45,11 @@ slice-grt: slice-cts
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=5_grt_image \
 		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_slice/grt.png
 
-# The ECO stage runs between detailed routing and fill (flow/mqe_slice/eco.tcl).
+# The ECO stage runs between detailed routing and fill (flow/mqe_slice/eco.tcl). The flow's
+# own dates rebuild it after a new detailed route, so only the script is an input here.
 slice-route: slice-grt
 	$(call restart,$(SLICE_RESULTS)/5_2_route.odb,$(SLICE_RESULTS)/5_1_grt.odb)
-	$(call restart,$(SLICE_RESULTS)/5_3_fillcell.odb,$(SLICE_RESULTS)/5_2_route.odb flow/mqe_slice/eco.tcl)
+	$(call restart,$(SLICE_RESULTS)/5_3_fillcell.odb,flow/mqe_slice/eco.tcl)
 	$(SLICE_FLOW) route
 
 slice-final: slice-route
@@ -55,18 +59,20 @@ slice-final: slice-route
 		MQE_IMAGE_DB=6_final.odb MQE_IMAGE=$(CURDIR)/build/mqe_slice/final.png
 
 # Write the slice's abstract and one timing view a corner for the top, each corner in a
-# session of its own
+# session of its own. They come from the routed slice. CI's early check of the top takes
+# them from the placed slice instead (SLICE_VIEW_STAGE=3_place).
 SLICE_VIEWS = build/mqe_slice/views
 SLICE_VIEW_CORNERS = slow typical fast
+SLICE_VIEW_STAGE ?= 6_final
 
-slice-views: slice-final
-	$(call restart,$(SLICE_VIEWS)/mqe_slice_fast.lib,$(SLICE_RESULTS)/6_final.odb flow/mqe_slice/views.tcl \
+slice-views: $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),slice-final,slice-place)
+	$(call restart,$(SLICE_VIEWS)/mqe_slice_fast.lib,$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/mqe_slice/views.tcl \
 		constraints/mqe_common.sdc constraints/mqe_slice.sdc constraints/mqe_slice_views.sdc)
 	@if [ ! -e $(SLICE_VIEWS)/mqe_slice_fast.lib ]; then \
 		rm -f $(SLICE_VIEWS)/mqe_slice*.lib $(SLICE_VIEWS)/mqe_slice.lef; \
 		for corner in $(SLICE_VIEW_CORNERS); do \
 			$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-				CORNERS=$$corner MQE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) \
+				CORNERS=$$corner MQE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) MQE_VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 				MQE_VIEWS_SDC=$(CURDIR)/constraints/mqe_slice_views.sdc || exit 1; \
 		done; \
 	fi
@@ -125,7 +131,7 @@ test-flow: slice-place
 	$(MAKE) --no-print-directory slice-gate
 	$(MAKE) --no-print-directory slice-check
 	signoff run signoff/mqe_slice.toml --early $(SLICE_PLACED) -j $(SIGNOFF_THREADS) --out build/ci/mqe_slice.early
-	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-synth SLICE_VIEW_STAGE=3_place
 	signoff run signoff/mqe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_THREADS) --out build/ci/mqe_top.early
 
 # ---------------------------------------------------------------------------

@@ -87,4 +87,9 @@ if {[info exists ::env(MQE_SCAN_FREE)]} {
     # paths are left out of the flow.
     set_false_path -to [get_pins u_slice*/scan_en]
     set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+    # A clock gate's SE opens it for shift. scan_en reaches it late in this timing, which
+    # would otherwise spend repair on twenty gating checks that sign-off never sees.
+    set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+    set_false_path -from [get_ports scan_en] -to [get_pins -filter "name == SE" -of_objects $clock_gates]
 }

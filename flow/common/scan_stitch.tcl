@@ -145,6 +145,38 @@ proc input_net {port} {
     return $net
 }
 
+# Put a buffer in front of a port
+# buffer_ports leaves out the outputs that the RTL ties low, so a scan port would meet its
+# chain's last flop with no buffer between, and a hold repair of the port would have to
+# delay that flop's own pins. The buffer is the kind that drives the other outputs.
+# Returns the buffer's input.
+proc port_buffer {bterm} {
+    set block [::mqe::block]
+    set master ""
+    foreach other [$block getBTerms] {
+        if {[$other getIoType] ne "OUTPUT" || [$other getNet] eq "NULL"} continue
+        set source [::mqe::driver [$other getNet]]
+        if {$source ne "NULL" && ![::mqe::is_bterm $source] && [::mqe::is_repeater [$source getInst]]} {
+            set master [[$source getInst] getMaster]
+            break
+        }
+    }
+    if {$master eq ""} {
+        error "no buffered output to copy for [$bterm getName]"
+    }
+    set input [[lindex [::mqe::signal_iterms [$source getInst] input] 0] getMTerm]
+    set output [[lindex [::mqe::signal_iterms [$source getInst] output] 0] getMTerm]
+    set name [regsub -all {[][]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master ${name}port_buffer]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - [::mqe::dbu 2.0]}]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block ${name}port]
+    $bterm connect $port_net
+    [$buffer findITerm [$output getName]] connect $port_net
+    return [$buffer findITerm [$input getName]]
+}
+
 # Drive a scan port
 # The RTL ties scan_out low. The load behind the port buffers moves from the tie cell, or
 # from the last flop of an earlier stitch, to the chain's last flop.
@@ -159,6 +191,9 @@ proc drive_port {port net} {
         set current [$load getNet]
     }
     $load disconnect
+    if {[::mqe::is_bterm $load]} {
+        set load [port_buffer $bterm]
+    }
     $load connect $net
     if {$source ne "NULL" && ![::mqe::is_bterm $source] && [regexp {^TIE} [[[$source getInst] getMaster] getName]]} {
         if {![llength [::mqe::loads [$source getNet]]]} {

@@ -71,5 +71,8 @@ export MQE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
-# The ECO stage repairs what the extracted parasitics show, between detailed routing and fill.
+# Design repair keeps 20% of the slew limit in hand, because extraction gave a long net 341 ps
+# of slew where the limit is 320. The ECO stage repairs hold on the extracted wires, between
+# detailed routing and fill.
+export SLEW_MARGIN = 20
 export PRE_FILLCELL_TCL = $(MQE_ROOT)/flow/mqe_slice/eco.tcl

@@ -23,7 +23,8 @@ set flop_latency 510.0
 set sram_lead 45.0
 
 # Chain buffers
-# Chains use the tree's LVT buffers. Trimming swaps one stage at a time among the sizes.
+# Chains use the tree's LVT buffers. Trimming swaps one stage at a time among the sizes,
+# and leaves the last stage at BUFx4 or more, which keeps the slew at a slice pin in bounds.
 set ::mqe::chain_master BUFx4_ASAP7_75t_L
 set ::mqe::chain_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12}
 set ::mqe::chain_flavour _ASAP7_75t_L
@@ -82,6 +83,7 @@ proc ::mqe::remove_chain {stages} {
     set nets {}
     foreach inst $stages {
         lappend nets [[::mqe::pin $inst Y] getNet]
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
     }
     foreach net $nets {
@@ -93,7 +95,7 @@ proc ::mqe::remove_chain {stages} {
 }
 
 # Build a chain to its target arrival
-# The stage count comes from the delay per stage of the last try. Then the last three
+# The stage count comes from the delay per stage of the last try. Then the last six
 # stages are resized, one at a time from the end, until the chain is within a picosecond.
 # measure is a command that returns the arrival that the target is for.
 proc ::mqe::tune_chain {name driver sinks from to target measure} {
@@ -113,11 +115,12 @@ proc ::mqe::tune_chain {name driver sinks from to target measure} {
     }
 
     set error [expr {$value - $target}]
-    set last [expr {max(0, $count - 3)}]
+    set last [expr {max(0, $count - 6)}]
     for {set stage [expr {$count - 1}]} {$stage >= $last && abs($error) > 1.0} {incr stage -1} {
         set inst [lindex $stages $stage]
         set best [list $error [[$inst getMaster] getName]]
         foreach size $::mqe::chain_sizes {
+            if {$stage == $count - 1 && $size in {BUFx2 BUFx3}} continue
             $inst swapMaster [[ord::get_db] findMaster $size$::mqe::chain_flavour]
             estimate_parasitics -placement
             set trial [expr {[{*}$measure] - $target}]
@@ -303,6 +306,42 @@ foreach entry $detached {
         $trunk_latency [list ::mqe::arrival $inst_name/$pin_name]
 }
 
+# Legalize the chains
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Correct the stems after legalization
+# Legalization moves the tree's buffers and shifts a tree by up to 10 ps. A stem whose flops
+# now average more than 5 ps off is built once more against its measured offset. The SRAM
+# branches hang on a stem too, so they move with it.
+set corrected 0
+foreach iterm $roots {
+    set name [[$iterm getInst] getName]
+    set pins [dict get $groups $name]
+    set mean [::mqe::group_mean $pins]
+    if {abs($mean - $flop_latency) <= 5.0} continue
+    set stages {}
+    foreach inst [$block getInsts] {
+        if {[string match ${name}_stem_* [$inst getName]]} {
+            lappend stages [list [string range [$inst getName] [string length ${name}_stem_] end] $inst]
+        }
+    }
+    set stem [lmap entry [lsort -integer -index 0 $stages] {lindex $entry 1}]
+    set sinks [::mqe::loads [[::mqe::pin [lindex $stem end] Y] getNet]]
+    set target [expr {[::mqe::arrival $root_pin($name)] + $flop_latency - $mean}]
+    set box [[$iterm getInst] getBBox]
+    set from [[lindex $stem 0] getLocation]
+    ::mqe::remove_chain $stem
+    ::mqe::tune_chain ${name}_stem $root_net $sinks $from [list [$box xMin] [$box yMin]] \
+        $target [list ::mqe::arrival $root_pin($name)]
+    incr corrected
+}
+if {$corrected} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Keep the chains as built
 # Repair leaves clock nets alone, and the chains are marked so that nothing resizes them.
 foreach inst [$block getInsts] {
@@ -311,8 +350,6 @@ foreach inst [$block getInsts] {
     }
 }
 global_connect
-detailed_placement
-estimate_parasitics -placement
 
 # Report the clock after legalization
 set flops [::mqe::flop_arrivals]

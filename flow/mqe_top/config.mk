@@ -16,8 +16,8 @@ export SDC_FILE = $(MQE_ROOT)/constraints/mqe_top_func.sdc
 export MQE_SDC = $(SDC_FILE)
 
 # Macros
-# make top-abstract writes the slice's LEF and one Liberty view a corner into SLICE_VIEWS.
-export SLICE_VIEWS ?= $(MQE_ROOT)/build/mqe_top/slice
+# make slice-views writes the slice's LEF and one Liberty view a corner into SLICE_VIEWS.
+export SLICE_VIEWS ?= $(MQE_ROOT)/build/mqe_slice/views
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
 	$(SLICE_VIEWS)/mqe_slice.lef
@@ -56,7 +56,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The top logic has room above the corner, and a lower density spreads it there.
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MQE_ROOT)/flow/common/scan_stitch.tcl

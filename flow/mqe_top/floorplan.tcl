@@ -88,6 +88,18 @@ foreach row [$block getRows] {
     }
 }
 
+# Keep logic out of the channels
+# The boundary registers stand in the channels before global placement. Everything else
+# would crowd the channel below the notch's corner, which carries u_slice3's entry bus, so
+# the placer may fill the channels to 20% at most.
+set channels [list \
+    [list 0 $slice_height $width $step_y] \
+    [list $slice_width 0 $step_x $slice_height] \
+    [list [expr {$step_x + $slice_width}] 0 [expr {2 * $step_x}] $slice_height]]
+foreach channel $channels {
+    create_blockage -region [lmap value $channel {::mqe::microns $value}] -max_density 20
+}
+
 # Count the channel tracks
 # Everything that joins u_slice0 and u_slice1 to the rest crosses the channel's west part
 # horizontally, since the top routes only M7 over a slice. The shared entry bus reaches
@@ -193,18 +205,19 @@ place_edge south $channel_b [expr {2 * $step_x - $pin_margin}] {M3 M5} \
     [concat [chains 20 24] [bus ring_tx_valid] [bus ring_tx_data] \
         [bus rep3_ready] [bus rep3_valid] [bus rep3_tag] [bus rep3_data]]
 
-# Place the ingest pins
-# They enter on the notch's west edge, below the session macros.
-place_edge notch_west [expr {$notch_y + $pin_margin}] [expr {$session_bottom - $pin_margin}] {M4 M6} \
-    [concat [bus in_ready] [bus in_valid] [bus in_first] [bus in_last] [bus in_data]]
-
-# Place the clock and acknowledgement pins
-# core_clk enters at the inner corner, and the acknowledgement leaves beside it on the
-# notch's south edge, 0.23 um a pin.
+# Place the acknowledgement and ingest pins
+# Both use the notch's west edge below the session macros, the acknowledgement nearest the
+# corner. On the notch's south edge the acknowledgement would join u_slice3's entry bus in
+# the channel below the corner, about 480 nets against some 420 tracks there.
 set ack_names [concat [bus ack_valid] [bus ack_ready] [bus ack_tag] [bus ack_data]]
-set ack_low [expr {$notch_x + $pin_margin}]
-place_edge notch_south $ack_low [expr {$ack_low + [::mqe::dbu 0.23] * ([llength $ack_names] + 1)}] {M5 M3} \
-    [concat [bus core_clk] $ack_names]
+set ingest_names [concat [bus in_ready] [bus in_valid] [bus in_first] [bus in_last] [bus in_data]]
+place_edge notch_west [expr {$notch_y + $pin_margin}] [expr {$session_bottom - $pin_margin}] {M4 M6} \
+    [concat $ack_names $ingest_names]
+
+# Place the clock pin
+# core_clk enters at the inner corner, on the notch's south edge.
+set clock_low [expr {$notch_x + $pin_margin}]
+place_edge notch_south $clock_low [expr {$clock_low + [::mqe::dbu 0.46]}] {M5} [bus core_clk]
 
 # Check that every port has exactly one place
 foreach base [dict keys $buses] {
