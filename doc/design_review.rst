@@ -117,3 +117,8 @@ These faults were found by runs after the review, and each run stays in the test
      - high
      - Each rule is in the plan's ring crossing section and in the RTL.
      - ``make model``; ``reset_access``, ``reset_core``, ``backpressure``
+   * - V3
+     - The replacement streams crossed the top without a register, so ``repN_ready`` ran from its pin down the channel to the farthest slices' output logic. After the top's clock tree, ``rep2_ready`` failed setup by 84.5 ps and ``rep3_ready`` by 61.4 ps at the slow corner, and the slice alone failed by 78.7 ps on the same ready against its 234 ps share.
+     - high
+     - A skid register stands at each rep port of the top (``mqe_top_rep_skid``). The book shard's ready reaches only its register, the slice sees a registered ready, and a word sent into a stalled port is kept and offered first. The data pass it through a two-way select, so the entry latency stays at 13.
+     - ``backpressure`` (random ready on every rep port); setup at both levels in the full sign-off runs (``runs/``)

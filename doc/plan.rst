@@ -103,7 +103,9 @@ An entry takes a credit of its slice when it enters cycle 1, and the credit retu
 
 An entry issues only when the output buffer has room reserved for its replacement, so nothing after issue stalls. The buffer holds ``REP_BUFFER_DEPTH`` (4) words, which covers the three accesses in the pipeline and the skid register. A ring access takes the next issue slot, needs no room, and is answered within 16 core cycles.
 
-The ``ack_ready`` and ``rep_ready`` inputs reach only a few gates (the output register's reload enable, its valid and the read pointer) before a register, so that a transfer is seen at the edge at which it happens. The return of buffer room and the freeing of a tracker slot are taken from the registered handshake.
+The ``ack_ready`` input reaches only a few gates (the output register's reload enable, its valid and the read pointer) before a register, so that a transfer is seen at the edge at which it happens. The return of buffer room and the freeing of a tracker slot are taken from the registered handshake.
+
+Each ``repN`` port has a skid register next to its pins (``mqe_top_rep_skid``). The book shard's ``repN_ready`` reaches only its occupancy register. The slice's ``rep_ready`` is that register's inverse, so the slice sees a stall one cycle late, and the word that it sends in that cycle is kept in the skid register and offered first when the stall ends. The slice's own word passes to the pins through a two-way select, so the skid register adds no cycle.
 
 Ring crossing
 -------------
@@ -126,13 +128,14 @@ Every path between the top and a slice has one register on each side of the boun
 ports                                 slice side       outside          derivation
 ===================================== ================ ================ =================================================================
 ``ent_*``, ``sts_*``, ``ent_credit``  502.9 ps         411.4 ps         the top-side register and its wire get 45% of 914.3 ps
-``rep_*``                             234.3 ps         680 ps           the top's 500 ps port budget plus 180 ps of top wire to the farthest pins
+``rep_ready``                         502.9 ps         411.4 ps         as ``ent_*``, from the top's skid register
+``rep_valid``, ``_data``, ``_tag``    204.3 ps         710 ps           the top's 500 ps port budget plus 210 ps for the top's wire to the farthest pins (173 ps after placement) and the skid select
 ``ring_*``, ring chain                5.5 ns           4.5 ns           45% of the 10 ns ring period
 minimum input delay                                    -17 ps           fastest top scan flop clock-to-output at FF (22.9 ps) less the 40 ps between the trees
 minimum output delay                                   -51 ps           largest top flop hold at FF (10.8 ps) plus the 40 ps between the trees
 ===================================== ================ ================ =================================================================
 
-The replacement streams pass the top without a register, because a register at the top's pins would take the entry latency from 13 cycles to the limit of 14. Their ready input reaches only a two-way select in front of the slice's output registers, which is what lets the slice take its share in 234 ps.
+The replacement words pass the top without a register, because a register at the top's pins would take the entry latency from 13 cycles to the limit of 14. Their ready is registered at the top's pins, so the slice's output logic has a full slice share behind it.
 
 Clock budget
 ------------

@@ -385,6 +385,11 @@ mqe_ring_node u_ring_node (
 
 // Slices
 
+wire [SLICES*REP_BITS-1:0] slice_rep_data;
+wire [SLICES*REP_TAG_BITS-1:0] slice_rep_tag;
+wire [SLICES-1:0] slice_rep_valid;
+wire [SLICES-1:0] slice_rep_ready;
+
 mqe_slice u_slice0 (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
@@ -406,10 +411,10 @@ mqe_slice u_slice0 (
     .sts_valid(sts_valid[0]),
     .sts_tag(sts_tag[0*ENTRY_TAG_BITS +: ENTRY_TAG_BITS]),
     .sts_code(sts_code[0*STATUS_BITS +: STATUS_BITS]),
-    .rep_data(rep0_data),
-    .rep_tag(rep0_tag),
-    .rep_valid(rep0_valid),
-    .rep_ready(rep0_ready),
+    .rep_data(slice_rep_data[0*REP_BITS +: REP_BITS]),
+    .rep_tag(slice_rep_tag[0*REP_TAG_BITS +: REP_TAG_BITS]),
+    .rep_valid(slice_rep_valid[0]),
+    .rep_ready(slice_rep_ready[0]),
     .ring_rx_data(ring_chain_data[0*RING_BITS +: RING_BITS]),
     .ring_rx_valid(ring_chain_valid[0]),
     .ring_tx_data(ring_chain_data[1*RING_BITS +: RING_BITS]),
@@ -440,10 +445,10 @@ mqe_slice u_slice1 (
     .sts_valid(sts_valid[1]),
     .sts_tag(sts_tag[1*ENTRY_TAG_BITS +: ENTRY_TAG_BITS]),
     .sts_code(sts_code[1*STATUS_BITS +: STATUS_BITS]),
-    .rep_data(rep1_data),
-    .rep_tag(rep1_tag),
-    .rep_valid(rep1_valid),
-    .rep_ready(rep1_ready),
+    .rep_data(slice_rep_data[1*REP_BITS +: REP_BITS]),
+    .rep_tag(slice_rep_tag[1*REP_TAG_BITS +: REP_TAG_BITS]),
+    .rep_valid(slice_rep_valid[1]),
+    .rep_ready(slice_rep_ready[1]),
     .ring_rx_data(ring_chain_data[1*RING_BITS +: RING_BITS]),
     .ring_rx_valid(ring_chain_valid[1]),
     .ring_tx_data(ring_chain_data[2*RING_BITS +: RING_BITS]),
@@ -474,10 +479,10 @@ mqe_slice u_slice2 (
     .sts_valid(sts_valid[2]),
     .sts_tag(sts_tag[2*ENTRY_TAG_BITS +: ENTRY_TAG_BITS]),
     .sts_code(sts_code[2*STATUS_BITS +: STATUS_BITS]),
-    .rep_data(rep2_data),
-    .rep_tag(rep2_tag),
-    .rep_valid(rep2_valid),
-    .rep_ready(rep2_ready),
+    .rep_data(slice_rep_data[2*REP_BITS +: REP_BITS]),
+    .rep_tag(slice_rep_tag[2*REP_TAG_BITS +: REP_TAG_BITS]),
+    .rep_valid(slice_rep_valid[2]),
+    .rep_ready(slice_rep_ready[2]),
     .ring_rx_data(ring_chain_data[2*RING_BITS +: RING_BITS]),
     .ring_rx_valid(ring_chain_valid[2]),
     .ring_tx_data(ring_chain_data[3*RING_BITS +: RING_BITS]),
@@ -508,10 +513,10 @@ mqe_slice u_slice3 (
     .sts_valid(sts_valid[3]),
     .sts_tag(sts_tag[3*ENTRY_TAG_BITS +: ENTRY_TAG_BITS]),
     .sts_code(sts_code[3*STATUS_BITS +: STATUS_BITS]),
-    .rep_data(rep3_data),
-    .rep_tag(rep3_tag),
-    .rep_valid(rep3_valid),
-    .rep_ready(rep3_ready),
+    .rep_data(slice_rep_data[3*REP_BITS +: REP_BITS]),
+    .rep_tag(slice_rep_tag[3*REP_TAG_BITS +: REP_TAG_BITS]),
+    .rep_valid(slice_rep_valid[3]),
+    .rep_ready(slice_rep_ready[3]),
     .ring_rx_data(ring_chain_data[3*RING_BITS +: RING_BITS]),
     .ring_rx_valid(ring_chain_valid[3]),
     .ring_tx_data(ring_chain_data[4*RING_BITS +: RING_BITS]),
@@ -519,6 +524,64 @@ mqe_slice u_slice3 (
     .scan_en(scan_en),
     .scan_in(scan_in[4*CHAINS_PER_LEVEL +: CHAINS_PER_LEVEL]),
     .scan_out(scan_out[4*CHAINS_PER_LEVEL +: CHAINS_PER_LEVEL])
+);
+
+// Replacement ports
+
+mqe_top_rep_skid u_rep0_skid (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .slice_data(slice_rep_data[0*REP_BITS +: REP_BITS]),
+    .slice_tag(slice_rep_tag[0*REP_TAG_BITS +: REP_TAG_BITS]),
+    .slice_valid(slice_rep_valid[0]),
+    .slice_ready(slice_rep_ready[0]),
+    .rep_data(rep0_data),
+    .rep_tag(rep0_tag),
+    .rep_valid(rep0_valid),
+    .rep_ready(rep0_ready)
+);
+
+mqe_top_rep_skid u_rep1_skid (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .slice_data(slice_rep_data[1*REP_BITS +: REP_BITS]),
+    .slice_tag(slice_rep_tag[1*REP_TAG_BITS +: REP_TAG_BITS]),
+    .slice_valid(slice_rep_valid[1]),
+    .slice_ready(slice_rep_ready[1]),
+    .rep_data(rep1_data),
+    .rep_tag(rep1_tag),
+    .rep_valid(rep1_valid),
+    .rep_ready(rep1_ready)
+);
+
+mqe_top_rep_skid u_rep2_skid (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .slice_data(slice_rep_data[2*REP_BITS +: REP_BITS]),
+    .slice_tag(slice_rep_tag[2*REP_TAG_BITS +: REP_TAG_BITS]),
+    .slice_valid(slice_rep_valid[2]),
+    .slice_ready(slice_rep_ready[2]),
+    .rep_data(rep2_data),
+    .rep_tag(rep2_tag),
+    .rep_valid(rep2_valid),
+    .rep_ready(rep2_ready)
+);
+
+mqe_top_rep_skid u_rep3_skid (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .slice_data(slice_rep_data[3*REP_BITS +: REP_BITS]),
+    .slice_tag(slice_rep_tag[3*REP_TAG_BITS +: REP_TAG_BITS]),
+    .slice_valid(slice_rep_valid[3]),
+    .slice_ready(slice_rep_ready[3]),
+    .rep_data(rep3_data),
+    .rep_tag(rep3_tag),
+    .rep_valid(rep3_valid),
+    .rep_ready(rep3_ready)
 );
 
 assign ring_tx_data = ring_chain_data[SLICES*RING_BITS +: RING_BITS];

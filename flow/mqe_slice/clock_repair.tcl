@@ -257,7 +257,7 @@ estimate_parasitics -placement
 # Free the smallest delay cell for hold repair
 # The platform bars every *xp* cell, the HB delay cells among them. HB1xp67 gives more
 # hold delay for its area than a buffer. The larger ones took 131 ps at the slow corner
-# on an output with a 680 ps budget, and broke its setup.
+# on a replacement output, whose budget leaves the slice under 200 ps, and broke its setup.
 unset_dont_use [get_lib_cells */HB1xp67*]
 
 # Repair and legalize
