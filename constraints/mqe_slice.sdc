@@ -28,30 +28,14 @@ set ring_budget [expr {$boundary_share * $ring_period}]
 set input_min -17
 set output_min -51
 
-# Time entries, statuses and the replacement ready
-# rep_ready comes from the top's skid register at its rep pins, so it is an ordinary
-# boundary register.
+# Time entries, statuses and replacements
+# The replacement ports meet the top's skid register at its rep pins.
 set core_inputs [get_ports -filter "direction == input" {core_rst_n ent_* rep_ready}]
-set core_outputs [get_ports {ent_credit sts_*}]
+set core_outputs [get_ports {ent_credit sts_* rep_data* rep_tag* rep_valid}]
 set_input_delay {*}[at_mean_arrival core_clk] -max $core_budget $core_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min $input_min $core_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max $core_budget $core_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min $output_min $core_outputs
-
-# Time the replacement words
-# rep_data, rep_tag and rep_valid pass the top through its skid multiplexer to the rep pins,
-# whose budget is 500 ps in functional mode. The top's wire and buffers from the farthest
-# slice (u_slice2, down the channel to the south edge) took 173 ps after placement, and the
-# multiplexer about 25 ps, so the slice's side of these ports is the top budget plus 210 ps.
-# In shift mode the top budget is 45% of the period.
-if {$scan_mode} {
-    set rep_budget $core_budget
-} else {
-    set rep_budget [expr {500.0 + 210.0}]
-}
-set rep_outputs [get_ports {rep_data* rep_tag* rep_valid}]
-set_output_delay {*}[at_mean_arrival core_clk] -max $rep_budget $rep_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min $output_min $rep_outputs
 
 # Time the configuration ring
 set ring_inputs [get_ports {ring_rst_n ring_rx_*}]

@@ -120,5 +120,5 @@ These faults were found by runs after the review, and each run stays in the test
    * - V3
      - The replacement streams crossed the top without a register, so ``repN_ready`` ran from its pin down the channel to the farthest slices' output logic. After the top's clock tree, ``rep2_ready`` failed setup by 84.5 ps and ``rep3_ready`` by 61.4 ps at the slow corner, and the slice alone failed by 78.7 ps on the same ready against its 234 ps share.
      - high
-     - A skid register stands at each rep port of the top (``mqe_top_rep_skid``). The book shard's ready reaches only its register, the slice sees a registered ready, and a word sent into a stalled port is kept and offered first. The data pass it through a two-way select, so the entry latency stays at 13.
+     - A port register and a skid register stand at each rep port of the top (``mqe_top_rep_skid``). The book shard's ready reaches only these, the slice sees a registered ready, and a word sent into a stalled port is held and moved to the port first. A two-way select in front of the pins instead missed the output budget by 221 ps at the top's placement, so the port register stays, and the entry latency rises from 13 to the limit of 14.
      - ``backpressure`` (random ready on every rep port); setup at both levels in the full sign-off runs (``runs/``)

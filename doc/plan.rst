@@ -86,13 +86,14 @@ cycle 1 (session or class read)             1
 top-side boundary register                  2
 slice-side boundary register                3
 issue (R1)                                  3 or 4       4 when the entry waits for an even cycle
-``rep_valid`` on the pins                   10 or 11     the replacement completes at the next edge
+``rep_valid`` on the slice's pins           10 or 11
+``repN_valid`` on the top's pins            11 or 12     the replacement completes at the next edge
 ``sts_valid`` on the slice's pins           9 or 10
 top status register, tracker update         11, 12
 ``ack_valid`` on the pins                   13 or 14     the acknowledgement completes at the next edge
 =========================================== ============ ============================================
 
-An entry's replacement therefore completes 11 or 12 cycles after the entry, against the limit of 14, and a block's acknowledgement 14 or 15 cycles after its last beat, against 17.
+An entry's replacement therefore completes 12 or 13 cycles after the entry, against the limit of 14, and a block's acknowledgement 14 or 15 cycles after its last beat, against 17. The bench's latency run, whose blocks give a slice several entries in a row, reports 14 and 14 as its worst.
 
 A tracker slot is reserved when a header enters cycle 1 and freed by the acknowledgement's handshake. For back-to-back blocks of a header and six entries, the header enters cycle 1 at edge 1, the last entry is taken at edge 6, and its acknowledgement completes at edge 20 or 21, so a slot is busy for 20 or 21 cycles. Blocks arrive every 7 cycles, so three slots (21 cycles) sustain them with no stall and two do not. The catalogue sets ``BLOCKS_IN_FLIGHT`` to 4, which leaves 7 cycles of margin for a slice that waits on its even cycle or a ring access taking an issue slot. Each slot costs about 1,300 cells.
 
@@ -105,7 +106,7 @@ An entry issues only when the output buffer has room reserved for its replacemen
 
 The ``ack_ready`` input reaches only a few gates (the output register's reload enable, its valid and the read pointer) before a register, so that a transfer is seen at the edge at which it happens. The return of buffer room and the freeing of a tracker slot are taken from the registered handshake.
 
-Each ``repN`` port has a skid register next to its pins (``mqe_top_rep_skid``). The book shard's ``repN_ready`` reaches only its occupancy register. The slice's ``rep_ready`` is that register's inverse, so the slice sees a stall one cycle late, and the word that it sends in that cycle is kept in the skid register and offered first when the stall ends. The slice's own word passes to the pins through a two-way select, so the skid register adds no cycle.
+Each ``repN`` port has a port register and a skid register next to its pins (``mqe_top_rep_skid``). The book shard's ``repN_ready`` reaches only these two registers. The slice's ``rep_ready`` is the inverse of the skid register's occupancy, so the slice sees a stall one cycle late, and the word that it sends in that cycle is held in the skid register and moved to the port register first when the stall ends. The port register adds a cycle to the entry latency.
 
 Ring crossing
 -------------
@@ -128,14 +129,13 @@ Every path between the top and a slice has one register on each side of the boun
 ports                                 slice side       outside          derivation
 ===================================== ================ ================ =================================================================
 ``ent_*``, ``sts_*``, ``ent_credit``  502.9 ps         411.4 ps         the top-side register and its wire get 45% of 914.3 ps
-``rep_ready``                         502.9 ps         411.4 ps         as ``ent_*``, from the top's skid register
-``rep_valid``, ``_data``, ``_tag``    204.3 ps         710 ps           the top's 500 ps port budget plus 210 ps for the top's wire to the farthest pins (173 ps after placement) and the skid select
+``rep_*``                             502.9 ps         411.4 ps         as ``ent_*``, with the top's port and skid registers at its rep pins
 ``ring_*``, ring chain                5.5 ns           4.5 ns           45% of the 10 ns ring period
 minimum input delay                                    -17 ps           fastest top scan flop clock-to-output at FF (22.9 ps) less the 40 ps between the trees
 minimum output delay                                   -51 ps           largest top flop hold at FF (10.8 ps) plus the 40 ps between the trees
 ===================================== ================ ================ =================================================================
 
-The replacement words pass the top without a register, because a register at the top's pins would take the entry latency from 13 cycles to the limit of 14. Their ready is registered at the top's pins, so the slice's output logic has a full slice share behind it.
+The replacement streams were first planned to pass the top without a register, with the slice's share of their ports 234 ps. After the top's clock tree the ready from the farthest pins missed that by 84.5 ps, so they now pass the top's port and skid registers and take the entry latency to the limit of 14 in the bench (review row V3).
 
 Clock budget
 ------------

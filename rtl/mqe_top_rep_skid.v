@@ -34,23 +34,31 @@ input rep_ready;
 
 reg held;
 reg [WORD_BITS-1:0] held_word;
+reg [WORD_BITS-1:0] port_word;
+reg port_valid;
 wire held_clk;
+wire port_clk;
 
-// Offer the held word first
-assign rep_valid = held | slice_valid;
-assign {rep_tag, rep_data} = held ? held_word : {slice_tag, slice_data};
+// Drive the pins from registers
+assign rep_valid = port_valid;
+assign {rep_tag, rep_data} = port_word;
 
 // Give the slice a registered ready
-// The book shard's ready reaches only this register, next to the pins. The
-// slice sees it a cycle later through held, and a word that it sends into a
-// stalled port is kept here.
+// The book shard's ready reaches only the port register and this one, next
+// to the pins. The slice sees a stall a cycle late, and the word that it
+// sends in that cycle is held here and moved to the port first.
 assign slice_ready = ~held;
+
+wire port_free = ~port_valid | rep_ready;
+wire offered = held | slice_valid;
 
 always @(posedge clk) begin
     if (!rst_n) begin
         held <= 1'b0;
+        port_valid <= 1'b0;
     end else begin
-        held <= rep_valid & ~rep_ready;
+        held <= ~port_free & offered;
+        port_valid <= ~port_free | offered;
     end
 end
 
@@ -64,6 +72,18 @@ mqe_clock_gate u_gate_held (
 
 always @(posedge held_clk) begin
     held_word <= {slice_tag, slice_data};
+end
+
+// Load the port register, the held word first
+mqe_clock_gate u_gate_port (
+    .clk(clk),
+    .enable(port_free & offered),
+    .scan_en(scan_en),
+    .gated_clk(port_clk)
+);
+
+always @(posedge port_clk) begin
+    port_word <= held ? held_word : {slice_tag, slice_data};
 end
 
 endmodule

@@ -67,16 +67,7 @@ output_ns = [-0.051, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
-# func mode: replacement stream, the top's 500 ps port budget and 180 ps of top wire
-[[timing.port]]
-name = "rep_*"
-modes = ["func"]
-input_ns = [-0.017, 0.68]
-output_ns = [-0.051, 0.68]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 3
-
-# func mode: boundary ports, 45% of the period to the top's register and wire
+# func mode: boundary ports, replacements among them, 45% of the period to the top's register and wire
 [[timing.port]]
 name = "*"
 modes = ["func"]
