@@ -96,3 +96,42 @@ six SRAM clock pins 453.1 to 465.2 ps, 43.6 to 55.7 ps ahead of the flops' mean.
 are more than 50 ps ahead and the six spread over 12.1 ps, against 10.
 
 .. image:: slice_signoff.png
+
+Fourth and fifth runs: ready registered at the top
+--------------------------------------------------
+
+The top now drives each rep port from a port register with a skid register behind it, so
+the slice's ``rep_ready`` comes from a top register and all its rep ports take the ordinary
+boundary budget of 411.4 ps outside. The slice was built again from synthesis
+(``make slice-views``, 8 threads). The ECO stage also trims the SRAM clocks on the extracted
+wires: each SRAM's feed and driver take the sizes that bring its pin nearest 45 ps ahead of
+the flops' mean. It logged, before it routed the slice afresh::
+
+    mqe: routed: worst setup slack 125.8 ps, worst hold slack -26.2 ps
+    mqe: 316 endpoints to repair
+    mqe: 355 delay cells added
+    mqe: u_def1.u_macro was 73.3 ps ahead of the flops, 49.9 ps through BUFx4_ASAP7_75t_L and BUFx2_ASAP7_75t_L
+    mqe: u_quote2.u_macro was 62.5 ps ahead of the flops, 39.2 ps through BUFx6f_ASAP7_75t_L and BUFx2_ASAP7_75t_L
+
+The fourth run failed only on the pending list, whose row for the old setup miss had
+nothing left under it. With the row removed, the fifth run passed::
+
+    SIGNOFF PASS mqe_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+============================== ================== ==================
+figure                         third run          fifth run
+============================== ================== ==================
+setup slack, func, SS / TT     -78.7 / +7.8 ps    +22.4 / +166.8 ps
+hold slack, func, FF / SS      +2.9 ps / n/a      +6.2 / +27.5 ps
+clock latency, SS, with trunk  508.8 ps           509.4 ps
+clock skew                     24.8 ps            27.5 ps
+port skew, SS                  10.3 ps            10.9 ps
+cell area                      3,078.5 um2        3,095.8 um2
+power, IR drop                 37.7 mW, 0.33%     37.7 mW, 0.35%
+bench entry latency            13 cycles          14 cycles
+============================== ================== ==================
+
+The SRAM clock pins after the fresh route are measured by ``make check-clock`` with the
+top, which was not yet routed when this was written.
+
+.. image:: slice_final.png

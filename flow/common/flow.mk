@@ -18,14 +18,16 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # $(call restart,FILE,INPUTS) decides by content, not by date, whether a saved stage stands.
-# The sum of its inputs is kept beside it. Where the sum still matches, the stage's files are
-# touched in order, so that a checkout laid anew over an old build folder keeps its stages.
-# Where it differs, the stage is removed and the flow picks up again from it.
+# The sum of its inputs is kept beside it. Where the sum still matches, the stage's results
+# are touched in order and then its logs, since the flow's final report is a log that the
+# final views depend on, so that a checkout laid anew over an old build folder keeps its
+# stages. Where it differs, the stage is removed and the flow picks up again from it.
 restart = @mkdir -p $(dir $(1)); \
 	sum=$$(cat $(2) /dev/null | sha256sum | cut -c1-64); \
 	if [ -e $(1) ] && [ -e $(1).inputs ]; then \
 		if [ "$$(cat $(1).inputs)" = "$$sum" ]; then \
 			for file in $$(ls $(dir $(1))$(firstword $(subst _, ,$(notdir $(1))))_* | sort); do touch $$file; done; \
+			for file in $$(ls $(subst /results/,/logs/,$(dir $(1)))$(firstword $(subst _, ,$(notdir $(1))))_* 2>/dev/null | sort); do touch $$file; done; \
 		else \
 			echo "flow: inputs of $(notdir $(1)) changed, rebuilding from it"; rm -f $(1); \
 		fi; \

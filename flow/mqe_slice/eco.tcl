@@ -76,9 +76,49 @@ foreach repair [lsort -unique $repairs] {
 }
 ::mqe::log "$added delay cells added"
 
+# Trim the SRAM clocks on the extracted wires
+# Routing moves the SRAM clock pins by a few ps against the flops, and two came out more
+# than 50 ps ahead. Each pin's feed and driver take the sizes that bring it nearest 45 ps
+# ahead of the flops' mean, measured as sign-off measures it.
+source /opt/signoff/sdc.tcl
+proc ::mqe::latency {pin} {
+    sta::worst_slack_cmd max
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [expr {1e12 * [dict get $found core_clk slow]}]
+}
+set flop_times [dict values [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]]
+set flop_mean [expr {1e12 * [tcl::mathop::+ {*}[lmap corners $flop_times {dict get $corners slow}]] / [llength $flop_times]}]
+set sram_lead 45.0
+set driver_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set feed_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set trimmed {}
+foreach driver [$block getInsts] {
+    if {![string match *_clock_driver [$driver getName]]} continue
+    set feed [$block findInst [string map {_clock_driver _clock_feed} [$driver getName]]]
+    set sram [[lindex [::mqe::loads [[::mqe::pin $driver Y] getNet]] 0] getInst]
+    set sram_pin [get_pins [$sram getName]/clk]
+    set before [expr {$flop_mean - [::mqe::latency $sram_pin]}]
+    set best [list [expr {abs($before - $sram_lead)}] [[$feed getMaster] getName] [[$driver getMaster] getName] $before]
+    foreach feed_size $feed_sizes {
+        $feed swapMaster [[ord::get_db] findMaster $feed_size]
+        foreach driver_size $driver_sizes {
+            $driver swapMaster [[ord::get_db] findMaster $driver_size]
+            set lead [expr {$flop_mean - [::mqe::latency $sram_pin]}]
+            if {abs($lead - $sram_lead) < [lindex $best 0]} {
+                set best [list [expr {abs($lead - $sram_lead)}] $feed_size $driver_size $lead]
+            }
+        }
+    }
+    lassign $best error feed_size driver_size lead
+    $feed swapMaster [[ord::get_db] findMaster $feed_size]
+    $driver swapMaster [[ord::get_db] findMaster $driver_size]
+    lappend trimmed [$feed getName] [$driver getName]
+    ::mqe::log [format "%s was %.1f ps ahead of the flops, %.1f ps through %s and %s" [$sram getName] $before $lead $feed_size $driver_size]
+}
+
 # Legalize only the new cells
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]] && [$inst getName] ni $trimmed} {
         $inst setPlacementStatus LOCKED
     }
 }
