@@ -131,3 +131,88 @@ foreach slice $slices {
     ::mqe::log [format "%d boundary registers of %s placed in front of its pins, at most %.3f um aside" \
         [llength $order] $name [::mqe::microns $moved]]
 }
+
+# Place the replacement port registers at the rep pins
+# Each rep port's port and skid registers stand in the channel rows nearest that port's
+# pins, u_slice0's and u_slice1's at the west end of the shared channel and the others at
+# the foot of the channel beside their slice. Left to the placer, they were pushed out of
+# the channel's density limit into the top logic, and each word crossed the channel twice.
+set pin_at [dict create]
+foreach bterm [$block getBTerms] {
+    if {[regexp {^rep(\d)_(data|tag|valid|ready)(\[(\d+)\])?$} [$bterm getName] -> port kind - bit]} {
+        set box [$bterm getBBox]
+        dict set pin_at $port,$kind,$bit [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set rep_bits [llength [dict keys $pin_at 0,data,*]]
+set port_flops [dict create]
+foreach inst [$block getInsts] {
+    if {![::mqe::is_flop $inst]} continue
+    set name [$inst getName]
+    if {[regexp {^u_rep(\d)_skid\.(port_word|held_word)\\?\[(\d+)\\?\]} $name -> port word bit]} {
+        set key [expr {$bit < $rep_bits ? "$port,data,$bit" : "$port,tag,[expr {$bit - $rep_bits}]"}]
+        set rank [expr {$word eq "port_word" ? 0 : 1}]
+    } elseif {[regexp {^u_rep(\d)_skid\.(port_valid|held)\$} $name -> port flop]} {
+        set key [expr {$flop eq "port_valid" ? "$port,valid," : "$port,ready,"}]
+        set rank 0
+    } else {
+        continue
+    }
+    dict lappend port_flops $port [list $rank {*}[dict get $pin_at $key] $name]
+}
+
+set rep_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $step_y} continue
+    lappend rep_rows $row
+    if {[info exists taken($row)]} continue
+    set taken($row) {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        set inst_box [$inst getBBox]
+        if {[$inst_box yMin] < [$box yMax] && [$inst_box yMax] > [$box yMin] && [$inst_box xMax] > [$box xMin] && [$inst_box xMin] < [$box xMax]} {
+            lappend taken($row) [list [$inst_box xMin] [$inst_box xMax]]
+        }
+    }
+}
+
+# Each register keeps room beside it for its output inverter, port buffer and select.
+set spare [::mqe::dbu 1.08]
+foreach port [lsort [dict keys $port_flops]] {
+    set flops [lsort -index 0 -integer [lsort -index 2 -integer [lsort -index 1 -integer [dict get $port_flops $port]]]]
+    set moved 0
+    foreach entry $flops {
+        lassign $entry rank pin_x pin_y flop_name
+        set inst [$block findInst $flop_name]
+        set width [[$inst getMaster] getWidth]
+        set target [expr {$pin_x - $width / 2}]
+        set best ""
+        foreach row $rep_rows {
+            set row_box [$row getBBox]
+            set row_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+            if {abs($row_y - $pin_y) > [::mqe::dbu 40.0]} continue
+            if {[$row_box xMax] < $pin_x - [::mqe::dbu 60.0] || [$row_box xMin] > $pin_x + [::mqe::dbu 60.0]} continue
+            set x [first_fit $row $target [expr {$width + $spare}]]
+            if {$x eq ""} {
+                set x [first_fit $row [$row_box xMin] [expr {$width + $spare}]]
+            }
+            if {$x eq ""} continue
+            set cost [expr {abs($x - $target) + abs($row_y - $pin_y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $row $x]
+            }
+        }
+        if {$best eq ""} {
+            error "no room near the rep$port pins for $flop_name"
+        }
+        lassign $best cost row x
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        lappend taken($row) [list $x [expr {$x + $width + $spare}]]
+        set moved [expr {max($moved, $cost)}]
+    }
+    ::mqe::log [format "%d port registers of rep%s placed beside its pins, at most %.1f um away" \
+        [llength $flops] $port [::mqe::microns $moved]]
+}

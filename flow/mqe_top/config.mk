@@ -76,5 +76,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 6 ps better than flat timing, so hold is repaired to 15 ps.
 export HOLD_SLACK_MARGIN = 15
 
+# Routing
+# Design repair keeps 20% of the slew limit in hand for the long channel nets, as in the
+# slice. The ECO stage repairs hold on the extracted wires, between detailed routing and fill.
+export SLEW_MARGIN = 20
+export PRE_FILLCELL_TCL = $(MQE_ROOT)/flow/mqe_top/eco.tcl
+
 # Final
 export USE_FILL = 1

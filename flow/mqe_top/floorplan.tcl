@@ -91,11 +91,13 @@ foreach row [$block getRows] {
 # Keep logic out of the channels
 # The boundary registers stand in the channels before global placement. Everything else
 # would crowd the channel below the notch's corner, which carries u_slice3's entry bus, so
-# the placer may fill the channels to 20% at most.
+# the placer may fill the channels to 20% at most. The channels' ends at the rep pins stay
+# open for the logic of the port registers that stand there.
+set port_room [::mqe::dbu 60.0]
 set channels [list \
-    [list 0 $slice_height $width $step_y] \
-    [list $slice_width 0 $step_x $slice_height] \
-    [list [expr {$step_x + $slice_width}] 0 [expr {2 * $step_x}] $slice_height]]
+    [list $port_room $slice_height $width $step_y] \
+    [list $slice_width $port_room $step_x $slice_height] \
+    [list [expr {$step_x + $slice_width}] $port_room [expr {2 * $step_x}] $slice_height]]
 foreach channel $channels {
     create_blockage -region [lmap value $channel {::mqe::microns $value}] -max_density 20
 }

@@ -1,7 +1,7 @@
 # Cloquet-MQE top level flow
 
 # The top runs at a fixed thread count of its own, so that its runs repeat.
-TOP_THREADS = 4
+TOP_THREADS = 8
 
 TOP_RESULTS = build/mqe_top/results/asap7/mqe_top/base
 TOP_VIEWS = build/mqe_slice/views
@@ -46,13 +46,17 @@ top-cts: top-place
 	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS) \
 		flow/mqe_top/clock.tcl flow/mqe_top/clock_tree.tcl)
 	$(TOP_FLOW) cts
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=4_cts_timing \
+		MQE_REPORT_DB=4_cts.odb MQE_REPORT=$(CURDIR)/build/mqe_top/cts_timing.rpt
 
 top-grt: top-cts
 	$(TOP_FLOW) grt
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=5_grt_image \
 		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/grt.png
 
+# The ECO stage runs between detailed routing and fill (flow/mqe_top/eco.tcl).
 top-route: top-grt
+	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl)
 	$(TOP_FLOW) route
 
 top-final: top-route
