@@ -122,3 +122,8 @@ These faults were found by runs after the review, and each run stays in the test
      - high
      - A port register and a skid register stand at each rep port of the top (``mqe_top_rep_skid``). The book shard's ready reaches only these, the slice sees a registered ready, and a word sent into a stalled port is held and moved to the port first. A two-way select in front of the pins instead missed the output budget by 221 ps at the top's placement, so the port register stays, and the entry latency rises from 13 to the limit of 14.
      - ``backpressure`` (random ready on every rep port); setup at both levels in the full sign-off runs (``runs/``)
+   * - V4
+     - The first global routes of the top did not converge. With the acknowledgement on the notch's south edge, about 480 nets (``u_slice3``'s entry bus and the acknowledgement) crossed the channel below the notch's inner corner against some 420 tracks, and 3,588 tracks of overflow stayed there after 20 iterations.
+     - medium
+     - The acknowledgement leaves on the notch's west edge, nearest the corner, below the ingest pins. Both are still inner edges of the notch. The channels may be filled to 20% during global placement, apart from their ends at the rep pins.
+     - ``make top-check`` (pin sides); the top's global route (``runs/``)

@@ -22,7 +22,7 @@ SDC                the constraints of both levels, by mode (``func``, ``shift``)
 Placement and pins
 ------------------
 
-The engine's outline is an L whose notch, at the northeast corner, takes the port's MAC and PCS. Ingest enters on the notch's west edge, the acknowledgement leaves on the notch's south edge next to the inner corner, and ``core_clk`` enters at that corner, so the MAC side of the engine needs no wire across the block. The replacement streams of slices 0 and 1 leave on the west edge, those of slices 2 and 3 on the south edge, toward the book shards. The configuration ring, ``ring_clk``, both resets and the scan ports are on the south edge.
+The engine's outline is an L whose notch, at the northeast corner, takes the port's MAC and PCS. Ingest enters and the acknowledgement leaves on the notch's west edge, the acknowledgement nearest the inner corner, and ``core_clk`` enters at that corner, so the MAC side of the engine needs no wire across the block. The replacement streams of slices 0 and 1 leave on the west edge, those of slices 2 and 3 on the south edge, toward the book shards. The configuration ring, ``ring_clk``, both resets and the scan ports are on the south edge.
 
 Clocks
 ------

@@ -160,7 +160,7 @@ Floorplan
 
 The slice's core is 109.62 x 170.10 um (die 113.94 x 174.42 um). Its height holds two quote macros (84 um each) and their halos. Its width follows from the synthesized cells (2,323 um2 for 3,905 flops), the scan swap (285 um2), taps (60 um2) and the six SRAMs (7,022 um2): 9,690 um2 at 52% is 18,630 um2. The quote macros stand in two columns flush with the west and east edges, the west column mirrored so that both columns' pins (left edge, M4) face the logic between them. The two series macros stand back to back at the middle of the south edge. Each macro has a 1.08 um halo and a 5.4 um soft blockage in front of its pin edge for the hold buffers that its inputs need. All 451 signal pins lie on the north edge between the quote columns, alternating M3 and M5. Signals route on M2 to M6, and the supply pins are the M6 straps.
 
-The top's outline is an L: a box of 383.6 x 354.2 um with the notch for the MAC and PCS at its northeast corner. ``u_slice1`` to ``u_slice3`` form the south row in R0, and ``u_slice0`` stands above ``u_slice1``, mirrored (MX) so that its port edge faces south. Every slice's port edge therefore faces the horizontal channel below the top logic. Channels between slices are under 12 um. The top logic lies between ``u_slice0`` and the notch and holds the class table (20.33 x 166.6 um, which sets the region's height), the two session macros, ingest, the tracker and the ring node. The top-side boundary registers of each slice are placed in the channel in front of the pins that they serve. Ingest enters on the notch's west edge, the acknowledgement leaves on its south edge next to the inner corner, and ``core_clk`` enters at that corner. The replacements of ``u_slice0`` and ``u_slice1`` leave on the west edge, and those of ``u_slice2`` and ``u_slice3`` turn down the channels beside them to the south edge. The ring, ``ring_clk``, the resets and scan use the south edge. The top routes signals up to M7, over the slices on M7 only, and puts its supply straps on M8 and M9, joined to each slice's M6 straps through stacked vias.
+The top's outline is an L: a box of 365.4 x 360.7 um with a notch of 166.6 x 174.4 um (22.1% of the box) for the MAC and PCS at its northeast corner. The box is three slices and two 11.8 um channels wide and two slices and an 11.9 um channel tall. It is 4.9% narrower than the first estimate of 384 um, because the slice came out 113.9 um wide, and the top's floorplan check, which holds the box within 3% of 384 x 352 um, reports that as a miss. ``u_slice1`` to ``u_slice3`` form the south row in R0, and ``u_slice0`` stands above ``u_slice1``, mirrored (MX) so that its port edge faces south. Every slice's port edge therefore faces the horizontal channel below the top logic. Channels between slices are under 12 um. The top logic lies between ``u_slice0`` and the notch and holds the class table (20.33 x 166.6 um, which sets the region's height), the two session macros, ingest, the tracker and the ring node. The top-side boundary registers of each slice are placed in the channel in front of the pins that they serve, and each rep port's port and skid registers in the channel rows nearest that port's pins, with a site's room beside each for its output logic. During global placement the channels may be filled to 20% at most, apart from their 60 um at the rep pins, so that the top logic stays out of the channel below the notch's corner. Ingest and the acknowledgement both enter and leave on the notch's west edge, the acknowledgement nearest the corner, and ``core_clk`` enters at the corner on the notch's south edge. On the south edge the acknowledgement would join ``u_slice3``'s entry bus in the channel below the corner, about 480 nets against some 420 tracks. The replacements of ``u_slice0`` and ``u_slice1`` leave on the west edge, and those of ``u_slice2`` and ``u_slice3`` turn down the channels beside them to the south edge. The ring, ``ring_clk``, the resets and scan use the south edge. The top routes signals up to M7, over the slices on M7 only, and puts its supply straps on M8 and M9, joined to each slice's M6 straps through stacked vias.
 
 Power
 -----

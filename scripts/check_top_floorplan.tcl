@@ -159,7 +159,7 @@ proc side_of {bterm} {
 }
 set rules {
     in_*        {notch_west}
-    ack_*       {notch_south}
+    ack_*       {notch_west}
     core_clk    {notch_south notch_west}
     rep0_*      {west_channel}
     rep1_*      {west_channel}
