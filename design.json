@@ -22,7 +22,7 @@
     "rtl/mqe_top_class.v",
     "rtl/mqe_top_ingest.v",
     "rtl/mqe_top_product.v",
-    "rtl/mqe_top_rep_skid.v",
+    "rtl/mqe_top_rep_port.v",
     "rtl/mqe_top_ring_access.v",
     "rtl/mqe_top_session.v",
     "rtl/mqe_top_steer.v",

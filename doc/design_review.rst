@@ -120,7 +120,7 @@ These faults were found by runs after the review, and each run stays in the test
    * - V3
      - The replacement streams crossed the top without a register, so ``repN_ready`` ran from its pin down the channel to the farthest slices' output logic. After the top's clock tree, ``rep2_ready`` failed setup by 84.5 ps and ``rep3_ready`` by 61.4 ps at the slow corner, and the slice alone failed by 78.7 ps on the same ready against its 234 ps share.
      - high
-     - A port register and a skid register stand at each rep port of the top (``mqe_top_rep_skid``). The book shard's ready reaches only these, the slice sees a registered ready, and a word sent into a stalled port is held and moved to the port first. A two-way select in front of the pins instead missed the output budget by 221 ps at the top's placement, so the port register stays, and the entry latency rises from 13 to the limit of 14.
+     - A port register stands at each rep port of the top (``mqe_top_rep_port``). The book shard's ready reaches only its valid register, and the slice sees a registered ready and sends only into an empty register, one word in two cycles, which is its issue rate. A skid register with a two-way select in front of the pins missed the output budget by 221 ps at the top's placement, and a port register with a skid register behind it crowded the channel at the west pins (25,452 tracks of global-route overflow with the placer's placement, 12,780 with the registers placed at the pins). The entry latency rises from 13 to the limit of 14.
      - ``backpressure`` (random ready on every rep port); setup at both levels in the full sign-off runs (``runs/``)
    * - V4
      - The first global routes of the top did not converge. With the acknowledgement on the notch's south edge, about 480 nets (``u_slice3``'s entry bus and the acknowledgement) crossed the channel below the notch's inner corner against some 420 tracks, and 3,588 tracks of overflow stayed there after 20 iterations.

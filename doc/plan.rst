@@ -106,7 +106,7 @@ An entry issues only when the output buffer has room reserved for its replacemen
 
 The ``ack_ready`` input reaches only a few gates (the output register's reload enable, its valid and the read pointer) before a register, so that a transfer is seen at the edge at which it happens. The return of buffer room and the freeing of a tracker slot are taken from the registered handshake.
 
-Each ``repN`` port has a port register and a skid register next to its pins (``mqe_top_rep_skid``). The book shard's ``repN_ready`` reaches only these two registers. The slice's ``rep_ready`` is the inverse of the skid register's occupancy, so the slice sees a stall one cycle late, and the word that it sends in that cycle is held in the skid register and moved to the port register first when the stall ends. The port register adds a cycle to the entry latency.
+Each ``repN`` port has a port register next to its pins (``mqe_top_rep_port``). The book shard's ``repN_ready`` reaches only its valid register. The slice's ``rep_ready`` is the inverse of that valid register, so the slice sends only into an empty register and a word takes at least two cycles. That is the rate at which a slice issues entries, so the port keeps up with its slice, and words that wait queue in the slice's output buffer. A second, skid register would let the port take a word every cycle, which no slice needs, at twice the registers in the channels at the rep pins. The port register adds a cycle to the entry latency.
 
 Ring crossing
 -------------
@@ -129,13 +129,13 @@ Every path between the top and a slice has one register on each side of the boun
 ports                                 slice side       outside          derivation
 ===================================== ================ ================ =================================================================
 ``ent_*``, ``sts_*``, ``ent_credit``  502.9 ps         411.4 ps         the top-side register and its wire get 45% of 914.3 ps
-``rep_*``                             502.9 ps         411.4 ps         as ``ent_*``, with the top's port and skid registers at its rep pins
+``rep_*``                             502.9 ps         411.4 ps         as ``ent_*``, with the top's port registers at its rep pins
 ``ring_*``, ring chain                5.5 ns           4.5 ns           45% of the 10 ns ring period
 minimum input delay                                    -17 ps           fastest top scan flop clock-to-output at FF (22.9 ps) less the 40 ps between the trees
 minimum output delay                                   -51 ps           largest top flop hold at FF (10.8 ps) plus the 40 ps between the trees
 ===================================== ================ ================ =================================================================
 
-The replacement streams were first planned to pass the top without a register, with the slice's share of their ports 234 ps. After the top's clock tree the ready from the farthest pins missed that by 84.5 ps, so they now pass the top's port and skid registers and take the entry latency to the limit of 14 in the bench (review row V3).
+The replacement streams were first planned to pass the top without a register, with the slice's share of their ports 234 ps. After the top's clock tree the ready from the farthest pins missed that by 84.5 ps, so they now pass the top's port registers and take the entry latency to the limit of 14 in the bench (review row V3).
 
 Clock budget
 ------------
@@ -160,7 +160,7 @@ Floorplan
 
 The slice's core is 109.62 x 170.10 um (die 113.94 x 174.42 um). Its height holds two quote macros (84 um each) and their halos. Its width follows from the synthesized cells (2,323 um2 for 3,905 flops), the scan swap (285 um2), taps (60 um2) and the six SRAMs (7,022 um2): 9,690 um2 at 52% is 18,630 um2. The quote macros stand in two columns flush with the west and east edges, the west column mirrored so that both columns' pins (left edge, M4) face the logic between them. The two series macros stand back to back at the middle of the south edge. Each macro has a 1.08 um halo and a 5.4 um soft blockage in front of its pin edge for the hold buffers that its inputs need. All 451 signal pins lie on the north edge between the quote columns, alternating M3 and M5. Signals route on M2 to M6, and the supply pins are the M6 straps.
 
-The top's outline is an L: a box of 365.4 x 360.7 um with a notch of 166.6 x 174.4 um (22.1% of the box) for the MAC and PCS at its northeast corner. The box is three slices and two 11.8 um channels wide and two slices and an 11.9 um channel tall. It is 4.9% narrower than the first estimate of 384 um, because the slice came out 113.9 um wide, and the top's floorplan check, which holds the box within 3% of 384 x 352 um, reports that as a miss. ``u_slice1`` to ``u_slice3`` form the south row in R0, and ``u_slice0`` stands above ``u_slice1``, mirrored (MX) so that its port edge faces south. Every slice's port edge therefore faces the horizontal channel below the top logic. Channels between slices are under 12 um. The top logic lies between ``u_slice0`` and the notch and holds the class table (20.33 x 166.6 um, which sets the region's height), the two session macros, ingest, the tracker and the ring node. The top-side boundary registers of each slice are placed in the channel in front of the pins that they serve, and each rep port's port and skid registers in the channel rows nearest that port's pins, with a site's room beside each for its output logic. During global placement the channels may be filled to 20% at most, apart from their 60 um at the rep pins, so that the top logic stays out of the channel below the notch's corner. Ingest and the acknowledgement both enter and leave on the notch's west edge, the acknowledgement nearest the corner, and ``core_clk`` enters at the corner on the notch's south edge. On the south edge the acknowledgement would join ``u_slice3``'s entry bus in the channel below the corner, about 480 nets against some 420 tracks. The replacements of ``u_slice0`` and ``u_slice1`` leave on the west edge, and those of ``u_slice2`` and ``u_slice3`` turn down the channels beside them to the south edge. The ring, ``ring_clk``, the resets and scan use the south edge. The top routes signals up to M7, over the slices on M7 only, and puts its supply straps on M8 and M9, joined to each slice's M6 straps through stacked vias.
+The top's outline is an L: a box of 365.4 x 360.7 um with a notch of 166.6 x 174.4 um (22.1% of the box) for the MAC and PCS at its northeast corner. The box is three slices and two 11.8 um channels wide and two slices and an 11.9 um channel tall. It is 4.9% narrower than the first estimate of 384 um, because the slice came out 113.9 um wide, and the top's floorplan check, which holds the box within 3% of 384 x 352 um, reports that as a miss. ``u_slice1`` to ``u_slice3`` form the south row in R0, and ``u_slice0`` stands above ``u_slice1``, mirrored (MX) so that its port edge faces south. Every slice's port edge therefore faces the horizontal channel below the top logic. Channels between slices are under 12 um. The top logic lies between ``u_slice0`` and the notch and holds the class table (20.33 x 166.6 um, which sets the region's height), the two session macros, ingest, the tracker and the ring node. The top-side boundary registers of each slice are placed in the channel in front of the pins that they serve, and each rep port's registers in the channel rows nearest that port's pins, with a site's room beside each for its output logic. During global placement the channels may be filled to 20% at most, apart from their 60 um at the rep pins, so that the top logic stays out of the channel below the notch's corner. Ingest and the acknowledgement both enter and leave on the notch's west edge, the acknowledgement nearest the corner, and ``core_clk`` enters at the corner on the notch's south edge. On the south edge the acknowledgement would join ``u_slice3``'s entry bus in the channel below the corner, about 480 nets against some 420 tracks. The replacements of ``u_slice0`` and ``u_slice1`` leave on the west edge, and those of ``u_slice2`` and ``u_slice3`` turn down the channels beside them to the south edge. The ring, ``ring_clk``, the resets and scan use the south edge. The top routes signals up to M7, over the slices on M7 only, and puts its supply straps on M8 and M9, joined to each slice's M6 straps through stacked vias.
 
 Power
 -----

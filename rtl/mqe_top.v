@@ -528,7 +528,7 @@ mqe_slice u_slice3 (
 
 // Replacement ports
 
-mqe_top_rep_skid u_rep0_skid (
+mqe_top_rep_port u_rep0_port (
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
@@ -542,7 +542,7 @@ mqe_top_rep_skid u_rep0_skid (
     .rep_ready(rep0_ready)
 );
 
-mqe_top_rep_skid u_rep1_skid (
+mqe_top_rep_port u_rep1_port (
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
@@ -556,7 +556,7 @@ mqe_top_rep_skid u_rep1_skid (
     .rep_ready(rep1_ready)
 );
 
-mqe_top_rep_skid u_rep2_skid (
+mqe_top_rep_port u_rep2_port (
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
@@ -570,7 +570,7 @@ mqe_top_rep_skid u_rep2_skid (
     .rep_ready(rep2_ready)
 );
 
-mqe_top_rep_skid u_rep3_skid (
+mqe_top_rep_port u_rep3_port (
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),

@@ -25,6 +25,13 @@ slice, rebuilt, routed   detailed route    -42.4        --          -26.3 ps    
 slice, second sign-off   sign-off          -77.9        -244.5      +3.4 ps      0          0       3,078 um2     ``slice_signoff.rst``
 slice, third sign-off    sign-off          -78.7        -243.7      +2.9 ps      0          0       3,078 um2     ``slice_signoff.rst``
 top, clock tree          clock tree        -84.5        -146.0      +14.8 ps     --         --      3,111 um2     (``build/mqe_top/cts_timing.rpt``)
+top, skid select trial   placed            -221.1       -43,663     +1.0 ps      --         --      3,209 um2     ``top_rep_ports.rst``
+top, port reg. trial     clock tree        0            0           +15.1 ps     --         --      3,808 um2     ``top_rep_ports.rst``
+top, port reg. trial     global route      --           --          --           25,452     --      --            ``top_rep_ports.rst``
+slice, ready registered  sign-off          +22.4        0           +6.2 ps      0          0       3,096 um2     ``slice_signoff.rst``
+top, port+skid at pins   placed            +83.0        0           -6.4 ps      --         --      3,299 um2     ``top_rep_ports.rst``
+top, port+skid at pins   clock tree        +77.8        0           +15.3 ps     --         --      3,776 um2     ``top_rep_ports.rst``
+top, port+skid at pins   global route      --           --          --           12,780     --      --            ``top_rep_ports.rst``
 ======================== ================= ============ =========== ============ ========== ======= ============= =========================
 
 The first three rows come from each level's placement report (``build/LEVEL/place_timing.rpt``, written by ``make slice-place`` and ``make top-place``). The routed slice's figures come from OpenRCX extraction in the ECO stage: global routing ended with no overflow on any layer (M3 the fullest at 32.3%), detailed routing with 0 violations, and the one setup endpoint left is ``u_output.u_gate_rep`` (the clock gate enable that ``rep_ready`` reaches). The top's clock tree, with placement parasitics, left three setup endpoints, all on the replacement ready inputs (rep2_ready -84.5 ps, rep3_ready -61.4 ps, rep1_ready -0.0 ps), met hold at the fast corner with 1,682 hold buffers (3.9% of cell area), and was in global routing when these figures were taken. The slice has had a whole sign-off run (``slice_signoff.rst``), the top has not.

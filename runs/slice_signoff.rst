@@ -100,7 +100,7 @@ are more than 50 ps ahead and the six spread over 12.1 ps, against 10.
 Fourth and fifth runs: ready registered at the top
 --------------------------------------------------
 
-The top now drives each rep port from a port register with a skid register behind it, so
+The top now drives each rep port from a port register at its pins, so
 the slice's ``rep_ready`` comes from a top register and all its rep ports take the ordinary
 boundary budget of 411.4 ps outside. The slice was built again from synthesis
 (``make slice-views``, 8 threads). The ECO stage also trims the SRAM clocks on the extracted

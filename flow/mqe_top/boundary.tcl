@@ -133,10 +133,10 @@ foreach slice $slices {
 }
 
 # Place the replacement port registers at the rep pins
-# Each rep port's port and skid registers stand in the channel rows nearest that port's
-# pins, u_slice0's and u_slice1's at the west end of the shared channel and the others at
-# the foot of the channel beside their slice. Left to the placer, they were pushed out of
-# the channel's density limit into the top logic, and each word crossed the channel twice.
+# Each rep port's registers stand in the channel rows nearest that port's pins, u_slice0's
+# and u_slice1's at the west end of the shared channel and the others at the foot of the
+# channel beside their slice. Left to the placer, they were pushed out of the channel's
+# density limit into the top logic, and each word crossed the channel twice.
 set pin_at [dict create]
 foreach bterm [$block getBTerms] {
     if {[regexp {^rep(\d)_(data|tag|valid|ready)(\[(\d+)\])?$} [$bterm getName] -> port kind - bit]} {
@@ -149,16 +149,14 @@ set port_flops [dict create]
 foreach inst [$block getInsts] {
     if {![::mqe::is_flop $inst]} continue
     set name [$inst getName]
-    if {[regexp {^u_rep(\d)_skid\.(port_word|held_word)\\?\[(\d+)\\?\]} $name -> port word bit]} {
+    if {[regexp {^u_rep(\d)_port\.port_word\\?\[(\d+)\\?\]} $name -> port bit]} {
         set key [expr {$bit < $rep_bits ? "$port,data,$bit" : "$port,tag,[expr {$bit - $rep_bits}]"}]
-        set rank [expr {$word eq "port_word" ? 0 : 1}]
-    } elseif {[regexp {^u_rep(\d)_skid\.(port_valid|held)\$} $name -> port flop]} {
-        set key [expr {$flop eq "port_valid" ? "$port,valid," : "$port,ready,"}]
-        set rank 0
+    } elseif {[regexp {^u_rep(\d)_port\.port_valid\$} $name -> port]} {
+        set key "$port,valid,"
     } else {
         continue
     }
-    dict lappend port_flops $port [list $rank {*}[dict get $pin_at $key] $name]
+    dict lappend port_flops $port [list {*}[dict get $pin_at $key] $name]
 }
 
 set rep_rows {}
@@ -177,13 +175,13 @@ foreach row [$block getRows] {
     }
 }
 
-# Each register keeps room beside it for its output inverter, port buffer and select.
+# Each register keeps room beside it for its output inverter and port buffer.
 set spare [::mqe::dbu 1.08]
 foreach port [lsort [dict keys $port_flops]] {
-    set flops [lsort -index 0 -integer [lsort -index 2 -integer [lsort -index 1 -integer [dict get $port_flops $port]]]]
+    set flops [lsort -index 1 -integer [lsort -index 0 -integer [dict get $port_flops $port]]]
     set moved 0
     foreach entry $flops {
-        lassign $entry rank pin_x pin_y flop_name
+        lassign $entry pin_x pin_y flop_name
         set inst [$block findInst $flop_name]
         set width [[$inst getMaster] getWidth]
         set target [expr {$pin_x - $width / 2}]
