@@ -4,29 +4,29 @@ Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an 
 
 ![The top level after placement: the L outline with the MAC's notch at the northeast, the four slices, and the top logic with its three SRAMs between u_slice0 and the notch](runs/mqe_top_place.png)
 
-The design is **not signed off**. Neither level has been through a whole `signoff run`; the slice is routed, and the top was in global routing when this table was written. The one timing problem left at both levels is the replacement ready input of the two slices farthest from the south edge, whose 500 ps port budget leaves too little for 171 um of channel and the slice's own path. The table gives the state of every target, from the runs named in its last column on the commit that carries this README; `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss.
+The design is **not signed off**. The slice passes its whole `signoff run` (SIGNOFF PASS); the top is placed and being taken through routing, and has had no whole sign-off run. The table gives the state of every target and the run that gave each figure; figures from `signoff run` are in `runs/signoff.csv`. `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss. The figures below are from commit 67c5b3a unless a row says otherwise.
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
 | sustained ingest | at least 138.6 Gb/s | 140.12 Gb/s, 0 stall cycles | met | bench `workload` (`make test`, signoff `--only bench`) |
-| entry to replacement | at most 14 cycles | 13 | met | bench `latency` |
+| entry to replacement | at most 14 cycles | 14 (13 before the top's rep port registers) | met, at the limit | bench `latency` |
 | last entry to acknowledgement | at most 17 cycles | 14 | met | bench `latency` |
 | testbench on RTL, both levels | every run passes | 11 of 11 runs pass | met | signoff `--only lock,design,bench` |
 | coverage of lines and branches | at least 90% | passes at both levels | met | signoff `--only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels (slice: 28 of 30, 18 of 20) | met | signoff `--only mutants` |
-| constraints before routing | no unconstrained endpoint or unmatched name | placed slice and synthesized top pass | met | `signoff run --early`, `make slice-gate` |
+| mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels | met | signoff `--only mutants` (CI) |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +22.4 ps (SS), hold +6.2 ps (FF), IR drop 0.35%, 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml` at commit 5853fb6 (`runs/slice_signoff.rst`) |
+| slice clock | latency and skew in the plan's budget | 509.4 ps with the 250 ps trunk, skew 27.5 ps | met | slice sign-off run |
+| SRAM clock pins, slice | 40 to 50 ps ahead of the flops, within 10 ps | ECO stage sized 39.2 to 51.1 ps before the fresh route; not measured after it | open | slice ECO stage |
 | four-state start | no unknown control output after reset | 0 unknown in 1,136 core edges | met | `make check-xcheck` |
-| scan chains | every chain flushes | 25 of 25 chains, no lost or flipped bit (placed netlists) | met so far | `make check-scan-top` |
-| slice cells | plan 28,000 | 16,658 synthesized, 17,267 placed | estimate missed, reported | `make slice-place` |
-| top cells (own logic) | plan 18,000 | 17,057 synthesized, 18,345 placed | near the plan | `make top-place` |
-| slice setup at SS | no negative slack | routed: -60.2 ps at the rep_ready gate enable | open | slice route stage |
-| top setup at SS | no negative slack | after the clock tree: -84.5 ps on rep2_ready, -61.4 ps on rep3_ready, all else met | open | top clock tree stage |
-| top hold at FF | no negative slack | +14.8 ps after the clock tree, 1,682 hold buffers (3.9% of cell area) | met so far | top clock tree stage |
-| slice routing | no overflow, no DRC | 0 overflow, 0 detailed-route violations | met so far | slice route stage |
-| hold buffers | under 10% of cell area | slice 2.8% after the tree | met so far | `runs/slice_hold_cells.rst` |
-| SLVT share | at most 32% | slice 10.8%, top 3.1%, flat 9.2% (placed) | met so far | `make check-vt-share` |
-| clock insertion and skew | 595 ps, 100 ps spread | slice flops 508 to 535 ps with the 250 ps trunk; top tree not built | open | `runs/slice_branches.rst` |
-| flat timing, IR drop, DRC, LVS, power | see the plan | not run | open | |
+| scan chains | every chain flushes | 25 of 25 chains (placed netlists of the previous session) | not rerun | `make check-scan-top` |
+| slice cells | plan 28,000 | 16,854 synthesized, 17,490 placed | estimate missed, reported | `make slice-place` |
+| top cells (own logic) | plan 18,000 | 19,750 placed | near the plan | `make top-place` |
+| top placement | WNS no worse than -46 ps at SS | 0 failing, worst path +31.8 ps | met | `make top-place` (`build/mqe_top/place_timing.rpt`) |
+| top outline | box within 3% of the plan's 384 x 352 um | 365.4 x 360.7 um (4.9% narrower, since the slice is 113.9 um wide) | missed, reported | `make top-check` |
+| top routing, sign-off, IR drop, DRC, LVS | see the plan | not yet run on the present top | open | |
+| flat timing, clock budget across levels | see the plan | not yet run on routed databases of both levels | open | `make checks` |
+| SLVT share | at most 32% | slice 9.3%, top 3.1% (placed) | met so far | placement reports |
+| hold buffers | under 10% of cell area | top 3.9% after its previous clock tree | met so far | `make check-hold-buffers` |
 
 ## What you need
 
