@@ -127,3 +127,8 @@ These faults were found by runs after the review, and each run stays in the test
      - medium
      - The acknowledgement leaves on the notch's west edge, nearest the corner, below the ingest pins. Both are still inner edges of the notch. The channels may be filled to 20% during global placement, apart from their ends at the rep pins.
      - ``make top-check`` (pin sides); the top's global route (``runs/``)
+   * - V5
+     - With a port register at each rep port, placed at the feet of the south channels, the top's global route still ends with overflow: 1,543 tracks after 20 iterations, most of it in a band across ``u_slice2``, where the clock tree and repair hung registers at the feet of both south channels on shared nets that the top cannot route over a slice.
+     - high
+     - Open. Registers at the heads of the south channels moved the overflow to the channel (3,009 tracks after 15 iterations), and pins below ``u_slice1`` and ``u_slice3`` on M7 made it far worse (26,866). Both were dropped.
+     - the top's global route (``runs/top_rep_ports.rst``)

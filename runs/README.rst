@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Setup figures are at the slow corner with the functional constraints, hold at the fast corner. A dash means the stage did not produce that figure. The slice's clock tree and global-route rows are the flow's own view (``scan_en`` free) with that stage's estimated parasitics, the routed rows use OpenRCX extraction, and the sign-off rows are the command's own. From ``slice, scan by driver`` on, the slice's ``rep_`` ports carry the 680 ps budget, and the rows before ``slice, routed`` precede an RTL change in the ring node (3,906 flops). The records beside this file give the tool's own lines, the diagnosis, the fix and the figures before and after.
+Each row is one flow run that decided something. Setup figures are at the slow corner with the functional constraints, hold at the fast corner. A dash means the stage did not produce that figure. The slice's clock tree and global-route rows are the flow's own view (``scan_en`` free) with that stage's estimated parasitics, the routed rows use OpenRCX extraction, and the sign-off rows are the command's own. From ``slice, scan by driver`` to ``slice, third sign-off``, the slice's ``rep_`` ports carry the 680 ps budget, and from ``slice, ready registered`` on the ordinary 411.4 ps, and the rows before ``slice, routed`` precede an RTL change in the ring node (3,906 flops). The records beside this file give the tool's own lines, the diagnosis, the fix and the figures before and after.
 
 ======================== ================= ============ =========== ============ ========== ======= ============= =========================
 run                      stage reached     WNS (ps)     TNS (ps)    worst hold   overflow   DRC     cell area     record
@@ -32,9 +32,16 @@ slice, ready registered  sign-off          +22.4        0           +6.2 ps     
 top, port+skid at pins   placed            +83.0        0           -6.4 ps      --         --      3,299 um2     ``top_rep_ports.rst``
 top, port+skid at pins   clock tree        +77.8        0           +15.3 ps     --         --      3,776 um2     ``top_rep_ports.rst``
 top, port+skid at pins   global route      --           --          --           12,780     --      --            ``top_rep_ports.rst``
+top, port reg. at feet   placed            +31.8        0           +1.7 ps      --         --      2,968 um2     ``top_rep_ports.rst``
+top, port reg. at feet   clock tree        +29.2        0           +15.4 ps     --         --      3,387 um2     ``top_rep_ports.rst``
+top, port reg. at feet   global route      --           --          --           1,543      --      --            ``top_rep_ports.rst``
+top, port reg. at heads  clock tree        +61.5        0           +15.3 ps     --         --      3,401 um2     ``top_rep_ports.rst``
+top, port reg. at heads  global route      --           --          --           3,009      --      --            ``top_rep_ports.rst``
+top, M7 pins below       clock tree        -138.2       -478.3      +15.5 ps     --         --      3,496 um2     ``top_rep_ports.rst``
+top, M7 pins below       global route      --           --          --           26,866     --      --            ``top_rep_ports.rst``
 ======================== ================= ============ =========== ============ ========== ======= ============= =========================
 
-The first three rows come from each level's placement report (``build/LEVEL/place_timing.rpt``, written by ``make slice-place`` and ``make top-place``). The routed slice's figures come from OpenRCX extraction in the ECO stage: global routing ended with no overflow on any layer (M3 the fullest at 32.3%), detailed routing with 0 violations, and the one setup endpoint left is ``u_output.u_gate_rep`` (the clock gate enable that ``rep_ready`` reaches). The top's clock tree, with placement parasitics, left three setup endpoints, all on the replacement ready inputs (rep2_ready -84.5 ps, rep3_ready -61.4 ps, rep1_ready -0.0 ps), met hold at the fast corner with 1,682 hold buffers (3.9% of cell area), and was in global routing when these figures were taken. The slice has had a whole sign-off run (``slice_signoff.rst``), the top has not.
+The first three rows come from each level's placement report (``build/LEVEL/place_timing.rpt``, written by ``make slice-place`` and ``make top-place``). The routed slice's figures come from OpenRCX extraction in the ECO stage: global routing ended with no overflow on any layer (M3 the fullest at 32.3%), detailed routing with 0 violations, and the one setup endpoint left is ``u_output.u_gate_rep`` (the clock gate enable that ``rep_ready`` reaches). The top's clock tree, with placement parasitics, left three setup endpoints, all on the replacement ready inputs (rep2_ready -84.5 ps, rep3_ready -61.4 ps, rep1_ready -0.0 ps), met hold at the fast corner with 1,682 hold buffers (3.9% of cell area), and was in global routing when these figures were taken. The slice passes its whole sign-off run (``slice_signoff.rst``). The top has not been routed: no floorplan tried so far lets its global route end without overflow (``top_rep_ports.rst``), and the repository keeps the one with the least, the port registers at the feet of the south channels. Global-route overflow is counted after 20 extra iterations, or 15 where the run was stopped there.
 
 The slice's global-route picture:
 

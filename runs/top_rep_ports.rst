@@ -47,18 +47,55 @@ and words that wait queue in the slice's four-word output buffer. That halves th
 registers at each port and removes the selects. The bench still runs the workload at
 140.12 Gb/s with no stall, entry latency 14, and every run passes.
 
-================================ ============== ============== ============== ============== ==============
-top, slow corner                 unregistered   skid select    port and skid  port and skid  port register
-                                 ready                         (placer)       placed at pins at pins
-================================ ============== ============== ============== ============== ==============
-worst setup slack, placed        -77.1 ps       -221.1 ps      -47.0 ps       +83.0 ps       see the table
-worst setup slack, clock tree    -84.5 ps       not run        +5.8 ps        +77.8 ps       see the table
-global route overflow, 20 iter.  3,588          not run        25,452         12,780         see the table
-entry latency (bench)            13             13             14             14             14
-registers at each rep port       0              145            290            290            146
-================================ ============== ============== ============== ============== ==============
+The single port register at the foot of each south channel placed at +31.8 ps and met
+setup after its clock tree (+29.2 ps, hold +15.4 ps), but its global route kept 1,543
+tracks of overflow after 20 iterations. Most lay in a band at y 40 um across ``u_slice2``:
+the clock tree had hung the clock gates of ``rep2``'s and ``rep3``'s registers, at the feet
+of the two channels, on one buffer, and a repair buffer pair joined the two feet too::
+
+    NET net6450 type CLOCK
+       delaybuf_0_core_clk BUFx24_ASAP7_75t_L 243.702 21.6
+       u_rep2_port.u_gate_port.u_cell ICGx1_ASAP7_75t_R 119.34 8.1
+
+The top routes over a slice on M7 only, which runs north and south, so such a net has no
+horizontal track. Two changes were tried on top of this and dropped, so the floorplan in
+the repository keeps the registers at the feet of the channels:
+
+- With the south ports' registers at the heads of their channels (+62.5 ps placed,
+  +61.5 ps after the clock tree, hold +15.3 ps), the overflow moved to the channel's west
+  end (x 0 to 20 um) and to the head of the channel beside ``u_slice3`` (x 250 to 270 um),
+  where ``u_slice3``'s words turned west across its entry bus: 3,009 tracks after 15
+  iterations.
+- With ``rep1`` and ``rep3`` leaving south on M7 straight below their slice's rep pins,
+  their registers in the channel in front of those pins and their port buffers moved
+  above the pins, the top placed at -329.2 ps and reached -138.2 ps after its clock tree,
+  on the ready and valid paths over the slices. Its global route had 26,866 tracks of
+  overflow after 15 iterations, most at the pins below the slices (y 0, x 20 to 40 um and
+  270 to 300 um).
+
+The next step is to keep the clock and repair trees of each channel's foot apart, for
+example by building each foot's clock branch from the trunk in its own channel.
+
+================================ ============ ============ ============ ============ ============ ============ ============
+top, slow corner                 unregistered skid select  port, skid   port, skid   port reg.    port reg.    port reg.,
+                                 ready                     (placer)     at pins      at the feet  at the heads M7 pins
+================================ ============ ============ ============ ============ ============ ============ ============
+worst setup slack, placed        -77.1 ps     -221.1 ps    -47.0 ps     +83.0 ps     +31.8 ps     +62.5 ps     -329.2 ps
+worst setup slack, clock tree    -84.5 ps     not run      +5.8 ps      +77.8 ps     +29.2 ps     +61.5 ps     -138.2 ps
+global route overflow            3,588 (20)   not run      25,452 (20)  12,780 (20)  1,543 (20)   3,009 (15)   26,866 (15)
+entry latency (bench)            13           13           14           14           14           14           14
+registers at each rep port       0            145          290          290          145          145          145
+================================ ============ ============ ============ ============ ============ ============ ============
+
+The column "port reg. at the feet" is the floorplan of commit 67c5b3a, which the repository
+keeps.
+
+The overflow is given in tracks after the number of extra global-route iterations in
+parentheses.
 
 The unregistered column is from the previous session's floorplan, with the acknowledgement
 on the notch's south edge, and its overflow lay at the notch's corner.
+
+The picture is the placement with port and skid registers at the pins (commit 1a3e222).
 
 .. image:: mqe_top_place.png

@@ -2,9 +2,9 @@
 
 Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an options exchange gateway ASIC. It takes blocks of up to 32 quotes on a 128-bit stream, checks each block's header against a session table, checks every entry's price band, tick, bid below ask, quantities and premium notional, and sends each accepted entry as a bid/ask replacement to one of four book shards, with one acknowledgement per block. It is built in ASAP7 at 1.09375 GHz as a top level, `mqe_top`, with four instances of one hardened slice, `mqe_slice`, and 27 SRAM macros.
 
-![The top level after placement: the L outline with the MAC's notch at the northeast, the four slices, and the top logic with its three SRAMs between u_slice0 and the notch](runs/mqe_top_place.png)
+![The top level after placement, with the rep port and skid registers of commit 1a3e222 at the pins: the L outline with the MAC's notch at the northeast, the four slices, and the top logic with its three SRAMs between u_slice0 and the notch](runs/mqe_top_place.png)
 
-The design is **not signed off**. The slice passes its whole `signoff run` (SIGNOFF PASS); the top is placed and being taken through routing, and has had no whole sign-off run. The table gives the state of every target and the run that gave each figure; figures from `signoff run` are in `runs/signoff.csv`. `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss. The figures below are from commit 67c5b3a unless a row says otherwise.
+The design is **not signed off**. The slice passes its whole `signoff run` (SIGNOFF PASS). The top places and meets setup and hold after its clock tree, but no floorplan tried so far lets its global route end without overflow, so the top has not been routed and has had no sign-off run. The table gives the state of every target and the run that gave each figure; figures from `signoff run` are in `runs/signoff.csv`. `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss. The figures are from commit 67c5b3a, whose RTL and flow the later commits keep, unless a row says otherwise.
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
@@ -12,21 +12,23 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 | entry to replacement | at most 14 cycles | 14 (13 before the top's rep port registers) | met, at the limit | bench `latency` |
 | last entry to acknowledgement | at most 17 cycles | 14 | met | bench `latency` |
 | testbench on RTL, both levels | every run passes | 11 of 11 runs pass | met | signoff `--only lock,design,bench` |
-| coverage of lines and branches | at least 90% | passes at both levels | met | signoff `--only coverage` |
+| coverage of lines and branches | at least 90% | passes at both levels | met | signoff `--only coverage` (CI) |
 | mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels | met | signoff `--only mutants` (CI) |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +22.4 ps (SS), hold +6.2 ps (FF), IR drop 0.35%, 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml` at commit 5853fb6 (`runs/slice_signoff.rst`) |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +22.4 ps (SS), hold +6.2 ps (FF), IR drop 0.35%, 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml` (`runs/slice_signoff.rst`); run again on commit 67c5b3a's RTL with the same verdict |
 | slice clock | latency and skew in the plan's budget | 509.4 ps with the 250 ps trunk, skew 27.5 ps | met | slice sign-off run |
-| SRAM clock pins, slice | 40 to 50 ps ahead of the flops, within 10 ps | ECO stage sized 39.2 to 51.1 ps before the fresh route; not measured after it | open | slice ECO stage |
-| four-state start | no unknown control output after reset | 0 unknown in 1,136 core edges | met | `make check-xcheck` |
-| scan chains | every chain flushes | 25 of 25 chains (placed netlists of the previous session) | not rerun | `make check-scan-top` |
+| SRAM clock pins, slice | 40 to 50 ps ahead of the flops, within 10 ps | the ECO stage sized them to 39.2 to 51.1 ps before its fresh route; not measured after it | open | slice ECO stage |
+| top placement | WNS no worse than -46 ps at SS | 0 failing, worst path +31.8 ps, 19,750 cells | met | `make top-place` |
+| top after its clock tree | no negative slack | setup worst path +29.2 ps, hold +15.4 ps | met | `make top-cts` |
+| top global route | no overflow | 1,543 tracks after 20 iterations (nets across `u_slice2` between the feet of the south channels) | open | `runs/top_rep_ports.rst` |
+| top routing, sign-off, IR drop, DRC, LVS | see the plan | not run: the top is not routed | open | |
+| flat timing, clock budget across levels | see the plan | not run: the top is not routed | open | `make checks` |
+| four-state start | no unknown control output after reset | 0 unknown in 1,136 core edges | met | `make check-xcheck` (CI) |
+| scan chains | every chain flushes | 25 of 25 chains on the previous session's placed netlists; not run on the present ones | not rerun | `make check-scan-top` |
 | slice cells | plan 28,000 | 16,854 synthesized, 17,490 placed | estimate missed, reported | `make slice-place` |
 | top cells (own logic) | plan 18,000 | 19,750 placed | near the plan | `make top-place` |
-| top placement | WNS no worse than -46 ps at SS | 0 failing, worst path +31.8 ps | met | `make top-place` (`build/mqe_top/place_timing.rpt`) |
 | top outline | box within 3% of the plan's 384 x 352 um | 365.4 x 360.7 um (4.9% narrower, since the slice is 113.9 um wide) | missed, reported | `make top-check` |
-| top routing, sign-off, IR drop, DRC, LVS | see the plan | not yet run on the present top | open | |
-| flat timing, clock budget across levels | see the plan | not yet run on routed databases of both levels | open | `make checks` |
 | SLVT share | at most 32% | slice 9.3%, top 3.1% (placed) | met so far | placement reports |
-| hold buffers | under 10% of cell area | top 3.9% after its previous clock tree | met so far | `make check-hold-buffers` |
+| hold buffers | under 10% of cell area | not measured on the present top | open | `make check-hold-buffers` |
 
 ## What you need
 
