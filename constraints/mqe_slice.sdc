@@ -29,7 +29,7 @@ set input_min -17
 set output_min -51
 
 # Time entries, statuses and replacements
-# The replacement ports meet the top's skid register at its rep pins.
+# The replacement ports meet the top's port register at its rep pins.
 set core_inputs [get_ports -filter "direction == input" {core_rst_n ent_* rep_ready}]
 set core_outputs [get_ports {ent_credit sts_* rep_data* rep_tag* rep_valid}]
 set_input_delay {*}[at_mean_arrival core_clk] -max $core_budget $core_inputs
