@@ -44,26 +44,38 @@ dict for {name slice_names} $owners {
     }
 }
 
-# Find the free stretches of each channel row
+# Find the free stretches of the channel rows
 # Tap cells and end caps are already placed, and each row keeps its occupied intervals.
+# The shared channel's rows take the boundary registers, and every row below the top logic
+# may take rep port registers.
 set rows {}
+set low_rows {}
+set rows_at [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $slice_height && [$box yMax] <= $step_y} {
+    if {[$box yMax] > $step_y} continue
+    lappend low_rows $row
+    set taken($row) {}
+    dict lappend rows_at [$box yMin] $row
+    if {[$box yMin] >= $slice_height} {
         lappend rows $row
-        set taken($row) {}
     }
 }
+set row_height [[[lindex $low_rows 0] getSite] getHeight]
 foreach inst [$block getInsts] {
     if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    foreach row $rows {
-        set row_box [$row getBBox]
-        if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
-            lappend taken($row) [list [$box xMin] [$box xMax]]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+        if {![dict exists $rows_at $y]} continue
+        foreach row [dict get $rows_at $y] {
+            set row_box [$row getBBox]
+            if {[$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax]} {
+                lappend taken($row) [list [$box xMin] [$box xMax]]
+            }
         }
     }
 }
+
 proc first_fit {row x width} {
     upvar taken taken
     set box [$row getBBox]
@@ -81,6 +93,15 @@ proc first_fit {row x width} {
         return ""
     }
     return $x
+}
+
+# Fix a register at a place in a row, keeping room beside it
+proc put_in_row {inst row x room} {
+    upvar taken taken
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend taken($row) [list $x [expr {$x + [[$inst getMaster] getWidth] + $room}]]
 }
 
 # Place each slice's registers in its stretch of the channel
@@ -122,10 +143,7 @@ foreach slice $slices {
             error "no room in the channel for $flop_name of $name"
         }
         lassign $best cost row x
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x [[$row getBBox] yMin]
-        $inst setPlacementStatus FIRM
-        lappend taken($row) [list $x [expr {$x + $width}]]
+        put_in_row $inst $row $x 0
         set moved [expr {max($moved, abs($x - $target))}]
     }
     ::mqe::log [format "%d boundary registers of %s placed in front of its pins, at most %.3f um aside" \
@@ -159,22 +177,6 @@ foreach inst [$block getInsts] {
     dict lappend port_flops $port [list {*}[dict get $pin_at $key] $name]
 }
 
-set rep_rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] > $step_y} continue
-    lappend rep_rows $row
-    if {[info exists taken($row)]} continue
-    set taken($row) {}
-    foreach inst [$block getInsts] {
-        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
-        set inst_box [$inst getBBox]
-        if {[$inst_box yMin] < [$box yMax] && [$inst_box yMax] > [$box yMin] && [$inst_box xMax] > [$box xMin] && [$inst_box xMin] < [$box xMax]} {
-            lappend taken($row) [list [$inst_box xMin] [$inst_box xMax]]
-        }
-    }
-}
-
 # Each register keeps room beside it for its output inverter and port buffer.
 set spare [::mqe::dbu 1.08]
 foreach port [lsort [dict keys $port_flops]] {
@@ -186,7 +188,7 @@ foreach port [lsort [dict keys $port_flops]] {
         set width [[$inst getMaster] getWidth]
         set target [expr {$pin_x - $width / 2}]
         set best ""
-        foreach row $rep_rows {
+        foreach row $low_rows {
             set row_box [$row getBBox]
             set row_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
             if {abs($row_y - $pin_y) > [::mqe::dbu 40.0]} continue
@@ -205,10 +207,7 @@ foreach port [lsort [dict keys $port_flops]] {
             error "no room near the rep$port pins for $flop_name"
         }
         lassign $best cost row x
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x [[$row getBBox] yMin]
-        $inst setPlacementStatus FIRM
-        lappend taken($row) [list $x [expr {$x + $width + $spare}]]
+        put_in_row $inst $row $x $spare
         set moved [expr {max($moved, $cost)}]
     }
     ::mqe::log [format "%d port registers of rep%s placed beside its pins, at most %.1f um away" \
