@@ -36,7 +36,7 @@ slice-place: slice-floorplan
 		MQE_IMAGE_DB=3_place.odb MQE_IMAGE=$(CURDIR)/build/mqe_slice/place.png
 
 slice-cts: slice-place
-	$(call restart,$(SLICE_RESULTS)/4_1_cts.odb,$(SLICE_RESULTS)/3_place.odb $(SLICE_SCRIPTS) flow/mqe_slice/clock.tcl flow/mqe_slice/clock_repair.tcl)
+	$(call restart,$(SLICE_RESULTS)/4_1_cts.odb,$(SLICE_RESULTS)/3_place.odb $(SLICE_SCRIPTS) flow/mqe_slice/clock.tcl flow/mqe_slice/clock_repair.tcl flow/mqe_slice/clock_arrival.tcl)
 	$(SLICE_FLOW) cts
 
 slice-grt: slice-cts
@@ -45,11 +45,12 @@ slice-grt: slice-cts
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=5_grt_image \
 		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_slice/grt.png
 
-# The ECO stage runs between detailed routing and fill (flow/mqe_slice/eco.tcl). The flow's
-# own dates rebuild it after a new detailed route, so only the script is an input here.
+# The ECO stage runs between detailed routing and fill (flow/mqe_slice/eco.tcl, with the
+# steps in flow/common/eco.tcl). The flow's own dates rebuild it after a new detailed
+# route, so only the scripts are inputs here.
 slice-route: slice-grt
 	$(call restart,$(SLICE_RESULTS)/5_2_route.odb,$(SLICE_RESULTS)/5_1_grt.odb)
-	$(call restart,$(SLICE_RESULTS)/5_3_fillcell.odb,flow/mqe_slice/eco.tcl)
+	$(call restart,$(SLICE_RESULTS)/5_3_fillcell.odb,flow/mqe_slice/eco.tcl flow/mqe_slice/clock_arrival.tcl flow/common/eco.tcl)
 	$(SLICE_FLOW) route
 
 slice-final: slice-route

@@ -1,96 +1,16 @@
 # Cloquet-MQE top level ECO on the routed database
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-
-set block [::mqe::block]
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 # Time the routed top
-# The constraints are read again, so that the port budgets count from the registers' mean
-# arrival on the routed tree.
-set ::clock_tree_built 1
-read_sdc $::env(MQE_SDC)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-::mqe::log [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+::mqe::eco_time
 
-# Plan the hold repair on the extracted wires
-# Each endpoint within 10 ps of hold gets HB1xp67 delay cells in front of it, one for every
-# 10 ps it lacks, timed on the extracted wires. The 10 ps cover the slices' views, which
-# read hold up to 6 ps better than flat timing. An output port is delayed in front of its
-# port buffer, and an endpoint whose setup slack could not take the cells is left alone.
-set hold_margin 10.0
-set cell_delay 10.0
-set cell_setup_cost 30.0
-set failing {}
-foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 -slack_max $hold_margin] {
-    lappend failing [list [get_property $path endpoint] [get_property $path slack]]
-}
-set repairs {}
-foreach entry $failing {
-    lassign $entry endpoint slack
-    set pin $endpoint
-    if {[get_property $endpoint direction] eq "output" && [string first / [get_full_name $endpoint]] < 0} {
-        set source [::mqe::driver [[$block findBTerm [get_full_name $endpoint]] getNet]]
-        if {$source eq "NULL" || [::mqe::is_bterm $source] || ![::mqe::is_repeater [$source getInst]]} {
-            ::mqe::log "[get_full_name $endpoint] has no port buffer to delay"
-            continue
-        }
-        set input [lindex [::mqe::signal_iterms [$source getInst] input] 0]
-        set pin [get_pins [[$source getInst] getName]/[[$input getMTerm] getName]]
-    }
-    set count [expr {int(ceil(($hold_margin - $slack) / $cell_delay))}]
-    set setup_slack [get_property $endpoint slack_max]
-    if {$setup_slack < $count * $cell_setup_cost} {
-        ::mqe::log [format "%s needs %d delay cells, but has only %.1f ps of setup slack" [get_full_name $endpoint] $count $setup_slack]
-        continue
-    }
-    lappend repairs [list $pin $count]
-}
-::mqe::log "[llength $repairs] endpoints to repair"
+# Repair hold on the extracted wires
+# Hold is repaired to 10 ps, which covers the slices' views, since they read hold up to 6 ps
+# better than flat timing. A delay cell in front of a slice's pin starts at the pin.
+::mqe::eco_add_delay_cells [::mqe::eco_hold_repairs 10.0] 1
 
-# Place the cells in front of each pin
-set added 0
-foreach repair [lsort -unique $repairs] {
-    lassign $repair pin count
-    set iterm [sta::sta_to_db_pin $pin]
-    set location [lmap value [::mqe::center [$iterm getInst]] {::mqe::microns $value}]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        set box [$iterm getBBox]
-        set location [list [::mqe::microns [expr {([$box xMin] + [$box xMax]) / 2}]] [::mqe::microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    }
-    for {set index 0} {$index < $count} {incr index} {
-        incr added
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] -location $location \
-            -buffer_name eco_hold$added -net_name eco_hold_net$added
-    }
-}
-::mqe::log "$added delay cells added"
-
-# Legalize only the new cells
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# Route the top again
-# Extraction drops the router's patches, so every signal wire is removed and the top is
-# routed afresh, as in the route stage. The result is timed by the final report.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Legalize and route the top again
+::mqe::eco_legalize
+::mqe::eco_reroute

@@ -54,9 +54,10 @@ top-grt: top-cts
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=5_grt_image \
 		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/grt.png
 
-# The ECO stage runs between detailed routing and fill (flow/mqe_top/eco.tcl).
+# The ECO stage runs between detailed routing and fill (flow/mqe_top/eco.tcl, with the
+# steps in flow/common/eco.tcl).
 top-route: top-grt
-	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl)
+	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/common/eco.tcl)
 	$(TOP_FLOW) route
 
 top-final: top-route
