@@ -4,7 +4,7 @@ Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an 
 
 ![The top level after placement, with the rep port and skid registers of commit 1a3e222 at the pins: the L outline with the MAC's notch at the northeast, the four slices, and the top logic with its three SRAMs between u_slice0 and the notch](runs/mqe_top_place.png)
 
-The design is **not signed off**. The slice passes its whole `signoff run` (SIGNOFF PASS). The top places and meets setup and hold after its clock tree, but no floorplan tried so far lets its global route end without overflow, so the top has not been routed and has had no sign-off run. The table gives the state of every target and the run that gave each figure; figures from `signoff run` are in `runs/signoff.csv`. `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss. The figures are from commit 67c5b3a, whose RTL and flow the later commits keep, unless a row says otherwise.
+The design is **not signed off**. The slice passes its whole `signoff run` (SIGNOFF PASS). The top places and meets setup and hold after its clock tree, but no floorplan tried so far lets its global route end without overflow, so the top has not been routed and has had no sign-off run. The table gives the state of every target and the run that gave each figure; figures from `signoff run` are in `runs/signoff.csv`. `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss. The figures are from commit 67c5b3a unless a row says otherwise. Later commits change documents, a constraint comment and the structure of flow scripts only. The restructured top boundary placement and slice ECO steps were rerun on the same databases and placed the same cells in the same places; the slice's clock repair, which now sources its arrival procs from a shared file, was not rerun. Constraints and scripts are stage inputs, so the next make rebuilds both levels from synthesis.
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
