@@ -78,7 +78,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_access"
+      "+test=reset_access",
+      "+test=held_ready"
     ]
   },
   "spec": "doc/interface.rst",

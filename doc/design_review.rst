@@ -81,17 +81,17 @@ The plan was reviewed against the statement of work by working concrete cases th
      - Entries that the top drains take slice credits that never come back. A block of a disabled session with eight entries for slice 0 takes all of its credits, none return, and ingest hangs.
      - high
      - An entry already known to be drained enters cycle 1 with no credit. The first entry of a block, whose fate is not yet known, takes a credit, which returns in its cycle 2 if it is drained.
-     - ``malformed`` (8 drained entries for slice 0, then 20 good ones)
+     - ``malformed`` (8 drained entries for slice 0, then 20 good ones; then every way of draining, each in eight blocks, twice slice 0's credits, then 20 good ones); ``held_ready`` (drained entries for a slice with its ready held low and no credit left)
    * - S2
      - A ring access to quote state can wait without limit behind a stalled replacement stream, but its frame cannot be held, so the host is told it failed while the write still takes place later.
      - high
      - An entry issues only with room reserved for its replacement, so nothing after issue stalls. A ring access takes the next issue slot, needs no room and emits no replacement, so it is answered within 16 core cycles, inside the node's 16 ring cycles of delay.
-     - ``ring`` with ``repN_ready`` low; ``backpressure``
+     - ``held_ready`` (a quote write and two reads of slice 1 answered done with ``rep1_ready`` held low for 11 us and the slice full); ``backpressure``
    * - S3
      - After a core reset in mid-block, a leftover entry beat is taken as a header, and an acknowledgement rejects a block for a session that sent nothing.
      - medium
      - A new port, ``in_first``, marks header beats. Ingest discards beats without it while it expects a header.
-     - ``reset_core``, ``malformed`` (beats before a header)
+     - ``reset_core`` (at its end, a core reset after a header and two of six entries, the third held at the pins through it), ``malformed`` (beats before a header)
 
 Found in verification
 ---------------------

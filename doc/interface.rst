@@ -93,7 +93,7 @@ code     name           condition
 
 HEADER_ONLY and BAD_COUNT are found in the ingest register, and such a header never reads or writes the session tables. For DISABLED and UNARMED the session state is read but not written. GAP and REPLAY write the state back with the rejected counter incremented. ACCEPTED writes it back with the expected sequence and the accepted counter incremented. Sequences are compared as unsigned 32-bit numbers. The expected sequence and the counters wrap from their largest value to 0, so the host re-arms a session before its sequence reaches 0xFFFFFFFF.
 
-The entries of a block with a nonzero status are drained at full rate. Each entry beat at position ``i`` below 32 gets status BLOCK in nibble ``i``, every other nibble is NONE, and no entry of the block reaches a slice.
+The entries of a block with a nonzero status are drained at full rate, whatever the back-pressure on the slices that they name, and they take no room in any slice. Each entry beat at position ``i`` below 32 gets status BLOCK in nibble ``i``, every other nibble is NONE, and no entry of the block reaches a slice.
 
 The entries of an accepted block are steered to the slices. Two length errors can still follow, because the count can only be compared with ``in_last`` after entries have been steered:
 
@@ -222,7 +222,7 @@ byte      field        meaning
 
 The top's node is hop 0 and the node of ``u_sliceN`` is hop ``N+1``, so the next engine's top is hop 5. Tables are top 0 session limits (addresses 0 to 255), top 1 session state (0 to 255), top 2 class table (0 to 2047), slice 0 series definitions (0 to 511) and slice 1 quote state (0 to 2047). The class table returns its 39 bits with bits [63:39] zero, and takes bits [38:0] of a write.
 
-The selected node answers error, and changes nothing, for a nonzero bit in [6:2], an unknown table, an address out of range, a frame longer or shorter than 13 bytes, a core domain in reset, and a frame that a reset cuts. It answers done only where the access took place. A read takes place at most once and changes nothing. A write is started only when the cycle after byte 12 shows valid low, so it takes place at most once, and only for a frame of exact length. A ring read returns the table as it is at the access. Frames to one node may follow each other with the one idle cycle between them: an access waits until the node's previous access has finished its handshake, and the node answers error only where an access cannot finish before the bytes that it fills leave the node. The data bytes of a read that answers error are undefined.
+The selected node answers error, and changes nothing, for a nonzero bit in [6:2], an unknown table, an address out of range, a frame longer or shorter than 13 bytes, a core domain in reset, and a frame that a reset cuts. It answers done only where the access took place. A read takes place at most once and changes nothing. A write is started only when the cycle after byte 12 shows valid low, so it takes place at most once, and only for a frame of exact length. A ring read returns the table as it is at the access. Frames to one node may follow each other with the one idle cycle between them: an access waits until the node's previous access has finished its handshake, and the node answers error only where an access cannot finish before the bytes that it fills leave the node. The data bytes of a read that answers error are undefined. Back-pressure on a ``repN_`` port never delays an access to that slice's tables: the access takes the slice's next issue slot and finishes within ``RING_ACCESS_MAX_CYCLES`` (16) core cycles, so it answers done however long ``repN_ready`` stays low.
 
 A node takes a frame only where ``ring_rx_valid`` rises, judged against its value in the previous cycle, also when that cycle was still in reset. A frame that was already under way when the ring reset ended is therefore dropped to its end and not forwarded, and a frame whose first byte comes in the first cycle after the reset is taken. While the ring domain is in reset the nodes send nothing.
 

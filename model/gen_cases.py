@@ -550,6 +550,24 @@ def malformed():
         entry.expect = None
     case.block(disabled, drained, expect=mqe.BS_DISABLED)
     case.block(main, [case.good(rng.choice(slice_zero), main) for _ in range(20)])
+
+    # Every way of draining entries for slice 0, each in twice as many blocks as slice 0 has
+    # credits, so that a credit lost in any one of them leaves none and ingest stops. The
+    # burst of 20 after them needs every credit back.
+    def drained_zero(size):
+        entries = [case.good(rng.choice(slice_zero), main) for _ in range(size)]
+        for entry in entries:
+            entry.expect = None
+        return entries
+
+    for _ in range(2 * catalogue_value('SLICE_QUEUE_DEPTH')):
+        case.block(disabled, drained_zero(8), expect=mqe.BS_DISABLED)
+        case.block(unarmed, drained_zero(3), expect=mqe.BS_UNARMED)
+        case.block(main, drained_zero(2), sequence=main.sequence - 1, expect=mqe.BS_REPLAY)
+        case.block(main, drained_zero(3), sequence=main.sequence + 2, expect=mqe.BS_GAP)
+        case.block(main, drained_zero(2), count=0, expect=mqe.BS_BAD_COUNT)
+        case.block(main, [case.good(rng.choice(slice_zero), main)] + drained_zero(4), count=1, expect=mqe.BS_LONG)
+    case.block(main, [case.good(rng.choice(slice_zero), main) for _ in range(20)])
     good_block(6)
     return case
 

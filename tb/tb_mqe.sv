@@ -306,10 +306,13 @@ module tb_mqe;
   int ready_hold_next [SLICES+1] = '{default: 0};
   int ready_holds [SLICES+1] = '{default: 0};
   int unsigned ready_state = 32'h68e3_1da4;
+  bit [SLICES:0] ready_held = '0;
 
   always @(posedge core_clk) begin
     for (int s = 0; s <= SLICES; s++) begin
-      if (!ready_random) begin
+      if (ready_held[s]) begin
+        ready_bits[s] <= 1'b0;
+      end else if (!ready_random) begin
         ready_bits[s] <= 1'b1;
       end else if (ready_hold_left[s] > 0) begin
         ready_hold_left[s]--;
@@ -1609,9 +1612,10 @@ module tb_mqe;
       expect_quiet(300);
       print_counts("core reset checked");
 
-      // run the whole case again
+      // run the whole case again, then reset in mid-block
       phase = {item.name, " after the core reset"};
       run_case(item, first_id);
+      reset_mid_block();
     endtask
 
     // ring reset alone, twice, while own traffic flows
@@ -1884,6 +1888,178 @@ module tb_mqe;
       expect_quiet(300);
     endtask
 
+    // rep1_ready held low for 11 us. Pass 1 finds how many entries for the held slice the pins take before they stop.
+    // Pass 2 sends two fewer, since the last two wait in the top's ingest and skid registers, so that the held slice
+    // is left with no credit. Ring accesses to it must then be answered done, and blocks whose entries for it are
+    // drained must pass, so that the entries after them reach the other slices while the hold lasts.
+    task run_held_ready();
+      localparam integer HELD = 1;
+      localparam real HOLD_NS = 11000.0;
+      localparam integer STEP = 300;
+      localparam integer DRAINED = 8;
+      int bystander_address;
+      int unarmed_session;
+      int taken_at_pins = -1;
+      int fill;
+      int last_id = 0;
+      int ring_start;
+      int wait_start;
+      int rep_goal [SLICES];
+      int held_seen;
+      realtime hold_start;
+      logic [QUOTE_BITS-1:0] quote;
+      ack_t long_ack;
+      startup();
+      phase = "held_ready setup";
+      setup_own_tables();
+      bystander_address = own_slot * SERIES_PER_SLICE + free_quote_word(HELD, own_slot);
+      void'(ring_write(HELD + 1, SLICE_TABLE_QUOTE, bystander_address, fresh_quote()));
+      unarmed_session = free_session();
+      void'(ring_write(0, TOP_TABLE_LIMITS, unarmed_session, {1'b0, 48'hffff_ffff_ffff, 12'hfff, SLOT_BITS'(own_slot), 1'b1}));
+      wait_streams();
+
+      // pass 1: a block of MAX_ENTRIES entries for the held slice, offered one at a time
+      phase = "held_ready pass 1";
+      extend_watchdog(3.0 * HOLD_NS + 100000.0);
+      ready_held[HELD] = 1'b1;
+      void'(push_beat(header_beat(own_session, own_sequence, MAX_ENTRIES, 1'b0)));
+      for (int e = 0; e < MAX_ENTRIES; e++) begin
+        last_id = own_entry(own_series[HELD] + (e % 2) * SLICES, e == MAX_ENTRIES - 1, 1'b1, quote);
+        if (taken_at_pins < 0) begin
+          repeat (STEP) @(negedge core_clk);
+          if (!in_taken_edge.exists(last_id)) taken_at_pins = e;
+        end
+      end
+      expect_ack(acknowledgement(own_session, own_sequence, BS_ACCEPTED, ST_ACCEPTED, MAX_ENTRIES));
+      own_sequence++;
+      if (taken_at_pins < 0) fail("the held slice took every entry of the block, so it never filled");
+      fill = taken_at_pins - 2;
+      $display("[%0.3f ns] %s: the pins took %0d entries for slice %0d with its ready low, so pass 2 sends %0d", $realtime, phase,
+               taken_at_pins, HELD, fill);
+      if (fill < 1) fail("the held slice took too few entries to fill it");
+      ready_held[HELD] = 1'b0;
+      wait_streams();
+      expect_quiet(300);
+
+      // pass 2: fill the held slice again, the same way
+      phase = "held_ready pass 2";
+      ready_held[HELD] = 1'b1;
+      hold_start = $realtime;
+      held_seen = rep_seen[HELD].size();
+      void'(push_beat(header_beat(own_session, own_sequence, fill, 1'b0)));
+      for (int e = 0; e < fill; e++) begin
+        last_id = own_entry(own_series[HELD] + (e % 2) * SLICES, e == fill - 1, 1'b1, quote);
+        repeat (STEP) @(negedge core_clk);
+      end
+      expect_ack(acknowledgement(own_session, own_sequence, BS_ACCEPTED, ST_ACCEPTED, fill));
+      own_sequence++;
+      if (!in_taken_edge.exists(last_id)) fail("pass 2 did not take the entries that pass 1 took");
+
+      // ring accesses to the held slice: a quote write, a read behind it and a read of a series definition
+      ring_start = ring_cycle;
+      void'(ring_write(HELD + 1, SLICE_TABLE_QUOTE, bystander_address, fresh_quote()));
+      void'(ring_read(HELD + 1, SLICE_TABLE_QUOTE, bystander_address));
+      void'(ring_read(HELD + 1, SLICE_TABLE_SERIES, own_series[HELD] / SLICES));
+      while (ring_seen.size() < ring_expected.size()) begin
+        @(negedge core_clk);
+        if (ring_cycle > ring_start + 3 * (ENGINE_HOPS * RING_NODE_DELAY + RING_FRAME_BYTES + 2))
+          fail("the ring accesses to the held slice did not come back");
+      end
+      compare_streams();
+      $display("[%0.3f ns] %s: a quote write and two reads of slice %0d answered done while its replacements wait", $realtime,
+               phase, HELD);
+
+      // drained entries for the held slice: an unarmed session's block, and entries past a header's count
+      void'(push_beat(header_beat(unarmed_session, 32'd0, DRAINED, 1'b0)));
+      for (int e = 0; e < DRAINED; e++) void'(push_beat(entry_beat(own_series[HELD], own_class, fresh_quote(), 1'b0, e == DRAINED - 1)));
+      expect_ack(acknowledgement(unarmed_session, 32'd0, BS_UNARMED, ST_BLOCK, DRAINED));
+      void'(push_beat(header_beat(own_session, own_sequence, 1, 1'b0)));
+      void'(own_entry(own_series[0], 1'b0, 1'b1, quote));
+      for (int e = 0; e < 4; e++) void'(push_beat(entry_beat(own_series[HELD] + (e % 2) * SLICES, own_class, fresh_quote(), 1'b0, e == 3)));
+      long_ack = acknowledgement(own_session, own_sequence, BS_LONG, ST_LENGTH, 5);
+      long_ack[STATUS_BITS-1:0] = ST_ACCEPTED;
+      expect_ack(long_ack);
+      own_sequence++;
+
+      // the entries after them, for the other slices, must leave while the hold lasts
+      void'(own_block('{own_series[0], own_series[2], own_series[3]}));
+      for (int s = 0; s < SLICES; s++) rep_goal[s] = rep_expected[s].size();
+      wait_start = core_cycle;
+      for (int s = 0; s < SLICES; s++) begin
+        while (s != HELD && rep_seen[s].size() < rep_goal[s]) begin
+          @(negedge core_clk);
+          if (core_cycle > wait_start + 2000) fail($sformatf("rep%0d waited behind entries drained for the held slice", s));
+        end
+      end
+      $display("[%0.3f ns] %s: drained blocks passed and the other slices' replacements left in %0d cycles", $realtime, phase,
+               core_cycle - wait_start);
+
+      // release after 11 us
+      while ($realtime < hold_start + HOLD_NS) @(negedge core_clk);
+      if (rep_seen[HELD].size() != held_seen) fail("the held slice sent while its ready was low");
+      ready_held[HELD] = 1'b0;
+      phase = "held_ready release";
+      wait_streams();
+      void'(ring_read(HELD + 1, SLICE_TABLE_QUOTE, bystander_address));
+      wait_streams();
+      expect_quiet(300);
+      print_counts("held ready checked");
+    endtask
+
+    // A core reset after a block's header and two of its six entries, with the third entry held at the pins
+    // through the reset. The MAC then sends the rest of the block, and ingest must discard those beats without an
+    // acknowledgement until a header comes with in_first. The third entry's count bits would open a block of
+    // three entries if it were read as a header.
+    task reset_mid_block();
+      int entry_ids [6];
+      int reset_edge;
+      int start;
+      phase = "reset in mid-block";
+      extend_watchdog(50000.0);
+      void'(ring_write(0, TOP_TABLE_STATE, own_session, {16'd0, 16'd0, own_sequence}));
+      wait_streams();
+      void'(push_beat(header_beat(own_session, own_sequence, 6, 1'b0)));
+      for (int e = 0; e < 6; e++) begin
+        beat_t beat = entry_beat(own_series[e % SLICES], own_class, fresh_quote(), 1'b0, e == 5);
+        if (e == 2) begin
+          beat[HDR_COUNT_LSB +: COUNT_BITS] = COUNT_BITS'(3);
+          beat[143:136] = 8'd20;
+        end
+        entry_ids[e] = push_beat(beat);
+      end
+      start = core_cycle;
+      while (!in_taken_edge.exists(entry_ids[1])) begin
+        @(negedge core_clk);
+        if (core_cycle > start + 1000) fail("the block's second entry was not taken");
+      end
+      reset_edge = core_cycle + 1;
+      core_reset_wanted.push_back(reset_edge);
+      while (core_cycle <= reset_edge + CORE_RESET_MIN_CYCLES) @(negedge core_clk);
+      if (in_taken_edge.exists(entry_ids[2])) fail("the third entry was taken before the core reset ended");
+      if (!in_valid) fail("the third entry is not held at the pins through the core reset");
+      while (!in_taken_edge.exists(entry_ids[5])) begin
+        @(negedge core_clk);
+        if (core_cycle > reset_edge + CORE_RESET_MIN_CYCLES + 1000) fail("the rest of the block was not taken after the reset");
+      end
+      $display("[%0.3f ns] %s: core reset at edge %0d, entries 3 to 6 taken at edges %0d to %0d", $realtime, phase, reset_edge,
+               in_taken_edge[entry_ids[2]], in_taken_edge[entry_ids[5]]);
+      expect_quiet(300);
+
+      // the next header is read as one: its session lost its arming in the reset
+      phase = "after the core reset in mid-block";
+      void'(push_beat(header_beat(own_session, own_sequence, 2, 1'b0)));
+      void'(push_beat(entry_beat(own_series[0], own_class, fresh_quote(), 1'b0, 1'b0)));
+      void'(push_beat(entry_beat(own_series[1], own_class, fresh_quote(), 1'b0, 1'b1)));
+      expect_ack(acknowledgement(own_session, own_sequence, BS_UNARMED, ST_BLOCK, 2));
+      wait_streams();
+      void'(ring_write(0, TOP_TABLE_STATE, own_session, {16'd0, 16'd0, own_sequence}));
+      wait_streams();
+      void'(own_block('{own_series[0], own_series[1], own_series[2], own_series[3]}));
+      wait_streams();
+      expect_quiet(300);
+      print_counts("reset in mid-block checked");
+    endtask
+
   endclass
 
   // main sequence
@@ -1943,6 +2119,7 @@ module tb_mqe;
       "reset_ring": runs.run_reset_ring(case_name);
       "reset_both": runs.run_reset_both(case_name);
       "reset_access": runs.run_reset_access();
+      "held_ready": runs.run_held_ready();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
 
