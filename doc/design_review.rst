@@ -130,5 +130,5 @@ These faults were found by runs after the review, and each run stays in the test
    * - V5
      - With a port register at each rep port, placed at the feet of the south channels, the top's global route still ends with overflow: 1,543 tracks after 20 iterations, most of it in a band across ``u_slice2``, where the clock tree and repair hung registers at the feet of both south channels on shared nets that the top cannot route over a slice.
      - high
-     - Open. Registers at the heads of the south channels moved the overflow to the channel (3,009 tracks after 15 iterations), and pins below ``u_slice1`` and ``u_slice3`` on M7 made it far worse (26,866). Both were dropped.
-     - the top's global route (``runs/top_rep_ports.rst``)
+     - Every net reaches one channel foot at most: each further foot gets a driver of its own at its channel's head, after global placement, after placement repair, after the clock tree (where a clock leaf's copy is fed by a tuned chain from the corner) and before global routing. Global routing derates the layers by 15%, since the rep buses pass two narrow corridors. Registers at the channels' heads (3,009 tracks) and pins below ``u_slice1`` and ``u_slice3`` on M7 (26,866) had been tried first and dropped.
+     - the top's global route (``runs/top_channel_feet.rst``, ``runs/top_rep_ports.rst``)

@@ -162,6 +162,8 @@ The slice's core is 109.62 x 170.10 um (die 113.94 x 174.42 um). Its height hold
 
 The top's outline is an L: a box of 365.4 x 360.7 um with a notch of 166.6 x 174.4 um (22.1% of the box) for the MAC and PCS at its northeast corner. The box is three slices and two 11.8 um channels wide and two slices and an 11.9 um channel tall. It is 4.9% narrower than the first estimate of 384 um, because the slice came out 113.9 um wide, and the top's floorplan check, which holds the box within 3% of 384 x 352 um, reports that as a miss. ``u_slice1`` to ``u_slice3`` form the south row in R0, and ``u_slice0`` stands above ``u_slice1``, mirrored (MX) so that its port edge faces south. Every slice's port edge therefore faces the horizontal channel below the top logic. Channels between slices are under 12 um. The top logic lies between ``u_slice0`` and the notch and holds the class table (20.33 x 166.6 um, which sets the region's height), the two session macros, ingest, the tracker and the ring node. The top-side boundary registers of each slice are placed in the channel in front of the pins that they serve, and each rep port's registers in the channel rows nearest that port's pins, with a site's room beside each for its output logic. During global placement the channels may be filled to 20% at most, apart from their 60 um at the rep pins, so that the top logic stays out of the channel below the notch's corner. Ingest and the acknowledgement both enter and leave on the notch's west edge, the acknowledgement nearest the corner, and ``core_clk`` enters at the corner on the notch's south edge. On the south edge the acknowledgement would join ``u_slice3``'s entry bus in the channel below the corner, about 480 nets against some 420 tracks. The replacements of ``u_slice0`` and ``u_slice1`` leave on the west edge, and those of ``u_slice2`` and ``u_slice3`` turn down the channels beside them to the south edge. The ring, ``ring_clk``, the resets and scan use the south edge. The top routes signals up to M7, over the slices on M7 only, and puts its supply straps on M8 and M9, joined to each slice's M6 straps through stacked vias.
 
+Below the top edge of the south row, the top has room only in the two channels between the slices, and M7 runs north and south, so no wire can cross a slice from one channel to the other. A net with pins at the feet of both channels would have to climb one, cross in the channel above the south row and come down the other, a detour that the global router does not find. Every net therefore reaches one channel foot at most. After global placement, after placement repair, after the clock tree and before global routing, each further foot of such a net gets a driver of its own at the head of its channel (a copy of the net's buffer or inverter where it has one, so that clock leaves keep their depth). Global routing derates every layer by 15%, since the rep buses pass through two narrow corridors (the west end of the channel above the south row, and the head of the channel beside ``u_slice3``, where ``u_slice3``'s words turn under its entry bus), while the top as a whole uses about 15% of its tracks.
+
 Power
 -----
 

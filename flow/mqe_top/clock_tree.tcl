@@ -342,6 +342,42 @@ if {$corrected} {
     estimate_parasitics -placement
 }
 
+# One channel foot a net
+# The tree builder may hang registers at the feet of both south channels on one leaf,
+# which cannot be routed (feet.tcl). The leaf's copy at the other channel's head is fed by
+# a chain of its own from the corner, along the channel above the south row, tuned to the
+# latency of the flops that it serves. Fed from the leaf's own input at the first foot, it
+# had come 420 ps late.
+proc ::mqe::flop_clocks_behind {iterm} {
+    set inst [$iterm getInst]
+    if {[::mqe::is_flop $inst]} {
+        return [list [get_pins [$inst getName]/CLK]]
+    }
+    set found {}
+    foreach output [::mqe::signal_iterms $inst output] {
+        foreach load [::mqe::loads [$output getNet]] {
+            if {![::mqe::is_bterm $load]} {
+                lappend found {*}[::mqe::flop_clocks_behind $load]
+            }
+        }
+    }
+    return $found
+}
+source [file join [file dirname [info script]] feet.tcl]
+if {[::mqe::split_feet "clock tree"]} {
+    foreach inst [$block getInsts] {
+        if {![regexp {_foot[0-9]+_buf$} [$inst getName]]} continue
+        set output [lindex [::mqe::signal_iterms $inst output] 0]
+        if {[[$output getNet] getSigType] ne "CLOCK"} continue
+        set flops [::mqe::flop_clocks_behind $output]
+        if {![llength $flops]} continue
+        ::mqe::tune_chain [$inst getName]_feed $root_net [list [lindex [::mqe::signal_iterms $inst input] 0]] \
+            [list $corner_x $middle_y] [$inst getLocation] $flop_latency [list ::mqe::group_mean $flops]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Keep the chains as built
 # Repair leaves clock nets alone, and the chains are marked so that nothing resizes them.
 foreach inst [$block getInsts] {

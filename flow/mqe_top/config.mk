@@ -60,8 +60,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(MQE_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MQE_ROOT)/flow/mqe_top/place.tcl
 export PRE_RESIZE_TCL = $(MQE_ROOT)/flow/mqe_top/release.tcl
+# Each net reaches the foot of one channel between the south slices at most (feet.tcl).
+export POST_RESIZE_TCL = $(MQE_ROOT)/flow/mqe_top/feet_place.tcl
 
 # Clock tree
 # clock.tcl takes the slices and SRAMs off core_clk, so that the tree builder makes the
@@ -77,6 +79,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
+# Timing repair after the tree may join two channel feet again: global_route.tcl parts them.
+export PRE_GLOBAL_ROUTE_TCL = $(MQE_ROOT)/flow/mqe_top/global_route.tcl
 # Design repair keeps 20% of the slew limit in hand for the long channel nets, as in the
 # slice. The ECO stage repairs hold on the extracted wires, between detailed routing and fill.
 export SLEW_MARGIN = 20

@@ -13,4 +13,5 @@ source [file join [file dirname [info script]] .. common eco.tcl]
 
 # Legalize and route the top again
 ::mqe::eco_legalize
+source [file join [file dirname [info script]] route_layers.tcl]
 ::mqe::eco_reroute

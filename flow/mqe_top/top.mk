@@ -33,7 +33,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call restart,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS) \
-		flow/common/scan_stitch.tcl flow/mqe_top/release.tcl)
+		flow/common/scan_stitch.tcl flow/mqe_top/place.tcl flow/mqe_top/release.tcl flow/mqe_top/feet.tcl flow/mqe_top/feet_place.tcl)
 	$(TOP_FLOW) place
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing \
 		MQE_REPORT_DB=3_place.odb MQE_REPORT=$(CURDIR)/build/mqe_top/place_timing.rpt
@@ -44,12 +44,13 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS) \
-		flow/mqe_top/clock.tcl flow/mqe_top/clock_tree.tcl)
+		flow/mqe_top/clock.tcl flow/mqe_top/clock_tree.tcl flow/mqe_top/feet.tcl)
 	$(TOP_FLOW) cts
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=4_cts_timing \
 		MQE_REPORT_DB=4_cts.odb MQE_REPORT=$(CURDIR)/build/mqe_top/cts_timing.rpt
 
 top-grt: top-cts
+	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/4_1_cts.odb flow/mqe_top/config.mk flow/mqe_top/feet.tcl flow/mqe_top/global_route.tcl flow/mqe_top/route_layers.tcl)
 	$(TOP_FLOW) grt
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=5_grt_image \
 		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/grt.png
@@ -57,7 +58,7 @@ top-grt: top-cts
 # The ECO stage runs between detailed routing and fill (flow/mqe_top/eco.tcl, with the
 # steps in flow/common/eco.tcl).
 top-route: top-grt
-	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/common/eco.tcl)
+	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/common/eco.tcl flow/mqe_top/route_layers.tcl)
 	$(TOP_FLOW) route
 
 top-final: top-route
