@@ -9,9 +9,14 @@ source [file join [file dirname [info script]] .. common eco.tcl]
 # Repair hold on the extracted wires
 # Hold is repaired to 10 ps, which covers the slices' views, since they read hold up to 6 ps
 # better than flat timing. A delay cell in front of a slice's pin starts at the pin.
-::mqe::eco_add_delay_cells [::mqe::eco_hold_repairs 10.0] 1
+set repairs [::mqe::eco_hold_repairs 10.0]
 
 # Legalize and route the top again
-::mqe::eco_legalize
-source [file join [file dirname [info script]] route_layers.tcl]
-::mqe::eco_reroute
+# The top's detailed route takes about 45 minutes, so a top that needs no delay cell keeps
+# its routed wires.
+if {[llength $repairs]} {
+    ::mqe::eco_add_delay_cells $repairs 1
+    ::mqe::eco_legalize
+    source [file join [file dirname [info script]] route_layers.tcl]
+    ::mqe::eco_reroute
+}
