@@ -22,6 +22,9 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
 	$(SLICE_VIEWS)/mqe_slice.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/mqe_slice_slow.lib
+# The final GDS takes in the routed slice's own.
+export SLICE_GDS ?= $(MQE_ROOT)/build/mqe_slice/results/asap7/mqe_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # Corners
 # Synthesis maps at the slow corner. Repair sees slow and fast, with the slice's view of
@@ -87,4 +90,5 @@ export SLEW_MARGIN = 20
 export PRE_FILLCELL_TCL = $(MQE_ROOT)/flow/mqe_top/eco.tcl
 
 # Final
-export USE_FILL = 1
+# final.tcl connects the kept chains' supply pins and keeps the outline's obstructions.
+export PRE_FINAL_REPORT_TCL = $(MQE_ROOT)/flow/mqe_top/final.tcl
