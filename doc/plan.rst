@@ -214,3 +214,8 @@ port                     dir   bits             use
 ``scan_in``              in    5                chains 0 to 3 core, 4 ring
 ``scan_out``             out   5
 ======================== ===== ================ ============================================================
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 67c5b3a. A later change to ``rtl/`` needs a reason from a report, a review row or a failing test, and is entered in ``doc/design_review.rst``.

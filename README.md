@@ -2,33 +2,42 @@
 
 Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an options exchange gateway ASIC. It takes blocks of up to 32 quotes on a 128-bit stream, checks each block's header against a session table, checks every entry's price band, tick, bid below ask, quantities and premium notional, and sends each accepted entry as a bid/ask replacement to one of four book shards, with one acknowledgement per block. It is built in ASAP7 at 1.09375 GHz as a top level, `mqe_top`, with four instances of one hardened slice, `mqe_slice`, and 27 SRAM macros.
 
-![The top level after placement, with the rep port and skid registers of commit 1a3e222 at the pins: the L outline with the MAC's notch at the northeast, the four slices, and the top logic with its three SRAMs between u_slice0 and the notch](runs/mqe_top_place.png)
+![The routed top level of commit f6c7e1c: the L outline with the MAC's notch at the northeast, the four slices, the top logic with its three SRAMs between u_slice0 and the notch, and the rep port registers at the west end of the channel and at the feet of the two south channels](runs/mqe_top_final.png)
 
-The design is **not signed off**. The slice passes its whole `signoff run` (SIGNOFF PASS). The top places and meets setup and hold after its clock tree, but no floorplan tried so far lets its global route end without overflow, so the top has not been routed and has had no sign-off run. The table gives the state of every target and the run that gave each figure; figures from `signoff run` are in `runs/signoff.csv`. `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss. The figures are from commit 67c5b3a unless a row says otherwise. Later commits change documents, a constraint comment and the structure of flow scripts only. The restructured top boundary placement and slice ECO steps were rerun on the same databases and placed the same cells in the same places; the slice's clock repair, which now sources its arrival procs from a shared file, was not rerun. Constraints and scripts are stage inputs, so the next make rebuilds both levels from synthesis.
+The design is **not signed off**. The slice passes its whole `signoff run` (SIGNOFF PASS). The top now places, builds its clock tree, routes globally with no overflow and routes in detail to GDS, once no net reaches the feet of both south channels (`runs/top_channel_feet.rst`). Its first whole sign-off run and the project's own checks on the final layouts are recorded below with every miss. The table gives the state of every target and the run that gave each figure; figures from `signoff run` are in `runs/signoff.csv`. `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss. The slice's figures are from its rebuild at commit 95a6651 and the top's from its build at commits f64b878 to f6c7e1c, unless a row says otherwise.
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
 | sustained ingest | at least 138.6 Gb/s | 140.12 Gb/s, 0 stall cycles | met | bench `workload` (`make test`, signoff `--only bench`) |
 | entry to replacement | at most 14 cycles | 14 (13 before the top's rep port registers) | met, at the limit | bench `latency` |
 | last entry to acknowledgement | at most 17 cycles | 14 | met | bench `latency` |
-| testbench on RTL, both levels | every run passes | 11 of 11 runs pass | met | signoff `--only lock,design,bench` |
+| testbench on RTL, both levels | every run passes | 12 of 12 runs pass at the top (with `held_ready`), every run at the slice | met | signoff `--only lock,design,bench` |
 | coverage of lines and branches | at least 90% | passes at both levels | met | signoff `--only coverage` (CI) |
-| mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels | met | signoff `--only mutants` (CI) |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +22.4 ps (SS), hold +6.2 ps (FF), IR drop 0.35%, 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml` (`runs/slice_signoff.rst`); run again on commit 67c5b3a's RTL with the same verdict |
+| mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels; the top's two survivors read as equivalent (see below) | met | signoff `--only mutants` (CI) |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +27.8 ps (SS), hold +7.2 ps (FF), 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml --record` on the slice rebuilt from synthesis at commit 95a6651 (`runs/signoff.csv`) |
 | slice clock | latency and skew in the plan's budget | 509.4 ps with the 250 ps trunk, skew 27.5 ps | met | slice sign-off run |
-| SRAM clock pins, slice | 40 to 50 ps ahead of the flops, within 10 ps | the ECO stage sized them to 39.2 to 51.1 ps before its fresh route; not measured after it | open | slice ECO stage |
-| top placement | WNS no worse than -46 ps at SS | 0 failing, worst path +31.8 ps, 19,750 cells | met | `make top-place` |
-| top after its clock tree | no negative slack | setup worst path +29.2 ps, hold +15.4 ps | met | `make top-cts` |
-| top global route | no overflow | 1,543 tracks after 20 iterations (nets across `u_slice2` between the feet of the south channels) | open | `runs/top_rep_ports.rst` |
-| top routing, sign-off, IR drop, DRC, LVS | see the plan | not run: the top is not routed | open | |
-| flat timing, clock budget across levels | see the plan | not run: the top is not routed | open | `make checks` |
+| SRAM clock pins | 40 to 50 ps ahead of the flops, within 10 ps | slices 28.3 to 62.7 ps (within 34.5), top 81.9 to 113.7 ps (within 31.8), on the final layouts | missed | `make check-clock` |
+| top placement | WNS no worse than -46 ps at SS | 0 failing, worst path +51.5 ps, 19,757 cells | met | `make top-place` |
+| top after its clock tree | no negative slack | setup worst path +50.0 ps, hold +15.3 ps | met | `make top-cts` |
+| top global route | no overflow | 0 tracks on every layer after 7 extra iterations | met | `make top-grt` (`runs/top_channel_feet.rst`) |
+| top routing and sign-off | SIGNOFF PASS | routed to GDS with one M4 spacing violation; first whole run: LVS, equivalence, gate-level simulation, bench, coverage and mutants pass; setup -54.4 ps (SS) and hold -23.3 ps (FF) on `u_rep3_port`, 110 data pins over the slew limit, port skew 55.7 ps, one clock pin at 334.7 ps of slew, IR drop VDD 5.49% and VSS 15.02% against 2%, DRC 412 markers of M7.W.2 (M7 wider than 640 nm in x) in the sampled windows; unread beat bits and the ring node's crossings were not yet listed, and pass in a rerun of those two checks | open | `signoff run signoff/mqe_top.toml --record` at commit f6c7e1c (`build/signoff/mqe_top`), `--only structure,crossings` after it |
+| flat timing across levels | no negative slack | func: setup -48.9 ps (slow), hold -34.2 ps (fast); shift: setup met (slow), hold -26.7 ps (fast) | missed | `make check-flat-timing` on the final layouts |
+| clock insertion and spread | at most 595 ps to every flop and SRAM pin, spread within 100 ps across both levels | at most 552.9 ps; spread 157.7 ps | insertion met, spread missed | `make check-clock` |
 | four-state start | no unknown control output after reset | 0 unknown in 1,136 core edges | met | `make check-xcheck` (CI) |
-| scan chains | every chain flushes | 25 of 25 chains on the previous session's placed netlists; not run on the present ones | not rerun | `make check-scan-top` |
+| scan chains | every chain flushes | chains hold every scan flop (3,906 a slice, 4,119 at the top) on the final layouts; the flush simulations are listed under the table | see below | `make check-scan-chains`, `check-scan-slice`, `check-scan-top` |
 | slice cells | plan 28,000 | 16,854 synthesized, 17,490 placed | estimate missed, reported | `make slice-place` |
-| top cells (own logic) | plan 18,000 | 19,750 placed | near the plan | `make top-place` |
+| top cells (own logic) | plan 18,000 | 19,757 placed | near the plan | `make top-place` |
 | top outline | box within 3% of the plan's 384 x 352 um | 365.4 x 360.7 um (4.9% narrower, since the slice is 113.9 um wide) | missed, reported | `make top-check` |
-| SLVT share | at most 32% | slice 9.3%, top 3.1% (placed) | met so far | placement reports |
-| hold buffers | under 10% of cell area | not measured on the present top | open | `make check-hold-buffers` |
+| SLVT share | at most 32% | slice 8.68%, top 3.37%, flat 7.48% (final) | met | `make check-vt-share` |
+| hold buffers | under 10% of cell area | slice 3.04%, top 5.83%, flat 3.65% (final) | met | `make check-hold-buffers` |
+
+The top's misses share one place. The valid register of `u_rep3_port`, at the foot of the channel beside `u_slice3`, is clocked by a copy of a tree leaf that stands at the channel's head and is fed by a chain of its own, so that its net does not cross `u_slice2`. Its clock no longer matches its clock gate's (setup -54.4 ps to the gate's enable, hold -23.3 ps from `rep3_ready`), and the copy drives it from 174 um away (334.7 ps of slew). The slices' rep words run down the south channels unbuffered to the port registers at their feet (110 pins over the slew limit). The top's detailed route takes over an hour on 8 threads, so none of these has yet been taken into another route. The top's IR drop (VSS 15.02% at a clock buffer in the channel above the south row) has not yet been traced to its cause.
+
+The top's mutant draw leaves two survivors, both in control logic, and no test was written for them, because both read as equivalent; neither was proven so. Survivor 96 resets the access state of `u_slice0`'s ring node to ABORT instead of IDLE: with no access owned and no answer pending, ABORT returns to IDLE in the next ring cycle, before any frame can have started an access. Survivor 100 holds `u_slice1`'s ask side active in the notional check: an inactive ask has quantity 0, so its notional is 0 and cannot exceed a limit.
+
+## RTL freeze
+
+The RTL is frozen as of commit 67c5b3a, its last change. Both levels have been built from it to GDS, the testbench, coverage and mutants pass on it at both levels, and the review cases added since needed no change to it. A later change to `rtl/` needs a reason from a report, a review row or a failing test, named in its commit and in `doc/design_review.rst`.
 
 ## What you need
 
