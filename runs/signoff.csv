@@ -7,11 +7,27 @@ mqe_slice,core_area_um2,18646.4
 mqe_slice,die_area_um2,19873.4
 mqe_slice,excepted_endpoints,1604
 mqe_slice,exceptions,5
-mqe_slice,hold_slack_ns,0.006198
+mqe_slice,hold_slack_ns,0.007219
 mqe_slice,max_delays_ns,10.9143
 mqe_slice,period_ns,0.914286
-mqe_slice,power_mw,37.6901
-mqe_slice,setup_slack_ns,0.022414
+mqe_slice,power_mw,37.6899
+mqe_slice,setup_slack_ns,0.027758
 mqe_slice,synth_cells,16854
 mqe_slice,timed_endpoints,17406
-mqe_slice,wire_length_um,180100
+mqe_slice,wire_length_um,180060
+mqe_top,bench_ack_latency_cycles,14
+mqe_top,bench_entry_latency_cycles,14
+mqe_top,bench_ingest_gbps,140.123
+mqe_top,cell_area_um2,3440.88
+mqe_top,core_area_um2,131794
+mqe_top,die_area_um2,131794
+mqe_top,excepted_endpoints,2368
+mqe_top,exceptions,5
+mqe_top,hold_slack_ns,-0.023263
+mqe_top,max_delays_ns,10.9143
+mqe_top,period_ns,0.914286
+mqe_top,power_mw,21.8227
+mqe_top,setup_slack_ns,-0.054351
+mqe_top,synth_cells,18273
+mqe_top,timed_endpoints,20708
+mqe_top,wire_length_um,321271

@@ -14,17 +14,17 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 | testbench on RTL, both levels | every run passes | 12 of 12 runs pass at the top (with `held_ready`), every run at the slice | met | signoff `--only lock,design,bench` |
 | coverage of lines and branches | at least 90% | passes at both levels | met | signoff `--only coverage` (CI) |
 | mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels; the top's two survivors read as equivalent (see below) | met | signoff `--only mutants` (CI) |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +27.8 ps (SS), hold +7.2 ps (FF), 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml --record` on the slice rebuilt from synthesis at commit 95a6651 (`runs/signoff.csv`) |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +27.8 ps (SS), hold +7.2 ps (FF), 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml --record` on the slice rebuilt from synthesis at commit 95a6651, run again on its final GDS as merged again for the top (`runs/signoff.csv`) |
 | slice clock | latency and skew in the plan's budget | 509.4 ps with the 250 ps trunk, skew 27.5 ps | met | slice sign-off run |
 | SRAM clock pins | 40 to 50 ps ahead of the flops, within 10 ps | slices 28.3 to 62.7 ps (within 34.5), top 81.9 to 113.7 ps (within 31.8), on the final layouts | missed | `make check-clock` |
 | top placement | WNS no worse than -46 ps at SS | 0 failing, worst path +51.5 ps, 19,757 cells | met | `make top-place` |
 | top after its clock tree | no negative slack | setup worst path +50.0 ps, hold +15.3 ps | met | `make top-cts` |
 | top global route | no overflow | 0 tracks on every layer after 7 extra iterations | met | `make top-grt` (`runs/top_channel_feet.rst`) |
-| top routing and sign-off | SIGNOFF PASS | routed to GDS with one M4 spacing violation; first whole run: LVS, equivalence, gate-level simulation, bench, coverage and mutants pass; setup -54.4 ps (SS) and hold -23.3 ps (FF) on `u_rep3_port`, 110 data pins over the slew limit, port skew 55.7 ps, one clock pin at 334.7 ps of slew, IR drop VDD 5.49% and VSS 15.02% against 2%, DRC 412 markers of M7.W.2 (M7 wider than 640 nm in x) in the sampled windows; unread beat bits and the ring node's crossings were not yet listed, and pass in a rerun of those two checks | open | `signoff run signoff/mqe_top.toml --record` at commit f6c7e1c (`build/signoff/mqe_top`), `--only structure,crossings` after it |
+| top routing and sign-off | SIGNOFF PASS | routed to GDS with one M4 spacing violation; first whole run: LVS, equivalence, gate-level simulation, bench, coverage and mutants pass; setup -54.4 ps (SS) and hold -23.3 ps (FF) on `u_rep3_port`, 110 data pins over the slew limit, port skew 55.7 ps, one clock pin at 334.7 ps of slew, IR drop VDD 5.49% and VSS 15.02% against 2%, DRC 412 markers of M7.W.2 (M7 wider than 640 nm in x) in the sampled windows; unread beat bits and the ring node's crossings were not yet listed, and pass in a rerun of those two checks; levels passes in a rerun after the slice's run on its rewritten GDS | open | `signoff run signoff/mqe_top.toml --record` at commit f6c7e1c (`build/signoff/mqe_top`), `--only structure,crossings` after it |
 | flat timing across levels | no negative slack | func: setup -48.9 ps (slow), hold -34.2 ps (fast); shift: setup met (slow), hold -26.7 ps (fast) | missed | `make check-flat-timing` on the final layouts |
 | clock insertion and spread | at most 595 ps to every flop and SRAM pin, spread within 100 ps across both levels | at most 552.9 ps; spread 157.7 ps | insertion met, spread missed | `make check-clock` |
 | four-state start | no unknown control output after reset | 0 unknown in 1,136 core edges | met | `make check-xcheck` (CI) |
-| scan chains | every chain flushes | chains hold every scan flop (3,906 a slice, 4,119 at the top) on the final layouts; the flush simulations are listed under the table | see below | `make check-scan-chains`, `check-scan-slice`, `check-scan-top` |
+| scan chains | every chain flushes | 5 of 5 slice chains and 25 of 25 top chains flushed on the final netlists; the chains hold every scan flop (3,906 a slice, 4,119 at the top) | met | `make check-scan-chains`, `check-scan-slice`, `check-scan-top` |
 | slice cells | plan 28,000 | 16,854 synthesized, 17,490 placed | estimate missed, reported | `make slice-place` |
 | top cells (own logic) | plan 18,000 | 19,757 placed | near the plan | `make top-place` |
 | top outline | box within 3% of the plan's 384 x 352 um | 365.4 x 360.7 um (4.9% narrower, since the slice is 113.9 um wide) | missed, reported | `make top-check` |
