@@ -15,7 +15,7 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 | coverage of lines and branches | at least 90% | passes at both levels | met | signoff `--only coverage` (CI) |
 | mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels; the top's two survivors read as equivalent (see below) | met | signoff `--only mutants` (CI) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +27.8 ps (SS), hold +7.2 ps (FF), 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml --record` on the slice rebuilt from synthesis at commit 95a6651, run again on its final GDS as merged again for the top (`runs/signoff.csv`) |
-| slice clock | latency and skew in the plan's budget | 509.4 ps with the 250 ps trunk, skew 27.5 ps | met | slice sign-off run |
+| slice clock | latency and skew in the plan's budget | clock pin to flops 190.7 to 271.8 ps in the four instances against 260 +/- 15 ps; the slice's own sign-off clock checks pass | missed | `make check-clock` on the final layouts |
 | SRAM clock pins | 40 to 50 ps ahead of the flops, within 10 ps | slices 28.3 to 62.7 ps (within 34.5), top 81.9 to 113.7 ps (within 31.8), on the final layouts | missed | `make check-clock` |
 | top placement | WNS no worse than -46 ps at SS | 0 failing, worst path +51.5 ps, 19,757 cells | met | `make top-place` |
 | top after its clock tree | no negative slack | setup worst path +50.0 ps, hold +15.3 ps | met | `make top-cts` |
@@ -31,7 +31,7 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 | SLVT share | at most 32% | slice 8.68%, top 3.37%, flat 7.48% (final) | met | `make check-vt-share` |
 | hold buffers | under 10% of cell area | slice 3.04%, top 5.83%, flat 3.65% (final) | met | `make check-hold-buffers` |
 
-The top's misses share one place. The valid register of `u_rep3_port`, at the foot of the channel beside `u_slice3`, is clocked by a copy of a tree leaf that stands at the channel's head and is fed by a chain of its own, so that its net does not cross `u_slice2`. Its clock no longer matches its clock gate's (setup -54.4 ps to the gate's enable, hold -23.3 ps from `rep3_ready`), and the copy drives it from 174 um away (334.7 ps of slew). The slices' rep words run down the south channels unbuffered to the port registers at their feet (110 pins over the slew limit). The top's detailed route takes over an hour on 8 threads, so none of these has yet been taken into another route. The top's IR drop (VSS 15.02% at a clock buffer in the channel above the south row) has not yet been traced to its cause.
+The top's timing and clock misses share one place. The valid register of `u_rep3_port`, at the foot of the channel beside `u_slice3`, is clocked by a copy of a tree leaf that stands at the channel's head and is fed by a chain of its own, so that its net does not cross `u_slice2`. Its clock no longer matches its clock gate's (setup -54.4 ps to the gate's enable, hold -23.3 ps from `rep3_ready`), and the copy drives it from 174 um away (334.7 ps of slew). The slices' rep words run down the south channels unbuffered to the port registers at their feet (110 pins over the slew limit). The top's detailed route takes over an hour on 8 threads, so none of these has yet been taken into another route. The top's IR drop (VSS 15.02% at a clock buffer in the channel above the south row) has not yet been traced to its cause.
 
 The top's mutant draw leaves two survivors, both in control logic, and no test was written for them, because both read as equivalent; neither was proven so. Survivor 96 resets the access state of `u_slice0`'s ring node to ABORT instead of IDLE: with no access owned and no answer pending, ABORT returns to IDLE in the next ring cycle, before any frame can have started an access. Survivor 100 holds `u_slice1`'s ask side active in the notional check: an inactive ask has quantity 0, so its notional is 0 and cannot exceed a limit.
 
