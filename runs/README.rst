@@ -39,7 +39,10 @@ top, port reg. at heads  clock tree        +61.5        0           +15.3 ps    
 top, port reg. at heads  global route      --           --          --           3,009      --      --            ``top_rep_ports.rst``
 top, M7 pins below       clock tree        -138.2       -478.3      +15.5 ps     --         --      3,496 um2     ``top_rep_ports.rst``
 top, M7 pins below       global route      --           --          --           26,866     --      --            ``top_rep_ports.rst``
+top, feet parted late    global route      --           --          --           217 (25)   --      --            ``top_channel_feet.rst``
+top, late, derate 0.15   global route      -190.3       -11,002.7   --           0          --      --            ``top_channel_feet.rst``
 top, feet parted         placed            +51.5        0           +1.4 ps      --         --      2,970 um2     ``top_channel_feet.rst``
+top, copy fed at foot    clock tree        -185.3       -185.3      +11.3 ps     --         --      3,420 um2     ``top_channel_feet.rst``
 top, feet parted         clock tree        +50.0        0           +15.3 ps     --         --      3,396 um2     ``top_channel_feet.rst``
 top, feet parted         global route      -9.2         --          +15.0 ps     0          --      --            ``top_channel_feet.rst``
 top, feet parted         detailed route    +70.7        --          -39.8 ps     0          1       --            ``top_channel_feet.rst``

@@ -105,3 +105,7 @@ the leaf copy and the rep words meet the channel feet::
 The leaf copy stands at the channel's head and drives its one flop 174 um down the channel,
 so the next step is to put the copy at the foot, fed by a chain down the channel, and to
 buffer the slices' rep words on their way down. Neither has been run.
+
+The routed top of commit f6c7e1c:
+
+.. image:: mqe_top_final.png

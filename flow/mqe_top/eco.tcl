@@ -12,8 +12,8 @@ source [file join [file dirname [info script]] .. common eco.tcl]
 set repairs [::mqe::eco_hold_repairs 10.0]
 
 # Legalize and route the top again
-# The top's detailed route takes about 45 minutes, so a top that needs no delay cell keeps
-# its routed wires.
+# The top's detailed route takes over an hour on 8 threads, so a top that needs no delay
+# cell keeps its routed wires.
 if {[llength $repairs]} {
     ::mqe::eco_add_delay_cells $repairs 1
     ::mqe::eco_legalize

@@ -33,6 +33,8 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 
 The top's timing and clock misses share one place. The valid register of `u_rep3_port`, at the foot of the channel beside `u_slice3`, is clocked by a copy of a tree leaf that stands at the channel's head and is fed by a chain of its own, so that its net does not cross `u_slice2`. Its clock no longer matches its clock gate's (setup -54.4 ps to the gate's enable, hold -23.3 ps from `rep3_ready`), and the copy drives it from 174 um away (334.7 ps of slew). The slices' rep words run down the south channels unbuffered to the port registers at their feet (110 pins over the slew limit). The top's detailed route takes over an hour on 8 threads, so none of these has yet been taken into another route. The top's IR drop (VSS 15.02% at a clock buffer in the channel above the south row) has not yet been traced to its cause.
 
+The Makefile builds no hand-off views of `mqe_top` yet (its LEF, Liberty a corner a session, netlist, SPEF and SDC), and `make signoff` has not been run from a clean checkout to its end.
+
 The top's mutant draw leaves two survivors, both in control logic, and no test was written for them, because both read as equivalent; neither was proven so. Survivor 96 resets the access state of `u_slice0`'s ring node to ABORT instead of IDLE: with no access owned and no answer pending, ABORT returns to IDLE in the next ring cycle, before any frame can have started an access. Survivor 100 holds `u_slice1`'s ask side active in the notional check: an inactive ask has quantity 0, so its notional is 0 and cannot exceed a limit.
 
 ## RTL freeze
