@@ -67,7 +67,7 @@ SLICE_VIEW_CORNERS = slow typical fast
 SLICE_VIEW_STAGE ?= 6_final
 
 slice-views: $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),slice-final,slice-place)
-	$(call restart,$(SLICE_VIEWS)/mqe_slice_fast.lib,$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/mqe_slice/views.tcl \
+	$(call restart,$(SLICE_VIEWS)/mqe_slice_fast.lib,$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/mqe_slice/views.tcl flow/common/views.tcl \
 		constraints/mqe_common.sdc constraints/mqe_slice.sdc constraints/mqe_slice_views.sdc)
 	@if [ ! -e $(SLICE_VIEWS)/mqe_slice_fast.lib ]; then \
 		rm -f $(SLICE_VIEWS)/mqe_slice*.lib $(SLICE_VIEWS)/mqe_slice.lef; \
@@ -139,10 +139,15 @@ test-flow: slice-place
 # Sign-off of both levels, from a clean checkout to GDS
 # ---------------------------------------------------------------------------
 
+# Every check runs even after one fails, and the target fails at the end if any did.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice-views
-	signoff run signoff/mqe_slice.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory top-final
-	signoff run signoff/mqe_top.toml -j $(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory handoff
+	status=0; \
+	signoff run signoff/mqe_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/mqe_top.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; fi; \
+	exit $$status

@@ -8,16 +8,18 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout into ``build/handoff/``. Nothing in it is committed.
 
-================== ==================================================================
-view               contents
-================== ==================================================================
-GDS                ``mqe_top.gds`` and ``mqe_slice.gds``
-LEF                abstracts of both levels
-Liberty            timing views of both levels, one file per corner (SS, TT, FF)
-netlist            the final Verilog netlist of both levels
-SPEF               extracted parasitics of both levels, one file per corner
-SDC                the constraints of both levels, by mode (``func``, ``shift``)
-================== ==================================================================
+==================================== ===================================================================
+file                                 contents
+==================================== ===================================================================
+``mqe_top.gds``                      the layout, with the four slices' layouts merged in
+``mqe_top.lef``                      the abstract, its obstructions cut back to the L
+``mqe_top_{slow,typical,fast}.lib``  timing views at SS, TT and FF, each written in a session of its own
+``mqe_top.v``, ``mqe_slice.v``       the final netlists of both levels
+``mqe_top.spef``, ``mqe_slice.spef`` extracted parasitics of both levels
+``mqe_top_{func,shift}.sdc``         the constraints of each mode, as files that source nothing
+==================================== ===================================================================
+
+The kit has one set of extraction rules, so one SPEF serves every corner. The SRAM macros are the platform's fakeram models, whose GDS cells are empty, so the chip merges the SRAM layouts of its own library in their place. The timing views leave derating to the chip. Their clock-to-output arcs differ from a timing run on the extracted block by 14 ps early to 5 ps late at SS, as written by ``write_timing_model``, so the chip's setup margin on the engine's outputs must cover 14 ps.
 
 Placement and pins
 ------------------

@@ -33,15 +33,6 @@ if {$stage eq "6_final"} {
 # The top derates the view's arcs as it derates its own cells.
 unset_timing_derate
 
-# Write the timing view
-file mkdir $::env(MQE_VIEWS)
-set library $::env(MQE_VIEWS)/$::env(DESIGN_NAME)_$view_corner.lib
-write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) $library
-puts "mqe: wrote $library"
-
-# Write the abstract once
-if {$view_corner eq "slow"} {
-    set abstract $::env(MQE_VIEWS)/$::env(DESIGN_NAME).lef
-    write_abstract_lef -bloat_occupied_layers $abstract
-    puts "mqe: wrote $abstract"
-}
+# Write the views
+source [file join [file dirname [info script]] .. common views.tcl]
+::mqe::write_views $::env(MQE_VIEWS) $view_corner

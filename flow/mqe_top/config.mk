@@ -33,6 +33,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/mqe_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/mqe_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/mqe_slice_typical.lib
 export LAYER_PARASITICS_FILE = $(MQE_ROOT)/flow/mqe_top/layer_rc.tcl
 
 # The flow times the functional SDC with scan_en free, so that shift paths get hold repair.

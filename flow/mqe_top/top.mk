@@ -40,7 +40,7 @@ top-place: top-floorplan
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=3_place_image \
 		MQE_IMAGE_DB=3_place.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/place.png
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-final top-views handoff
 
 top-cts: top-place
 	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS) \
@@ -65,6 +65,40 @@ top-final: top-route
 	$(TOP_FLOW) finish
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_image \
 		MQE_IMAGE_DB=6_final.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/final.png
+
+# Hand-off views for the chip
+# make top-views writes the top's abstract, one timing view a corner, each in a session of
+# its own, and the constraints of each mode as one file that sources nothing. make handoff
+# adds the layout, and the netlists and parasitics of both levels.
+HANDOFF = build/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+
+top-views: top-final
+	$(call restart,$(HANDOFF)/mqe_top_fast.lib,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+		flow/mqe_top/views.tcl flow/common/views.tcl flow/mqe_top/config.mk $(filter %.sdc,$(TOP_RTL)) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/mqe_slice_$(corner).lib))
+	@if [ ! -e $(HANDOFF)/mqe_top_fast.lib ]; then \
+		rm -f $(HANDOFF)/mqe_top.lef $(HANDOFF)/mqe_top_*.lib $(HANDOFF)/mqe_top_*.sdc; \
+		for mode in $(HANDOFF_MODES); do \
+			$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_top/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+				MQE_VIEWS=$(CURDIR)/$(HANDOFF) MQE_VIEW_MODE=$$mode \
+				MQE_VIEWS_SDC=$(CURDIR)/constraints/mqe_top_$$mode.sdc || exit 1; \
+		done; \
+		for corner in $(HANDOFF_CORNERS); do \
+			$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_top/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+				CORNERS=$$corner MQE_VIEWS=$(CURDIR)/$(HANDOFF) \
+				MQE_VIEWS_SDC=$(CURDIR)/constraints/mqe_top_views.sdc || exit 1; \
+		done; \
+	fi
+
+handoff: top-views slice-final
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mqe_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mqe_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mqe_top.spef
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/mqe_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/mqe_slice.spef
+	@echo "handoff: views of mqe_top in $(HANDOFF)"
 
 # Hold the placed top to its floorplan targets. CHECK_DB names another database.
 top-check:
