@@ -10,9 +10,37 @@ proc ::mqe::eco_time {} {
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+    # Annotate every corner
+    # Extraction alone leaves the timer on wire load models, which count no wire at all.
+    set spef $::env(RESULTS_DIR)/5_eco.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     ::mqe::log [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+}
+
+# Repair slew and capacitance on the extracted wires
+# The margin is in percent of each limit. Returns the cells that repair added or resized,
+# for legalization.
+proc ::mqe::eco_repair_design {margin} {
+    set before [dict create]
+    foreach inst [[::mqe::block] getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_design -verbose -slew_margin $margin -cap_margin $margin
+    set changed {}
+    foreach inst [[::mqe::block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $name
+        }
+    }
+    ::mqe::log "[llength $changed] cells added or resized by design repair"
+    return $changed
 }
 
 # Find the pin to delay for an endpoint

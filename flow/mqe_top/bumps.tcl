@@ -22,19 +22,34 @@ if {![llength $straps(VDD)] || [llength $straps(VDD)] != [llength $straps(VSS)]}
     error "expected pairs of M9 straps, found [llength $straps(VDD)] VDD and [llength $straps(VSS)] VSS"
 }
 
-# Lay the bumps on every second strap pair
-# Bumps stand on a square grid of two strap pitches, VDD and VSS alternating like a
-# checkerboard, so that each supply has a bump every two pitches along both diagonals.
+# Lay the bumps on every fourth strap pair
+# Bumps stand on a square grid of four strap pitches (41.9 um), VDD and VSS alternating like
+# a checkerboard, so that each supply has a bump every two grid steps along both diagonals.
 # A bump feeds its strap at three points across a 16 um pad, 6 um apart.
 set strap_pitch [expr {[lindex $straps(VDD) 1 0] - [lindex $straps(VDD) 0 0]}]
-set pitch [expr {2 * $strap_pitch}]
+set pairs_per_step 4
+set pitch [expr {$pairs_per_step * $strap_pitch}]
+
+# Centre the columns between the pairs over the vertical channels
+set geometry [::mqe::top_geometry]
+set anchor [expr {[dict get $geometry slice_width] + [dict get $geometry channel_x] / 2 + $pitch / 2}]
+set first 0
+set nearest $pitch
+for {set index 0} {$index < $pairs_per_step} {incr index} {
+    set offset [expr {fmod(abs([lindex $straps(VDD) $index 0] - $anchor), $pitch)}]
+    set offset [expr {min($offset, $pitch - $offset)}]
+    if {$offset < $nearest} {
+        set nearest $offset
+        set first $index
+    }
+}
 set height [[$block getDieArea] yMax]
 set sites {VDD {} VSS {}}
 set count {VDD 0 VSS 0}
-for {set column 0} {2 * $column < [llength $straps(VDD)]} {incr column} {
+for {set column 0} {$first + $pairs_per_step * $column < [llength $straps(VDD)]} {incr column} {
     for {set row 0} {$pitch / 2 + $row * $pitch < $height} {incr row} {
         set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-        lassign [lindex $straps($net_name) [expr {2 * $column}]] x low high
+        lassign [lindex $straps($net_name) [expr {$first + $pairs_per_step * $column}]] x low high
         set y [expr {$pitch / 2 + $row * $pitch}]
         if {$y - [::mqe::dbu 6.0] < $low || $y + [::mqe::dbu 6.0] > $high} continue
         foreach offset {-6.0 0.0 6.0} {

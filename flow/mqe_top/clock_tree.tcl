@@ -54,17 +54,37 @@ proc ::mqe::mean {values} {
 }
 
 # Lay a chain of buffers from a net to its sinks
-# The stages stand evenly from one point to the other, and the last drives the sinks.
-proc ::mqe::build_chain {name driver sinks from to count} {
+# The stages stand evenly along a path of two or more points, and the last drives the sinks.
+proc ::mqe::path_point {path fraction} {
+    set lengths {}
+    set total 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend lengths $length
+        set total [expr {$total + $length}]
+    }
+    set remaining [expr {$fraction * $total}]
+    set index 0
+    foreach length $lengths {
+        if {$remaining <= $length || $index == [llength $lengths] - 1} {
+            lassign [lindex $path $index] x0 y0
+            lassign [lindex $path [expr {$index + 1}]] x1 y1
+            set share [expr {$length > 0 ? min(1.0, $remaining / $length) : 1.0}]
+            return [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+        }
+        set remaining [expr {$remaining - $length}]
+        incr index
+    }
+}
+
+proc ::mqe::build_chain {name driver sinks path count} {
     set block [::mqe::block]
-    lassign $from x0 y0
-    lassign $to x1 y1
     set net $driver
     set stages {}
     for {set stage 0} {$stage < $count} {incr stage} {
         set fraction [expr {$count == 1 ? 1.0 : double($stage) / ($count - 1)}]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::mqe::chain_master] ${name}_$stage]
-        $inst setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+        $inst setLocation {*}[::mqe::path_point $path $fraction]
         $inst setPlacementStatus PLACED
         [::mqe::pin $inst A] connect $net
         set net [odb::dbNet_create $block ${name}_net_$stage]
@@ -98,11 +118,11 @@ proc ::mqe::remove_chain {stages} {
 # The stage count comes from the delay per stage of the last try. Then the last six
 # stages are resized, one at a time from the end, until the chain is within a picosecond.
 # measure is a command that returns the arrival that the target is for.
-proc ::mqe::tune_chain {name driver sinks from to target measure} {
+proc ::mqe::tune_chain {name driver sinks path target measure} {
     set count 4
     set tried {}
     while {1} {
-        set stages [::mqe::build_chain $name $driver $sinks $from $to $count]
+        set stages [::mqe::build_chain $name $driver $sinks $path $count]
         estimate_parasitics -placement
         set driver_arrival [::mqe::arrival ${name}_0/A]
         set value [{*}$measure]
@@ -112,6 +132,25 @@ proc ::mqe::tune_chain {name driver sinks from to target measure} {
         if {$next == $count || [dict exists $tried $next]} break
         ::mqe::remove_chain $stages
         set count $next
+    }
+
+    # Keep the count that comes nearest the target without passing it
+    # Resizing then closes the rest, and smaller stages add delay more readily than larger
+    # ones take it away.
+    set best $count
+    dict for {tried_count tried_value} $tried {
+        set best_value [dict get $tried $best]
+        if {($tried_value <= $target && ($best_value > $target || $tried_value > $best_value))
+            || ($tried_value > $target && $best_value > $target && $tried_value < $best_value)} {
+            set best $tried_count
+        }
+    }
+    if {$best != $count} {
+        ::mqe::remove_chain $stages
+        set count $best
+        set stages [::mqe::build_chain $name $driver $sinks $path $count]
+        estimate_parasitics -placement
+        set value [{*}$measure]
     }
 
     set error [expr {$value - $target}]
@@ -206,8 +245,8 @@ foreach iterm $roots {
     set box [[$iterm getInst] getBBox]
     set target [expr {$flop_latency - $tree_delay($name)}]
     for {set round 0} {$round < 3} {incr round} {
-        set stem [::mqe::tune_chain ${name}_stem $root_net [list $iterm] [list $corner_x $corner_y] \
-            [list [$box xMin] [$box yMin]] $target [list ::mqe::arrival $root_pin($name)]]
+        set stem [::mqe::tune_chain ${name}_stem $root_net [list $iterm] \
+            [list [list $corner_x $corner_y] [list [$box xMin] [$box yMin]]] $target [list ::mqe::arrival $root_pin($name)]]
         set mean [::mqe::group_mean $pins]
         ::mqe::log [format "flops behind %s at %.1f ps on average" $name $mean]
         if {abs($mean - $flop_latency) <= 2.0 || $round == 2} break
@@ -251,8 +290,8 @@ dict for {leaf pins} $leaves {
     set input [lindex [::mqe::signal_iterms $inst input] 0]
     set old_net [$input getNet]
     set box [$inst getBBox]
-    ::mqe::tune_chain [string map {. _ [ _ ] _} $leaf]_feed $root_net [list $input] [list $corner_x $middle_y] \
-        [list [$box xMin] [$box yMin]] $flop_latency [list ::mqe::group_mean $pins]
+    ::mqe::tune_chain [string map {. _ [ _ ] _} $leaf]_feed $root_net [list $input] \
+        [list [list $corner_x $middle_y] [list [$box xMin] [$box yMin]]] $flop_latency [list ::mqe::group_mean $pins]
     incr moved
 
     # Remove tree buffers that drive nothing now
@@ -286,7 +325,7 @@ foreach entry $detached {
     } else {
         set pin_x [expr {[$macro_box xMax] + $gap}]
     }
-    ::mqe::tune_chain [string map {. _} $inst_name]_clock $stem_net [list $pin] $root_at [list $pin_x $pin_y] \
+    ::mqe::tune_chain [string map {. _} $inst_name]_clock $stem_net [list $pin] [list $root_at [list $pin_x $pin_y]] \
         $sram_target [list ::mqe::arrival $inst_name/$pin_name]
 }
 
@@ -302,7 +341,7 @@ foreach entry $detached {
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {[$box yMin] > $middle_y ? $step_y - $row : $slice_height}]
-    ::mqe::tune_chain ${inst_name}_trunk $root_net [list $pin] [list $corner_x $middle_y] [list $pin_x $pin_y] \
+    ::mqe::tune_chain ${inst_name}_trunk $root_net [list $pin] [list [list $corner_x $middle_y] [list $pin_x $pin_y]] \
         $trunk_latency [list ::mqe::arrival $inst_name/$pin_name]
 }
 
@@ -333,7 +372,7 @@ foreach iterm $roots {
     set box [[$iterm getInst] getBBox]
     set from [[lindex $stem 0] getLocation]
     ::mqe::remove_chain $stem
-    ::mqe::tune_chain ${name}_stem $root_net $sinks $from [list [$box xMin] [$box yMin]] \
+    ::mqe::tune_chain ${name}_stem $root_net $sinks [list $from [list [$box xMin] [$box yMin]]] \
         $target [list ::mqe::arrival $root_pin($name)]
     incr corrected
 }
@@ -344,10 +383,11 @@ if {$corrected} {
 
 # One channel foot a net
 # The tree builder may hang registers at the feet of both south channels on one leaf,
-# which cannot be routed (feet.tcl). The leaf's copy at the other channel's head is fed by
-# a chain of its own from the corner, along the channel above the south row, tuned to the
-# latency of the flops that it serves. Fed from the leaf's own input at the first foot, it
-# had come 420 ps late.
+# which cannot be routed (feet.tcl). The leaf's copy for the other channel moves from the
+# channel's head to the middle of its loads, and a chain of its own feeds it from the
+# corner, along the channel above the south row and down the channel, tuned to the latency
+# of the flops that it serves. Left at the head, the copy drove 174 um of wire, with 335 ps
+# of slew at its flop.
 proc ::mqe::flop_clocks_behind {iterm} {
     set inst [$iterm getInst]
     if {[::mqe::is_flop $inst]} {
@@ -364,28 +404,37 @@ proc ::mqe::flop_clocks_behind {iterm} {
     return $found
 }
 source [file join [file dirname [info script]] feet.tcl]
-if {[::mqe::split_feet "clock tree"]} {
-    foreach inst [$block getInsts] {
-        if {![regexp {_foot[0-9]+_buf$} [$inst getName]]} continue
-        set output [lindex [::mqe::signal_iterms $inst output] 0]
-        if {[[$output getNet] getSigType] ne "CLOCK"} continue
-        set flops [::mqe::flop_clocks_behind $output]
-        if {![llength $flops]} continue
-        ::mqe::tune_chain [$inst getName]_feed $root_net [list [lindex [::mqe::signal_iterms $inst input] 0]] \
-            [list $corner_x $middle_y] [$inst getLocation] $flop_latency [list ::mqe::group_mean $flops]
-    }
+set copies [::mqe::split_feet "clock tree"]
+foreach inst $copies {
+    set output [lindex [::mqe::signal_iterms $inst output] 0]
+    if {[[$output getNet] getSigType] ne "CLOCK"} continue
+    set flops [::mqe::flop_clocks_behind $output]
+    if {![llength $flops]} continue
+
+    # Move the copy to its loads
+    set loads [lmap iterm [::mqe::loads [$output getNet]] {::mqe::center [$iterm getInst]}]
+    set load_y [expr {round([::mqe::mean [lmap point $loads {lindex $point 1}]])}]
+    lassign [$inst getLocation] head_x head_y
+    $inst setLocation $head_x $load_y
+
+    ::mqe::tune_chain [$inst getName]_feed $root_net [list [lindex [::mqe::signal_iterms $inst input] 0]] \
+        [list [list $corner_x $middle_y] [list $head_x $middle_y] [list $head_x $load_y]] \
+        $flop_latency [list ::mqe::group_mean $flops]
+}
+if {[llength $copies]} {
     detailed_placement
     estimate_parasitics -placement
 }
 
 # Keep the chains as built
 # Repair leaves clock nets alone, and the chains are marked so that nothing resizes them.
+# global_connect skips cells so marked, so their supply pins are connected first.
+global_connect
 foreach inst [$block getInsts] {
     if {[regexp {^(core_clk_root|.*_(stem|trunk|clock|feed)_[0-9]+)$} [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
-global_connect
 
 # Report the clock after legalization
 set flops [::mqe::flop_arrivals]

@@ -85,9 +85,11 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 # Timing repair after the tree may join two channel feet again: global_route.tcl parts them.
 export PRE_GLOBAL_ROUTE_TCL = $(MQE_ROOT)/flow/mqe_top/global_route.tcl
-# Design repair keeps 20% of the slew limit in hand for the long channel nets, as in the
-# slice. The ECO stage repairs hold on the extracted wires, between detailed routing and fill.
-export SLEW_MARGIN = 20
+# Design repair keeps 40% of the slew limit in hand, because the long nets down the south
+# channels came out of routing with up to twice the slew that the global route estimated.
+# The ECO stage repairs slew and hold on the extracted wires, between detailed routing and
+# fill.
+export SLEW_MARGIN = 40
 export PRE_FILLCELL_TCL = $(MQE_ROOT)/flow/mqe_top/eco.tcl
 
 # Final

@@ -99,16 +99,16 @@ proc ::mqe::nets_across_feet {} {
 }
 
 # Give each further foot of every such net a driver at its channel's head
-# Only the driver's own foot keeps its pins. Where the driver is a buffer or an inverter,
+# Only one foot keeps its pins on the net. Where the driver is a buffer or an inverter,
 # the other feet get copies of it on its input net, so that a clock tree's leaves keep
 # their depth; otherwise they get a buffer on the net itself. Before the tree is built,
-# clock nets are left to it (clocks 0). Returns the count of cells added.
+# clock nets are left to it (clocks 0). Returns the cells added.
 proc ::mqe::split_feet {stage {clocks 1}} {
     set block [::mqe::block]
     set db [ord::get_db]
     lassign [::mqe::south_channels] top channels
     set row [[[lindex [$block getRows] 0] getSite] getHeight]
-    set added 0
+    set added {}
     set kept 0
     for {set pass 0} {$pass < 4} {incr pass} {
         set found 0
@@ -124,9 +124,17 @@ proc ::mqe::split_feet {stage {clocks 1}} {
             }
             incr found
             set source [::mqe::driver $net]
+            # Keep the driver's foot on the net, or the foot with most pins when the driver
+            # stands in none
             set keep -1
+            set most 0
             dict for {foot pins} $feet {
                 if {$source in $pins} {
+                    set keep $foot
+                    break
+                }
+                if {[llength $pins] > $most} {
+                    set most [llength $pins]
                     set keep $foot
                 }
             }
@@ -152,12 +160,12 @@ proc ::mqe::split_feet {stage {clocks 1}} {
                     $pin connect $branch
                 }
                 ::mqe::log "$stage: [$net getName] reaches channel foot $foot with [llength $pins] pins, which now hang on ${base}_buf ([$master getName])"
-                incr added
+                lappend added $inst
             }
         }
         if {!$found} break
     }
-    ::mqe::log "$stage: $added cells at channel heads, $kept nets across channel feet left as they are"
+    ::mqe::log "$stage: [llength $added] cells at channel heads, $kept nets across channel feet left as they are"
     return $added
 }
 

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] route_layers.tcl]
 
 # Part channel feet again
 # Timing repair after the clock tree may have joined two feet on one net.
-if {[::mqe::split_feet "global route"]} {
+if {[llength [::mqe::split_feet "global route"]]} {
     detailed_placement
     check_placement -verbose
 }

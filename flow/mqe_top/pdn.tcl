@@ -21,12 +21,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # A via stack from M6 to M9 passes M8, so an M8 strap of the other net above an M6 strap
 # would block it. The top's M6 pairs, and those of the R0 slices, take 0.513 to 1.185 um of
 # every 5.4 um, and u_slice0's mirrored pairs 2.055 to 2.727 um. Each M8 strap therefore
-# takes 3.5 to 5.1 um of its 5.4, VDD and VSS two periods apart.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 3.5
+# takes 3.5 to 5.1 um of its 5.4, VDD and VSS in turn every other period.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.5
 
 # Lay the M9 straps with a pair over each vertical channel
-# The channels' own M6 straps reach the grid only from above. The pitch is a sixth of the
-# slice step, so every channel sees a pair at the same place.
+# The channels' own M6 straps reach the grid only from above. The pitch is a twelfth of the
+# slice step, so every channel sees a pair at the same place. At a sixth, the drop far from
+# the bumps was half as large again.
 set geometry [::mqe::top_geometry]
 set m9_width 1.6
 set m9_pitch [::mqe::microns [expr {[dict get $geometry step_x] / 6}]]
@@ -40,22 +41,28 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Stack the vias above M6 at wider cut pitches
 # pdngen sets V6 bar cuts 34 nm apart where the deck wants 45 (V6.S.1-2-3), and its V8 arrays
 # break the GDS wires check. A pitch of 0.34 um along the V6 bars and 0.114 um across them,
-# and across every V7 and V8 row, meets both.
+# and across every V7 and V8 row, meets both. The M7 landing of a full stack under an M9
+# strap is 1.31 um wide, against the deck's 0.64 (M7.W.2), so each stack keeps two columns
+# of cuts, 0.63 um.
 set stack_pitch {0.34 0.114}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_pitch
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_pitch -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the slices
 # Their supply pins are M6 straps, which the M9 straps cross and reach through stacked vias.
+# The grid's halo stays inside the rows' halo of 1.08 um. At 1.08, the straps stopped short
+# of the first rail beside a slice, which then fed the channel rows above the south row from
+# their ends, with 95 mV of drop.
+set grid_halo {0.8 0.8 0.8 0.8}
 define_pdn_grid -name slices -macro -cells $::mqe::slice_master -voltage_domains CORE \
-    -orient {R0 MX} -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $stack_pitch
+    -orient {R0 MX} -halo $grid_halo
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $stack_pitch -max_columns 2
 
 # Join the SRAMs
 # Their supply pins are M4 bars across the whole macro. M5 straps over each macro drop onto
 # every bar and reach the M6 straps of the cell grid.
 define_pdn_grid -name sram -macro -cells [list $::mqe::class_master $::mqe::session_master] \
-    -voltage_domains CORE -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+    -voltage_domains CORE -orient {R0 MY} -halo $grid_halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
