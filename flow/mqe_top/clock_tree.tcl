@@ -115,47 +115,112 @@ proc ::mqe::remove_chain {stages} {
 }
 
 # Build a chain to its target arrival
-# The stage count comes from the delay per stage of the last try. Then the last six
-# stages are resized, one at a time from the end, until the chain is within a picosecond.
-# measure is a command that returns the arrival that the target is for.
+# The stage count comes from the delay per stage of the last try, and then from the counts
+# between the nearest below and above the target until they are neighbours. The count above
+# is built and resized, and the one below as well if that leaves more than 2 ps; the one that
+# ends nearer is kept. measure is a command that returns the arrival that the target is for.
+proc ::mqe::try_chain {name driver sinks path count measure} {
+    set stages [::mqe::build_chain $name $driver $sinks $path $count]
+    estimate_parasitics -placement
+    set value [{*}$measure]
+    set driver_arrival [::mqe::arrival ${name}_0/A]
+    ::mqe::remove_chain $stages
+    return [list $value $driver_arrival]
+}
+
 proc ::mqe::tune_chain {name driver sinks path target measure} {
     set count 4
     set tried {}
     while {1} {
-        set stages [::mqe::build_chain $name $driver $sinks $path $count]
-        estimate_parasitics -placement
-        set driver_arrival [::mqe::arrival ${name}_0/A]
-        set value [{*}$measure]
+        lassign [::mqe::try_chain $name $driver $sinks $path $count $measure] value driver_arrival
         dict set tried $count $value
         set per_stage [expr {max(5.0, ($value - $driver_arrival) / $count)}]
         set next [expr {max(1, $count + round(($target - $value) / $per_stage))}]
         if {$next == $count || [dict exists $tried $next]} break
-        ::mqe::remove_chain $stages
         set count $next
     }
 
-    # Keep the count that comes nearest the target without passing it
-    # Resizing then closes the rest, and smaller stages add delay more readily than larger
-    # ones take it away.
-    set best $count
-    dict for {tried_count tried_value} $tried {
-        set best_value [dict get $tried $best]
-        if {($tried_value <= $target && ($best_value > $target || $tried_value > $best_value))
-            || ($tried_value > $target && $best_value > $target && $tried_value < $best_value)} {
-            set best $tried_count
+    # The nearest counts on each side of the target, made neighbours
+    while {1} {
+        set below ""
+        set above ""
+        dict for {tried_count tried_value} $tried {
+            if {$tried_value <= $target && ($below eq "" || $tried_count > $below)} {
+                set below $tried_count
+            }
+            if {$tried_value > $target && ($above eq "" || $tried_count < $above)} {
+                set above $tried_count
+            }
+        }
+        if {$below eq "" && $above ne "" && $above > 1} {
+            set count [expr {$above - 1}]
+        } elseif {$above eq "" && $below ne ""} {
+            if {$below >= 64} {
+                error "$name: 64 stages stay ahead of the target $target"
+            }
+            set count [expr {$below + 1}]
+        } elseif {$below ne "" && $above ne "" && $above - $below > 1} {
+            set count [expr {($below + $above) / 2}]
+        } else {
+            break
+        }
+        dict set tried $count [lindex [::mqe::try_chain $name $driver $sinks $path $count $measure] 0]
+    }
+    set candidates {}
+    foreach count [list $above $below] {
+        if {$count ne ""} {
+            lappend candidates $count
         }
     }
-    if {$best != $count} {
-        ::mqe::remove_chain $stages
-        set count $best
-        set stages [::mqe::build_chain $name $driver $sinks $path $count]
-        estimate_parasitics -placement
-        set value [{*}$measure]
-    }
 
-    set error [expr {$value - $target}]
-    set last [expr {max(0, $count - 6)}]
-    for {set stage [expr {$count - 1}]} {$stage >= $last && abs($error) > 1.0} {incr stage -1} {
+    # Resize the count above the target, and the one below if need be
+    # The chain's BUFx4 is the slowest of the sizes, so resizing takes delay away and never
+    # adds it: a chain that comes out late can be brought in, one that comes out early not.
+    set best_count ""
+    set best_error ""
+    foreach count $candidates {
+        set stages [::mqe::build_chain $name $driver $sinks $path $count]
+        set error [::mqe::resize_chain $stages $target $measure]
+        ::mqe::log [format "%s: %d stages at %.1f ps, %.1f after resizing" $name $count [dict get $tried $count] [expr {$target + $error}]]
+        if {$best_error eq "" || abs($error) < abs($best_error)} {
+            set best_count $count
+            set best_error $error
+        }
+        ::mqe::remove_chain $stages
+        if {abs($error) <= 2.0} break
+    }
+    set count $best_count
+    set stages [::mqe::build_chain $name $driver $sinks $path $count]
+    ::mqe::resize_chain $stages $target $measure
+    estimate_parasitics -placement
+    ::mqe::log [format "%s: %d stages, %.1f ps against %.1f" $name $count [{*}$measure] $target]
+    dict set ::mqe::tuned $name [list $target $measure]
+    return $stages
+}
+set ::mqe::tuned [dict create]
+
+# A chain's stages in order
+proc ::mqe::chain_stages {name} {
+    set prefix ${name}_
+    set stages {}
+    foreach inst [[::mqe::block] getInsts] {
+        set inst_name [$inst getName]
+        if {[string equal -length [string length $prefix] $prefix $inst_name]} {
+            set index [string range $inst_name [string length $prefix] end]
+            if {[string is digit -strict $index]} {
+                lappend stages [list $index $inst]
+            }
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $stages] {lindex $entry 1}]
+}
+
+# Resize a chain's stages towards a target and return what is left of the error
+proc ::mqe::resize_chain {stages target measure} {
+    estimate_parasitics -placement
+    set error [expr {[{*}$measure] - $target}]
+    set count [llength $stages]
+    for {set stage [expr {$count - 1}]} {$stage >= 0 && abs($error) > 1.0} {incr stage -1} {
         set inst [lindex $stages $stage]
         set best [list $error [[$inst getMaster] getName]]
         foreach size $::mqe::chain_sizes {
@@ -170,9 +235,7 @@ proc ::mqe::tune_chain {name driver sinks path target measure} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
         set error [lindex $best 0]
     }
-    estimate_parasitics -placement
-    ::mqe::log [format "%s: %d stages, %.1f ps against %.1f" $name $count [{*}$measure] $target]
-    return $stages
+    return $error
 }
 
 # Find the register tree's roots
@@ -422,6 +485,28 @@ foreach inst $copies {
         $flop_latency [list ::mqe::group_mean $flops]
 }
 if {[llength $copies]} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Resize the trunks and feeds after legalization
+# Legalization shifts a chain by a few picoseconds. A trunk or feed that is now more than
+# 2 ps off its target is resized in place, which moves its stages far less than a new chain.
+set resized 0
+dict for {name entry} $::mqe::tuned {
+    if {![regexp {_(trunk|feed)$} $name]} continue
+    lassign $entry target measure
+    set stages [::mqe::chain_stages $name]
+    if {![llength $stages]} {
+        error "chain $name has no stages"
+    }
+    set before [{*}$measure]
+    if {abs($before - $target) <= 2.0} continue
+    ::mqe::resize_chain $stages $target $measure
+    incr resized
+    ::mqe::log [format "%s resized: %.1f to %.1f ps against %.1f" $name $before [{*}$measure] $target]
+}
+if {$resized} {
     detailed_placement
     estimate_parasitics -placement
 }

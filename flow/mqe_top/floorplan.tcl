@@ -52,13 +52,15 @@ put_macro $class [expr {$slice_width + $gap}] $notch_y MY
 
 # Place the session macros
 # They stack against the notch at the north end, pins facing west to the logic, and leave
-# the notch edge below them free for the ingest pins.
+# the notch edge below them free for the ingest pins. The same gap as beside the class table
+# parts them: abutted, the upper macro's lowest pin wire broke M4 spacing to the lower
+# macro's corner in every detailed route.
 set session_width [[[lindex $sessions 0] getMaster] getWidth]
 set session_height [[[lindex $sessions 0] getMaster] getHeight]
 set session_x [expr {$notch_x - $session_width}]
-set session_bottom [expr {$height - [llength $sessions] * $session_height}]
+set session_bottom [expr {$height - [llength $sessions] * $session_height - ([llength $sessions] - 1) * $gap}]
 foreach inst $sessions index {0 1} {
-    put_macro $inst $session_x [expr {$height - ($index + 1) * $session_height}] R0
+    put_macro $inst $session_x [expr {$height - ($index + 1) * $session_height - $index * $gap}] R0
 }
 
 # Set halos
