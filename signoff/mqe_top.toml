@@ -130,7 +130,7 @@ modes = ["shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Bumps on a 41.904 um grid over every fourth M9 strap pair, VDD and VSS alternating, each
+# Bumps on a 41.904 um grid over every second M9 strap pair, VDD and VSS alternating, each
 # feeding its strap at three points across a 16 um pad (flow/mqe_top/bumps.tcl)
 [power]
 sources.VDD = [["M9", 15.866, 14.952], ["M9", 15.866, 20.952], ["M9", 15.866, 26.952], ["M9", 15.866, 98.760], ["M9", 15.866, 104.760], ["M9", 15.866, 110.760], ["M9", 15.866, 182.568], ["M9", 15.866, 188.568], ["M9", 15.866, 194.568], ["M9", 15.866, 266.376], ["M9", 15.866, 272.376], ["M9", 15.866, 278.376], ["M9", 57.770, 56.856], ["M9", 57.770, 62.856], ["M9", 57.770, 68.856], ["M9", 57.770, 140.664], ["M9", 57.770, 146.664], ["M9", 57.770, 152.664], ["M9", 57.770, 224.472], ["M9", 57.770, 230.472], ["M9", 57.770, 236.472], ["M9", 57.770, 308.280], ["M9", 57.770, 314.280], ["M9", 57.770, 320.280], ["M9", 99.674, 14.952], ["M9", 99.674, 20.952], ["M9", 99.674, 26.952], ["M9", 99.674, 98.760], ["M9", 99.674, 104.760], ["M9", 99.674, 110.760], ["M9", 99.674, 182.568], ["M9", 99.674, 188.568], ["M9", 99.674, 194.568], ["M9", 99.674, 266.376], ["M9", 99.674, 272.376], ["M9", 99.674, 278.376], ["M9", 141.578, 56.856], ["M9", 141.578, 62.856], ["M9", 141.578, 68.856], ["M9", 141.578, 140.664], ["M9", 141.578, 146.664], ["M9", 141.578, 152.664], ["M9", 141.578, 224.472], ["M9", 141.578, 230.472], ["M9", 141.578, 236.472], ["M9", 141.578, 308.280], ["M9", 141.578, 314.280], ["M9", 141.578, 320.280], ["M9", 183.482, 14.952], ["M9", 183.482, 20.952], ["M9", 183.482, 26.952], ["M9", 183.482, 98.760], ["M9", 183.482, 104.760], ["M9", 183.482, 110.760], ["M9", 183.482, 182.568], ["M9", 183.482, 188.568], ["M9", 183.482, 194.568], ["M9", 183.482, 266.376], ["M9", 183.482, 272.376], ["M9", 183.482, 278.376], ["M9", 225.386, 56.856], ["M9", 225.386, 62.856], ["M9", 225.386, 68.856], ["M9", 225.386, 140.664], ["M9", 225.386, 146.664], ["M9", 225.386, 152.664], ["M9", 267.290, 14.952], ["M9", 267.290, 20.952], ["M9", 267.290, 26.952], ["M9", 267.290, 98.760], ["M9", 267.290, 104.760], ["M9", 267.290, 110.760], ["M9", 309.194, 56.856], ["M9", 309.194, 62.856], ["M9", 309.194, 68.856], ["M9", 309.194, 140.664], ["M9", 309.194, 146.664], ["M9", 309.194, 152.664], ["M9", 351.098, 14.952], ["M9", 351.098, 20.952], ["M9", 351.098, 26.952], ["M9", 351.098, 98.760], ["M9", 351.098, 104.760], ["M9", 351.098, 110.760]]

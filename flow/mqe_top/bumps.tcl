@@ -22,12 +22,12 @@ if {![llength $straps(VDD)] || [llength $straps(VDD)] != [llength $straps(VSS)]}
     error "expected pairs of M9 straps, found [llength $straps(VDD)] VDD and [llength $straps(VSS)] VSS"
 }
 
-# Lay the bumps on every fourth strap pair
-# Bumps stand on a square grid of four strap pitches (41.9 um), VDD and VSS alternating like
+# Lay the bumps on every second strap pair
+# Bumps stand on a square grid of two strap pitches (41.9 um), VDD and VSS alternating like
 # a checkerboard, so that each supply has a bump every two grid steps along both diagonals.
 # A bump feeds its strap at three points across a 16 um pad, 6 um apart.
 set strap_pitch [expr {[lindex $straps(VDD) 1 0] - [lindex $straps(VDD) 0 0]}]
-set pairs_per_step 4
+set pairs_per_step 2
 set pitch [expr {$pairs_per_step * $strap_pitch}]
 
 # Centre the columns between the pairs over the vertical channels
