@@ -1,0 +1,49 @@
+Top grid and IR drop
+====================
+
+The top's share of the static drop is 2% of the supply. The first whole sign-off run of the
+top (commit f6c7e1c) read VDD 5.49% and VSS 15.02% in signoff's ``ir`` check, and its DRC
+found 412 markers of M7.W.2 (M7 wider than 640 nm in x) in the windows that it sampled.
+
+What the first grid did wrong
+-----------------------------
+
+* Each M6-to-M9 via stack under an M9 strap landed on M7 with a pad 1.31 um wide, against
+  the deck's 0.64 um: every stack broke M7.W.2. With two columns of cuts
+  (``add_pdn_connect -max_columns 2``) the landing is 0.63 um.
+* The grid's halo around the slices was 1.08 um, the same as the rows' halo, so the straps
+  stopped short of the first rail beside a slice. That rail then fed the channel rows above
+  the south row from their ends, and a clock buffer there read 95 mV of drop on VSS. The
+  halo is now 0.8 um.
+
+Trials on the routed top
+------------------------
+
+Each trial removed the top's grid from the routed database of commit f6c7e1c, built the
+trial grid on it with pdngen, and ran ``signoff run --only ir`` on it with the sources of
+``signoff/mqe_top.toml`` (28 bumps a net on a 41.9 um grid, three points a bump). The
+signal wiring was left as it was, so these runs judge the drop only; no DRC was run on the
+trial grids.
+
+============================================== ========= =========
+grid                                           VDD       VSS
+============================================== ========= =========
+first whole run (1.31 um stacks, 1.08 halo)    5.49%     15.02%
+two cut columns, 0.8 um halo                   6.02%     6.08%
+and M9 straps at a twelfth of the slice step   4.58%     4.35%
+and M8 straps every 10.8 um                    4.11%     3.84%
+and M9 straps 2.0 um wide                      3.74%     3.84%
+============================================== ========= =========
+
+The worst nodes of the last two trials were the supply pins of
+``u_session_check.u_session_limits.u_macro`` at (190.36, 339.9) um, above the last bump row,
+and slice supply pins between bumps.
+
+What was built
+--------------
+
+Commit 81d4892 took the two cut columns, the 0.8 um halo and the M8 straps every 10.8 um
+into ``flow/mqe_top/pdn.tcl``. Its M9 pitch stayed at a sixth of the slice step (20.95 um a
+net), although the comment above it and the commit message say a twelfth. So the grid that
+the rebuild of commit 7f0b3f9 carries is the second trial row plus the M8 change, a grid
+that no trial measured. Its drop is given in ``top_rebuild.rst``.

@@ -1,0 +1,68 @@
+Both levels from an empty build folder
+======================================
+
+``make signoff`` was started on an empty build folder at commit 4915531, with the top's
+clock chain rule and the session macro gap of commit 7f0b3f9 in the working tree from the
+top's floorplan on; every stage of both levels was built by it, 8 threads a stage. The
+sign-off runs and the project's checks on the final layouts were then run as below. The
+figures here name the stage or command that gave them.
+
+Slice
+-----
+
+The slice's inputs are those of commit 81d4892. Its ECO stage logged, before it routed the
+slice again::
+
+    mqe: routed: worst setup slack 22.5 ps, worst hold slack 3.7 ps
+    mqe: 4 endpoints to repair
+    mqe: 4 delay cells added
+
+and left its SRAM clock pins 44.6 to 45.6 ps ahead of the flops on the extracted wires.
+``signoff run signoff/mqe_slice.toml --record`` on the final slice::
+
+    SIGNOFF PASS mqe_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup slack +21.3 ps (SS), hold slack +6.4 ps (FF), cell area 3,075.5 um2, 37.69 mW
+and 179,484 um of signal wire (``runs/signoff.csv``).
+
+Top placement and clock tree
+----------------------------
+
+Placement (``build/mqe_top/place_timing.rpt``): 20,162 cells, 3,062.1 um2, no failing
+endpoint at SS with the functional constraints (worst path +27.8 ps, the session state
+macro's read-modify-write), hold +1.9 ps at FF.
+
+The chains of the top's clock tree now start from the stage count just above their target
+and are resized down to it (``flow/mqe_top/clock_tree.tcl``; BUFx4, the chain's cell, is the
+slowest of its sizes, so resizing only takes delay away). The tree stage logged::
+
+    mqe: clkbuf_leaf_42_core_clk_regs_feed: 12 stages at 514.2 ps, 510.9 after resizing
+    mqe: clkbuf_leaf_41_core_clk_regs_feed: 16 stages at 516.0 ps, 509.5 after resizing
+    mqe: u_session_check_u_session_limits_u_macro_clock: 9 stages at 481.4 ps, 466.3 after resizing
+    mqe: u_slice3_trunk: 7 stages at 272.1 ps, 249.2 after resizing
+    mqe: u_slice2_trunk: 8 stages at 260.0 ps, 248.8 after resizing
+    mqe: top flops: 3754 from 474.8 to 541.7 ps, 509.9 on average
+    mqe: u_slice3/core_clk at 252.2 ps
+    mqe: u_slice2/core_clk at 251.4 ps
+    mqe: u_slice1/core_clk at 253.0 ps
+    mqe: u_slice0/core_clk at 252.1 ps
+    mqe: u_session_check.u_session_state.u_macro/clk at 460.5 ps
+    mqe: u_session_check.u_session_limits.u_macro/clk at 462.0 ps
+    mqe: u_class_lookup.u_class.u_macro/clk at 460.4 ps
+
+============================== ========================== ==========================
+after the tree, SS, estimated  first whole run (f6c7e1c)  this run
+============================== ========================== ==========================
+slice clock pins               237.5 to 253.0 ps          251.4 to 253.0 ps
+top SRAM clock pins            455.7 to 461.6 ps          460.4 to 462.0 ps
+far-leaf feeds                 490.7 to 497.9 ps          509.5 to 510.9 ps
+============================== ========================== ==========================
+
+The tree stage took 60 minutes on 8 threads, against 21 before: each stage size that a
+chain tries costs a parasitic estimate of the whole top. It inserted 2,391 hold buffers
+for 1,745 endpoints and ended with no failing setup endpoint and hold at +15.3 ps
+(``build/mqe_top/cts_timing.rpt``: 23,381 cells, 3,475.6 um2).
+
+Global routing ended with no overflow. Its design repair (slew margin 40%) inserted 143
+buffers on 90 nets, and timing repair left the flow's own view (``scan_en`` free) at
+-4.04 ps worst and -54.9 ps total.
