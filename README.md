@@ -4,7 +4,7 @@ Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an 
 
 ![The routed top level of commit f6c7e1c: the L outline with the MAC's notch at the northeast, the four slices, the top logic with its three SRAMs between u_slice0 and the notch, and the rep port registers at the west end of the channel and at the feet of the two south channels](runs/mqe_top_final.png)
 
-The design is **not signed off**. The slice passes its whole `signoff run` (SIGNOFF PASS). The top now places, builds its clock tree, routes globally with no overflow and routes in detail to GDS, once no net reaches the feet of both south channels (`runs/top_channel_feet.rst`). Its first whole sign-off run and the project's own checks on the final layouts are recorded below with every miss. The table gives the state of every target and the run that gave each figure; figures from `signoff run` are in `runs/signoff.csv`. `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss. The slice's figures are from its rebuild at commit 95a6651 and the top's from its build at commits f64b878 to f6c7e1c, unless a row says otherwise.
+The design is **not signed off**. The slice passes its whole `signoff run` (SIGNOFF PASS). The top places, builds its clock tree, routes globally with no overflow and routes in detail to GDS, once no net reaches the feet of both south channels (`runs/top_channel_feet.rst`). Its first whole sign-off run and the project's own checks on the final layouts of that build are recorded below with every miss. Both levels were then built again by `make signoff` from an empty build folder, with the top's clock chains tuned from the late side and the session macros parted (commit 7f0b3f9, `runs/top_rebuild.rst`); the slice passed its sign-off again, and the top's figures from that build are given through the stages that it has finished. The table gives the state of every target and the run that gave each figure; figures from `signoff run` are in `runs/signoff.csv`. `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss. Figures marked f6c7e1c are from the first whole run (the slice rebuilt at commit 95a6651, the top built at commits f64b878 to f6c7e1c); those marked 7f0b3f9 are from the rebuild.
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
@@ -14,26 +14,28 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 | testbench on RTL, both levels | every run passes | 12 of 12 runs pass at the top (with `held_ready`), every run at the slice | met | signoff `--only lock,design,bench` |
 | coverage of lines and branches | at least 90% | passes at both levels | met | signoff `--only coverage` (CI) |
 | mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels; the top's two survivors read as equivalent (see below) | met | signoff `--only mutants` (CI) |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +27.8 ps (SS), hold +7.2 ps (FF), 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml --record` on the slice rebuilt from synthesis at commit 95a6651, run again on its final GDS as merged again for the top (`runs/signoff.csv`) |
-| slice clock | latency and skew in the plan's budget | clock pin to flops 190.7 to 271.8 ps in the four instances against 260 +/- 15 ps; the slice's own sign-off clock checks pass | missed | `make check-clock` on the final layouts |
-| SRAM clock pins | 40 to 50 ps ahead of the flops, within 10 ps | slices 28.3 to 62.7 ps (within 34.5), top 81.9 to 113.7 ps (within 31.8), on the final layouts | missed | `make check-clock` |
-| top placement | WNS no worse than -46 ps at SS | 0 failing, worst path +51.5 ps, 19,757 cells | met | `make top-place` |
-| top after its clock tree | no negative slack | setup worst path +50.0 ps, hold +15.3 ps | met | `make top-cts` |
-| top global route | no overflow | 0 tracks on every layer after 7 extra iterations | met | `make top-grt` (`runs/top_channel_feet.rst`) |
-| top routing and sign-off | SIGNOFF PASS | routed to GDS with one M4 spacing violation; first whole run: LVS, equivalence, gate-level simulation, bench, coverage and mutants pass; setup -54.4 ps (SS) and hold -23.3 ps (FF) on `u_rep3_port`, 110 data pins over the slew limit, port skew 55.7 ps, one clock pin at 334.7 ps of slew, IR drop VDD 5.49% and VSS 15.02% against 2%, DRC 412 markers of M7.W.2 (M7 wider than 640 nm in x) in the sampled windows; unread beat bits and the ring node's crossings were not yet listed, and pass in a rerun of those two checks; levels passes in a rerun after the slice's run on its rewritten GDS | open | `signoff run signoff/mqe_top.toml --record` at commit f6c7e1c (`build/signoff/mqe_top`), `--only structure,crossings` after it |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +21.3 ps (SS), hold +6.4 ps (FF), 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml --record` on the slice built from an empty build folder at commit 7f0b3f9 (`runs/signoff.csv`, `runs/top_rebuild.rst`) |
+| slice clock | latency and skew in the plan's budget | clock pin to flops 190.7 to 271.8 ps in the four instances against 260 +/- 15 ps; the slice's own sign-off clock checks pass | missed | `make check-clock` on the final layouts of f6c7e1c |
+| SRAM clock pins | 40 to 50 ps ahead of the flops, within 10 ps | slices 28.3 to 62.7 ps (within 34.5), top 81.9 to 113.7 ps (within 31.8), on the final layouts of f6c7e1c; the rebuild's slice ECO left 44.6 to 45.6 ps on its own extracted wires, and the top's tree 47.9 to 49.5 ps on estimated wires | missed at f6c7e1c | `make check-clock`; the slice ECO's and the top tree stage's logs at 7f0b3f9 |
+| top placement | WNS no worse than -46 ps at SS | 0 failing, worst path +27.8 ps, 20,162 cells | met | `make top-place` at 7f0b3f9 |
+| top after its clock tree | no negative slack | setup worst path +24.7 ps, hold +15.3 ps; slice clock pins 251.4 to 253.0 ps against 250 (237.5 to 253.0 at f6c7e1c) | met | `make top-cts` at 7f0b3f9 |
+| top global route | no overflow | 0 tracks on every layer | met | `make top-grt` at 7f0b3f9 |
+| top routing and sign-off | SIGNOFF PASS | f6c7e1c: routed to GDS with one M4 spacing violation (at the session macros' corner, gone in the rebuild's detailed route, which keeps one M6 spacing violation at a west-edge pin, `rep1_data[107]`, through its 40th iteration); first whole run: LVS, equivalence, gate-level simulation, bench, coverage and mutants pass; setup -54.4 ps (SS) and hold -23.3 ps (FF) on `u_rep3_port`, 110 data pins over the slew limit, port skew 55.7 ps, one clock pin at 334.7 ps of slew, IR drop VDD 5.49% and VSS 15.02% against 2%, DRC 412 markers of M7.W.2 (M7 wider than 640 nm in x) in the sampled windows; unread beat bits and the ring node's crossings were not yet listed, and pass in a rerun of those two checks; levels passes in a rerun after the slice's run on its rewritten GDS | open | `signoff run signoff/mqe_top.toml --record` at commit f6c7e1c (`build/signoff/mqe_top`), `--only structure,crossings` after it |
 | flat timing across levels | no negative slack | func: setup -48.9 ps (slow), hold -34.2 ps (fast); shift: setup met (slow), hold -26.7 ps (fast) | missed | `make check-flat-timing` on the final layouts |
 | clock insertion and spread | at most 595 ps to every flop and SRAM pin, spread within 100 ps across both levels | at most 552.9 ps; spread 157.7 ps | insertion met, spread missed | `make check-clock` |
 | four-state start | no unknown control output after reset | 0 unknown in 1,136 core edges | met | `make check-xcheck` (CI) |
 | scan chains | every chain flushes | 5 of 5 slice chains and 25 of 25 top chains flushed on the final netlists; the chains hold every scan flop (3,906 a slice, 4,119 at the top) | met | `make check-scan-chains`, `check-scan-slice`, `check-scan-top` |
 | slice cells | plan 28,000 | 16,854 synthesized, 17,490 placed | estimate missed, reported | `make slice-place` |
-| top cells (own logic) | plan 18,000 | 19,757 placed | near the plan | `make top-place` |
+| top cells (own logic) | plan 18,000 | 20,162 placed | near the plan | `make top-place` at 7f0b3f9 |
 | top outline | box within 3% of the plan's 384 x 352 um | 365.4 x 360.7 um (4.9% narrower, since the slice is 113.9 um wide) | missed, reported | `make top-check` |
 | SLVT share | at most 32% | slice 8.68%, top 3.37%, flat 7.48% (final) | met | `make check-vt-share` |
 | hold buffers | under 10% of cell area | slice 3.04%, top 5.83%, flat 3.65% (final) | met | `make check-hold-buffers` |
+| top IR drop | 2% of the supply at the top | f6c7e1c: VDD 5.49%, VSS 15.02%; grid trials on that route 3.74% to 6.08% (`runs/top_grid.rst`) | missed | signoff `ir` |
+| hand-off views | GDS, LEF, Liberty a corner a session, netlist, SPEF, SDC | `make handoff` is the target that writes them (`doc/integration.rst`); it has not yet been seen to run to its end on a final top | open | `make handoff` |
 
-The top's timing and clock misses share one place. The valid register of `u_rep3_port`, at the foot of the channel beside `u_slice3`, is clocked by a copy of a tree leaf that stands at the channel's head and is fed by a chain of its own, so that its net does not cross `u_slice2`. Its clock no longer matches its clock gate's (setup -54.4 ps to the gate's enable, hold -23.3 ps from `rep3_ready`), and the copy drives it from 174 um away (334.7 ps of slew). The slices' rep words run down the south channels unbuffered to the port registers at their feet (110 pins over the slew limit). The top's detailed route takes over an hour on 8 threads, so none of these has yet been taken into another route. The top's IR drop (VSS 15.02% at a clock buffer in the channel above the south row) has not yet been traced to its cause.
+At f6c7e1c the top's timing and clock misses shared one place. The valid register of `u_rep3_port`, at the foot of the channel beside `u_slice3`, is clocked by a copy of a tree leaf that stands at the channel's head and is fed by a chain of its own, so that its net does not cross `u_slice2`. Its clock no longer matches its clock gate's (setup -54.4 ps to the gate's enable, hold -23.3 ps from `rep3_ready`), and the copy drives it from 174 um away (334.7 ps of slew). The slices' rep words run down the south channels unbuffered to the port registers at their feet (110 pins over the slew limit). The rebuild moves that copy to its loads and feeds it down the channel by its own chain, repairs slew and hold in the ECO on extracted wires read at each corner, and routes the top again; its sign-off run has not yet been made. The top's grid lost its M7 width violations and the VSS drop at the channel above the south row (`runs/top_grid.rst`), but the M9 pitch that the trials measured best is not the one built: `flow/mqe_top/pdn.tcl` builds M9 at a sixth of the slice step, although its comment says a twelfth.
 
-The Makefile builds no hand-off views of `mqe_top` yet (its LEF, Liberty a corner a session, netlist, SPEF and SDC), and `make signoff` has not been run from a clean checkout to its end.
+`make handoff` is the target for the top's hand-off views (`doc/integration.rst`). `make signoff` was started on an empty build folder and built both levels through the top's global route in this rebuild, and was in the top's detailed route when this was written; it has not yet been seen to run to its end.
 
 The top's mutant draw leaves two survivors, both in control logic, and no test was written for them, because both read as equivalent; neither was proven so. Survivor 96 resets the access state of `u_slice0`'s ring node to ABORT instead of IDLE: with no access owned and no answer pending, ABORT returns to IDLE in the next ring cycle, before any frame can have started an access. Survivor 100 holds `u_slice1`'s ask side active in the notional check: an inactive ask has quantity 0, so its notional is 0 and cannot exceed a limit.
 
