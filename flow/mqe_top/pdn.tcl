@@ -25,9 +25,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.5
 
 # Lay the M9 straps with a pair over each vertical channel
-# The channels' own M6 straps reach the grid only from above. The pitch is a twelfth of the
-# slice step, so every channel sees a pair at the same place. At a sixth, the drop far from
-# the bumps was half as large again.
+# The channels' own M6 straps reach the grid only from above. The pitch is a sixth of the
+# slice step, so every channel sees a pair at the same place. A twelfth read less drop in
+# trials on a routed top (runs/top_grid.rst) and has not been built.
 set geometry [::mqe::top_geometry]
 set m9_width 1.6
 set m9_pitch [::mqe::microns [expr {[dict get $geometry step_x] / 6}]]
