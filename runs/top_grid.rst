@@ -44,6 +44,6 @@ What was built
 
 Commit 81d4892 took the two cut columns, the 0.8 um halo and the M8 straps every 10.8 um
 into ``flow/mqe_top/pdn.tcl``. Its M9 pitch stayed at a sixth of the slice step (20.95 um a
-net), although the comment above it and the commit message say a twelfth. So the grid that
+net), although the comment above it (until commit 86963d6) and the commit message said a twelfth. So the grid that
 the rebuild of commit 7f0b3f9 carries is the second trial row plus the M8 change, a grid
 that no trial measured. Its drop is given in ``top_rebuild.rst``.
