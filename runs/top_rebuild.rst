@@ -66,3 +66,43 @@ for 1,745 endpoints and ended with no failing setup endpoint and hold at +15.3 p
 Global routing ended with no overflow. Its design repair (slew margin 40%) inserted 143
 buffers on 90 nets, and timing repair left the flow's own view (``scan_en`` free) at
 -4.04 ps worst and -54.9 ps total.
+
+Top detailed route
+------------------
+
+The route stage started at 06:07 on 8 threads. Its reports every fifth iteration
+(``build/mqe_top/reports/.../5_route_drc.rpt-N.rpt``) counted:
+
+========= ============ ==========
+iteration violations   written at
+========= ============ ==========
+5         126          06:47
+10        49           06:55
+15        26           07:05
+20        10           07:11
+25        4            07:15
+30        4            07:17
+35        1            07:18
+40        1            07:21
+45        1            07:34
+50        1            07:48
+========= ============ ==========
+
+The session state macro's corner, where both earlier routes kept an M4 spacing violation,
+is clean: the session macros now stand 2.16 um apart. The one violation left is::
+
+    violation type: Metal Spacing
+        srcs: net:rep1_data[107] net:VSS
+        bbox = (0.2720, 178.8570) - (0.3630, 178.8800) on Layer M6
+
+The west-edge pins of ``u_slice0`` and ``u_slice1``'s replacement streams alternate between
+M4 and M6 tracks, 0.2 um deep, and the channel's M6 supply straps run along the same rows
+from x = 0.272 um (VSS at y 178.569 to 178.857, VDD at 178.953 to 179.241). Pins on M6
+inside or next to a strap's rows can leave only through M5, where the first M5 strap pair
+stands at x 0.24 to 0.55 um. ``rep1_data[107]`` (M6, y 178.880 to 178.912) ends 72 nm from
+the VSS strap's corner. The pin placement does not yet know the straps: keeping M6 pins
+out of the strap rows (and their spacing) is the fix, not yet made.
+
+From the 50th iteration on, each iteration took 15 minutes or more on about four busy
+threads, working on that one violation; the stage was still running at 08:24. The ECO's new
+route now stops after 40 iterations (commit cee141a).
