@@ -105,4 +105,5 @@ out of the strap rows (and their spacing) is the fix, not yet made.
 
 From the 50th iteration on, each iteration took 15 minutes or more on about four busy
 threads, working on that one violation; the stage was still running at 08:24. The ECO's new
-route now stops after 40 iterations (commit cee141a).
+route now stops after 40 iterations (commit cee141a), and so does the route stage (commit
+cfcaa8b), whose routed top serves only the ECO's timing.
