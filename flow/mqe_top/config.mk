@@ -56,6 +56,7 @@ export POST_TAPCELL_TCL = $(MQE_ROOT)/flow/mqe_top/boundary.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(MQE_ROOT)/flow/mqe_top/pdn.tcl
+export POST_PDN_TCL = $(MQE_ROOT)/flow/mqe_top/edge_pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
