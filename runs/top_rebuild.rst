@@ -100,8 +100,10 @@ M4 and M6 tracks, 0.2 um deep, and the channel's M6 supply straps run along the 
 from x = 0.272 um (VSS at y 178.569 to 178.857, VDD at 178.953 to 179.241). Pins on M6
 inside or next to a strap's rows can leave only through M5, where the first M5 strap pair
 stands at x 0.24 to 0.55 um. ``rep1_data[107]`` (M6, y 178.880 to 178.912) ends 72 nm from
-the VSS strap's corner. The pin placement does not yet know the straps: keeping M6 pins
-out of the strap rows (and their spacing) is the fix, not yet made.
+the VSS strap's corner. Since commit 7eb804e, ``flow/mqe_top/edge_pins.tcl`` moves each
+west-edge M6 pin that lies in a strap's rows, widened by the layer's spacing and two
+pitches, to the nearest free M6 track after the grid is built: 27 pins on this floorplan,
+with none left in the rows. That has not yet been routed.
 
 From the 50th iteration on, each iteration took 15 minutes or more on about four busy
 threads, working on that one violation; the stage was still running at 08:24. The ECO's new

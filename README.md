@@ -35,7 +35,7 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 
 At f6c7e1c the top's timing and clock misses shared one place. The valid register of `u_rep3_port`, at the foot of the channel beside `u_slice3`, is clocked by a copy of a tree leaf that stands at the channel's head and is fed by a chain of its own, so that its net does not cross `u_slice2`. Its clock no longer matches its clock gate's (setup -54.4 ps to the gate's enable, hold -23.3 ps from `rep3_ready`), and the copy drives it from 174 um away (334.7 ps of slew). The slices' rep words run down the south channels unbuffered to the port registers at their feet (110 pins over the slew limit). The rebuild moves that copy to its loads and feeds it down the channel by its own chain, repairs slew and hold in the ECO on extracted wires read at each corner, and routes the top again; its sign-off run has not yet been made. The top's grid now lands its via stacks on M7 0.63 um wide, under the deck's 0.64 (no DRC has yet been run on it), and in the grid trials lost the VSS drop at the channel above the south row (`runs/top_grid.rst`); but the M9 pitch that the trials measured best is not the one built: `flow/mqe_top/pdn.tcl` builds M9 at a sixth of the slice step, and its comment, which said a twelfth when the rebuild was made, now says what it builds.
 
-The rebuild's detailed route is clean at the session macros and keeps one violation, an M6 pin on the west edge that stands in the rows of the channel's M6 supply strap (`runs/top_rebuild.rst`); the pin placement does not yet keep M6 pins out of the strap rows. Its later iterations took 15 minutes or more each on that one violation, so the route stage and the ECO's new route now stop after 40. The top's clock tree stage takes 60 minutes, since every size that a chain tries costs a parasitic estimate of the whole top.
+The rebuild's detailed route is clean at the session macros and keeps one violation, an M6 pin on the west edge that stands in the rows of the channel's M6 supply strap (`runs/top_rebuild.rst`); `flow/mqe_top/edge_pins.tcl` now moves such pins out of the strap rows after the grid is built (27 pins on the rebuild's floorplan), which has not yet been routed. Its later iterations took 15 minutes or more each on that one violation, so the route stage and the ECO's new route now stop after 40. The top's clock tree stage takes 60 minutes, since every size that a chain tries costs a parasitic estimate of the whole top.
 
 `make handoff` is the target for the top's hand-off views (`doc/integration.rst`). `make signoff` was started on an empty build folder and built both levels through the top's global route in this rebuild, and was in the top's detailed route when this was written; it has not yet been seen to run to its end.
 
