@@ -132,9 +132,8 @@ proc ::mqe::eco_legalize {{changed {}}} {
 # Route the level again
 # Extraction drops the router's patches, and detailed routing on top of kept wires broke
 # the connectivity of untouched nets, so every signal wire is removed and the level is
-# routed afresh, as in the route stage. The result is timed by the final report. The
-# detailed router stops after the given number of iterations.
-proc ::mqe::eco_reroute {{iterations 64}} {
+# routed afresh, as in the route stage. The result is timed by the final report.
+proc ::mqe::eco_reroute {} {
     foreach net [[::mqe::block] getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -142,5 +141,5 @@ proc ::mqe::eco_reroute {{iterations 64}} {
     }
     pin_access
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }

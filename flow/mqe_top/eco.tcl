@@ -81,13 +81,13 @@ set repairs [::mqe::eco_hold_repairs 10.0]
 
 # Legalize and route the top again
 # The top's detailed route takes over an hour on 8 threads, so a top that needs no new
-# cell keeps its routed wires. The route stops after 40 iterations: in the route stage of
-# commit 7f0b3f9 the count fell to one violation by the 35th (71 minutes in), and the next
-# fifteen iterations took 30 minutes more and left that one, a west-edge pin against an M6
-# strap, where it was.
+# cell keeps its routed wires. The new route runs to the router's 64 iterations: in the
+# route stage of commit 7f0b3f9 the last violation, a west-edge pin against an M6 strap
+# (which edge_pins.tcl now avoids), was left by the 35th iteration and removed only in the
+# 50th, which alone took over an hour.
 if {[llength $repairs] || [llength $repaired]} {
     ::mqe::eco_add_delay_cells $repairs 1
     ::mqe::eco_legalize $repaired
     source [file join [file dirname [info script]] route_layers.tcl]
-    ::mqe::eco_reroute 40
+    ::mqe::eco_reroute
 }
