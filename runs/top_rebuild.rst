@@ -105,7 +105,26 @@ west-edge M6 pin that lies in a strap's rows, widened by the layer's spacing and
 pitches, to the nearest free M6 track after the grid is built: 27 pins on this floorplan,
 with none left in the rows. That has not yet been routed.
 
-From the 50th iteration on, each iteration took 15 minutes or more on about four busy
-threads, working on that one violation; the stage was still running at 08:24. The ECO's new
-route now stops after 40 iterations (commit cee141a), and so does the route stage (commit
-cfcaa8b), whose routed top serves only the ECO's timing.
+The 50th iteration, on about four busy threads, took over an hour and removed that
+violation: the stage ended at 08:47 with none (``DRT-0198``), 2 h 39 min after it started,
+with 320,570 um of wire and 261,622 vias. The route stage now stops after 40 iterations
+(commit cfcaa8b), since its routed top serves only the ECO's timing. The ECO's new route,
+which gives the final layout, was stopped after 40 as well in commit cee141a and runs to 64
+again since commit 9649ccf; the ECO below started between the two and routes with 40.
+
+Top ECO
+-------
+
+The ECO stage (``flow/mqe_top/eco.tcl``) read the route stage's extraction at each corner
+and logged::
+
+    mqe: routed: worst setup slack -0.6 ps, worst hold slack -17.4 ps
+    mqe: 24 cells added or resized by design repair
+    mqe: u_class_lookup.u_class.u_macro was 75.6 ps ahead of the flops, 51.5 ps through 10 stages
+    mqe: u_session_check.u_session_limits.u_macro was 80.7 ps ahead of the flops, 47.3 ps through 10 stages
+    mqe: u_session_check.u_session_state.u_macro was 47.3 ps ahead of the flops, 43.9 ps through 10 stages
+    mqe: 18 endpoints to repair
+    mqe: 25 delay cells added
+
+against -54.4 ps of setup, -23.3 ps of hold and 110 slew pins in the first whole run's
+sign-off. It then routes the top afresh; that route had not finished when this was written.

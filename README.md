@@ -20,7 +20,7 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 | top placement | WNS no worse than -46 ps at SS | 0 failing, worst path +27.8 ps, 20,162 cells | met | `make top-place` at 7f0b3f9 |
 | top after its clock tree | no negative slack | setup worst path +24.7 ps, hold +15.3 ps; slice clock pins 251.4 to 253.0 ps against 250 (237.5 to 253.0 at f6c7e1c) | met | `make top-cts` at 7f0b3f9 |
 | top global route | no overflow | 0 tracks on every layer | met | `make top-grt` at 7f0b3f9 |
-| top routing and sign-off | SIGNOFF PASS | f6c7e1c: routed to GDS with one M4 spacing violation (at the session macros' corner, gone in the rebuild's detailed route, which keeps one M6 spacing violation at a west-edge pin, `rep1_data[107]`, through its 40th iteration); first whole run: LVS, equivalence, gate-level simulation, bench, coverage and mutants pass; setup -54.4 ps (SS) and hold -23.3 ps (FF) on `u_rep3_port`, 110 data pins over the slew limit, port skew 55.7 ps, one clock pin at 334.7 ps of slew, IR drop VDD 5.49% and VSS 15.02% against 2%, DRC 412 markers of M7.W.2 (M7 wider than 640 nm in x) in the sampled windows; unread beat bits and the ring node's crossings were not yet listed, and pass in a rerun of those two checks; levels passes in a rerun after the slice's run on its rewritten GDS | open | `signoff run signoff/mqe_top.toml --record` at commit f6c7e1c (`build/signoff/mqe_top`), `--only structure,crossings` after it |
+| top routing and sign-off | SIGNOFF PASS | f6c7e1c: routed to GDS with one M4 spacing violation (at the session macros' corner, gone in the rebuild's detailed route, which ended with none after keeping one M6 spacing violation at a west-edge pin, `rep1_data[107]`, from its 35th to its 50th iteration); first whole run: LVS, equivalence, gate-level simulation, bench, coverage and mutants pass; setup -54.4 ps (SS) and hold -23.3 ps (FF) on `u_rep3_port`, 110 data pins over the slew limit, port skew 55.7 ps, one clock pin at 334.7 ps of slew, IR drop VDD 5.49% and VSS 15.02% against 2%, DRC 412 markers of M7.W.2 (M7 wider than 640 nm in x) in the sampled windows; unread beat bits and the ring node's crossings were not yet listed, and pass in a rerun of those two checks; levels passes in a rerun after the slice's run on its rewritten GDS | open | `signoff run signoff/mqe_top.toml --record` at commit f6c7e1c (`build/signoff/mqe_top`), `--only structure,crossings` after it |
 | flat timing across levels | no negative slack | func: setup -48.9 ps (slow), hold -34.2 ps (fast); shift: setup met (slow), hold -26.7 ps (fast) | missed | `make check-flat-timing` on the final layouts |
 | clock insertion and spread | at most 595 ps to every flop and SRAM pin, spread within 100 ps across both levels | at most 552.9 ps; spread 157.7 ps | insertion met, spread missed | `make check-clock` |
 | four-state start | no unknown control output after reset | 0 unknown in 1,136 core edges | met | `make check-xcheck` (CI) |
@@ -35,9 +35,9 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 
 At f6c7e1c the top's timing and clock misses shared one place. The valid register of `u_rep3_port`, at the foot of the channel beside `u_slice3`, is clocked by a copy of a tree leaf that stands at the channel's head and is fed by a chain of its own, so that its net does not cross `u_slice2`. Its clock no longer matches its clock gate's (setup -54.4 ps to the gate's enable, hold -23.3 ps from `rep3_ready`), and the copy drives it from 174 um away (334.7 ps of slew). The slices' rep words run down the south channels unbuffered to the port registers at their feet (110 pins over the slew limit). The rebuild moves that copy to its loads and feeds it down the channel by its own chain, repairs slew and hold in the ECO on extracted wires read at each corner, and routes the top again; its sign-off run has not yet been made. The top's grid now lands its via stacks on M7 0.63 um wide, under the deck's 0.64 (no DRC has yet been run on it), and in the grid trials lost the VSS drop at the channel above the south row (`runs/top_grid.rst`); but the M9 pitch that the trials measured best is not the one built: `flow/mqe_top/pdn.tcl` builds M9 at a sixth of the slice step, and its comment, which said a twelfth when the rebuild was made, now says what it builds.
 
-The rebuild's detailed route is clean at the session macros and keeps one violation, an M6 pin on the west edge that stands in the rows of the channel's M6 supply strap (`runs/top_rebuild.rst`); `flow/mqe_top/edge_pins.tcl` now moves such pins out of the strap rows after the grid is built (27 pins on the rebuild's floorplan), which has not yet been routed. Its later iterations took 15 minutes or more each on that one violation, so the route stage and the ECO's new route now stop after 40. The top's clock tree stage takes 60 minutes, since every size that a chain tries costs a parasitic estimate of the whole top.
+The rebuild's detailed route is clean at the session macros and keeps one violation, an M6 pin on the west edge that stands in the rows of the channel's M6 supply strap (`runs/top_rebuild.rst`); `flow/mqe_top/edge_pins.tcl` now moves such pins out of the strap rows after the grid is built (27 pins on the rebuild's floorplan), which has not yet been routed. Its 50th iteration took over an hour and removed that violation, so the route stage ended clean; the route stage now stops after 40 iterations, since only the ECO's new route gives the final layout. The ECO on that route read setup -0.6 ps and hold -17.4 ps on extracted wires, and added or resized 24 cells for slew and 25 delay cells for 18 hold endpoints before routing the top again. The top's clock tree stage takes 60 minutes, since every size that a chain tries costs a parasitic estimate of the whole top.
 
-`make handoff` is the target for the top's hand-off views (`doc/integration.rst`). `make signoff` was started on an empty build folder and built both levels through the top's global route in this rebuild, and was in the top's detailed route when this was written; it has not yet been seen to run to its end.
+`make handoff` is the target for the top's hand-off views (`doc/integration.rst`). `make signoff` was started on an empty build folder and built both levels through the top's detailed route in this rebuild, and was in the top's ECO route when this was written; it has not yet been seen to run to its end.
 
 The top's mutant draw leaves two survivors, both in control logic, and no test was written for them, because both read as equivalent; neither was proven so. Survivor 96 resets the access state of `u_slice0`'s ring node to ABORT instead of IDLE: with no access owned and no answer pending, ABORT returns to IDLE in the next ring cycle, before any frame can have started an access. Survivor 100 holds `u_slice1`'s ask side active in the notional check: an inactive ask has quantity 0, so its notional is 0 and cannot exceed a limit.
 
