@@ -46,4 +46,11 @@ Commit 81d4892 took the two cut columns, the 0.8 um halo and the M8 straps every
 into ``flow/mqe_top/pdn.tcl``. Its M9 pitch stayed at a sixth of the slice step (20.95 um a
 net), although the comment above it (until commit 86963d6) and the commit message said a twelfth. So the grid that
 the rebuild of commit 7f0b3f9 carries is the second trial row plus the M8 change, a grid
-that no trial measured. Its drop is given in ``top_rebuild.rst``.
+that no trial measured. ``signoff run --only ir`` on the rebuild's routed top (the route
+stage's database, with the supply pins of the cells added since the floorplan joined by
+``global_connect`` in a copy, since the final stage does that) read::
+
+    fail drop/VDD: 4.9187 % (at most 2), 31 mV at u_session_check.u_session_limits.u_macro (190.36, 339.888)
+    fail drop/VSS: 3.9805 % (at most 2), 25.1 mV at u_session_check.u_session_limits.u_macro (190.36, 339.504)
+
+The worst node is the one of the trials, the SRAM above the last bump row.

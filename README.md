@@ -30,7 +30,7 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 | top outline | box within 3% of the plan's 384 x 352 um | 365.4 x 360.7 um (4.9% narrower, since the slice is 113.9 um wide) | missed, reported | `make top-check` |
 | SLVT share | at most 32% | slice 8.68%, top 3.37%, flat 7.48% (final) | met | `make check-vt-share` |
 | hold buffers | under 10% of cell area | slice 3.04%, top 5.83%, flat 3.65% (final) | met | `make check-hold-buffers` |
-| top IR drop | 2% of the supply at the top | f6c7e1c: VDD 5.49%, VSS 15.02%; grid trials on that route 3.74% to 6.08% (`runs/top_grid.rst`) | missed | signoff `ir` |
+| top IR drop | 2% of the supply at the top | 7f0b3f9, routed top before the ECO: VDD 4.92%, VSS 3.98%, worst at `u_session_limits`'s SRAM above the last bump row (f6c7e1c: 5.49% and 15.02%; grid trials on that route 3.74% to 6.08%, `runs/top_grid.rst`) | missed | signoff `--only ir` on the route stage's database with its supply pins joined |
 | hand-off views | GDS, LEF, Liberty a corner a session, netlist, SPEF, SDC | `make handoff` is the target that writes them (`doc/integration.rst`); it has not yet been seen to run to its end on a final top | open | `make handoff` |
 
 At f6c7e1c the top's timing and clock misses shared one place. The valid register of `u_rep3_port`, at the foot of the channel beside `u_slice3`, is clocked by a copy of a tree leaf that stands at the channel's head and is fed by a chain of its own, so that its net does not cross `u_slice2`. Its clock no longer matches its clock gate's (setup -54.4 ps to the gate's enable, hold -23.3 ps from `rep3_ready`), and the copy drives it from 174 um away (334.7 ps of slew). The slices' rep words run down the south channels unbuffered to the port registers at their feet (110 pins over the slew limit). The rebuild moves that copy to its loads and feeds it down the channel by its own chain, repairs slew and hold in the ECO on extracted wires read at each corner, and routes the top again; its sign-off run has not yet been made. The top's grid now lands its via stacks on M7 0.63 um wide, under the deck's 0.64 (no DRC has yet been run on it), and in the grid trials lost the VSS drop at the channel above the south row (`runs/top_grid.rst`); but the M9 pitch that the trials measured best is not the one built: `flow/mqe_top/pdn.tcl` builds M9 at a sixth of the slice step, and its comment, which said a twelfth when the rebuild was made, now says what it builds.
