@@ -92,6 +92,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(MQE_ROOT)/flow/mqe_top/global_route.tcl
 # fill.
 export SLEW_MARGIN = 40
 export PRE_FILLCELL_TCL = $(MQE_ROOT)/flow/mqe_top/eco.tcl
+# The ECO routes the top afresh, so the route stage serves only its timing and stops after
+# 40 iterations: at commit 7f0b3f9 it had one violation left by the 35th, and the 50th
+# alone took over an hour to remove it. The ECO's own route runs to 64.
+export DETAILED_ROUTE_END_ITERATION = 40
 
 # Final
 # final.tcl connects the kept chains' supply pins and keeps the outline's obstructions.

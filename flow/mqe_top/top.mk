@@ -56,13 +56,10 @@ top-grt: top-cts
 		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/grt.png
 
 # The ECO stage runs between detailed routing and fill (flow/mqe_top/eco.tcl, with the
-# steps in flow/common/eco.tcl). The ECO routes the top afresh, so the route stage serves its
-# timing and stops after 40 iterations: at commit 7f0b3f9 it had one violation left by the
-# 35th, and the 50th alone took over an hour to remove it.
-TOP_ROUTE_ITERATIONS = 40
+# steps in flow/common/eco.tcl).
 top-route: top-grt
 	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/common/eco.tcl flow/mqe_top/route_layers.tcl)
-	$(TOP_FLOW) route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS)
+	$(TOP_FLOW) route
 
 top-final: top-route
 	$(TOP_FLOW) finish
