@@ -67,6 +67,12 @@ Global routing ended with no overflow. Its design repair (slew margin 40%) inser
 buffers on 90 nets, and timing repair left the flow's own view (``scan_en`` free) at
 -4.04 ps worst and -54.9 ps total.
 
+The globally routed top (``build/mqe_top/grt.png``, reduced): the two session macros at
+the notch's west edge now stand apart, and the rep port registers sit at the west end of the
+channel and at the feet of the two south channels.
+
+.. image:: top_rebuild_grt.png
+
 Top detailed route
 ------------------
 

@@ -8,12 +8,12 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
-| sustained ingest | at least 138.6 Gb/s | 140.12 Gb/s, 0 stall cycles | met | bench `workload` (`make test`, signoff `--only bench`) |
-| entry to replacement | at most 14 cycles | 14 (13 before the top's rep port registers) | met, at the limit | bench `latency` |
-| last entry to acknowledgement | at most 17 cycles | 14 | met | bench `latency` |
+| sustained ingest | at least 138.6 Gb/s | 140.12 Gb/s, 0 stall cycles | met | bench `workload` (`make test`, signoff `--only bench`); `runs/signoff.csv` at 7f0b3f9 |
+| entry to replacement | at most 14 cycles | 14 (13 before the top's rep port registers) | met, at the limit | bench `latency`; `runs/signoff.csv` at 7f0b3f9 |
+| last entry to acknowledgement | at most 17 cycles | 14 | met | bench `latency`; `runs/signoff.csv` at 7f0b3f9 |
 | testbench on RTL, both levels | every run passes | 12 of 12 runs pass at the top (with `held_ready`), every run at the slice | met | signoff `--only lock,design,bench` |
-| coverage of lines and branches | at least 90% | passes at both levels | met | signoff `--only coverage` (CI) |
-| mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels; the top's two survivors read as equivalent (see below) | met | signoff `--only mutants` (CI) |
+| coverage of lines and branches | at least 90% | passes at both levels | met | signoff `--only coverage` (CI, last at e498555) |
+| mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels; the top's two survivors read as equivalent (see below) | met | signoff `--only mutants` (CI, last at e498555) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +21.3 ps (SS), hold +6.4 ps (FF), 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml --record` on the slice built from an empty build folder at commit 7f0b3f9 (`runs/signoff.csv`, `runs/top_rebuild.rst`) |
 | slice clock | latency and skew in the plan's budget | clock pin to flops 190.7 to 271.8 ps in the four instances against 260 +/- 15 ps; the slice's own sign-off clock checks pass | missed | `make check-clock` on the final layouts of f6c7e1c |
 | SRAM clock pins | 40 to 50 ps ahead of the flops, within 10 ps | slices 28.3 to 62.7 ps (within 34.5), top 81.9 to 113.7 ps (within 31.8), on the final layouts of f6c7e1c; the rebuild's slice ECO left 44.6 to 45.6 ps on its own extracted wires, and the top's tree 47.9 to 49.5 ps on estimated wires | missed at f6c7e1c | `make check-clock`; the slice ECO's and the top tree stage's logs at 7f0b3f9 |
@@ -21,15 +21,15 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 | top after its clock tree | no negative slack | setup worst path +24.7 ps, hold +15.3 ps; slice clock pins 251.4 to 253.0 ps against 250 (237.5 to 253.0 at f6c7e1c) | met | `make top-cts` at 7f0b3f9 |
 | top global route | no overflow | 0 tracks on every layer | met | `make top-grt` at 7f0b3f9 |
 | top routing and sign-off | SIGNOFF PASS | f6c7e1c: routed to GDS with one M4 spacing violation (at the session macros' corner, gone in the rebuild's detailed route, which ended with none after keeping one M6 spacing violation at a west-edge pin, `rep1_data[107]`, from its 35th to its 50th iteration); first whole run: LVS, equivalence, gate-level simulation, bench, coverage and mutants pass; setup -54.4 ps (SS) and hold -23.3 ps (FF) on `u_rep3_port`, 110 data pins over the slew limit, port skew 55.7 ps, one clock pin at 334.7 ps of slew, IR drop VDD 5.49% and VSS 15.02% against 2%, DRC 412 markers of M7.W.2 (M7 wider than 640 nm in x) in the sampled windows; unread beat bits and the ring node's crossings were not yet listed, and pass in a rerun of those two checks; levels passes in a rerun after the slice's run on its rewritten GDS | open | `signoff run signoff/mqe_top.toml --record` at commit f6c7e1c (`build/signoff/mqe_top`), `--only structure,crossings` after it |
-| flat timing across levels | no negative slack | func: setup -48.9 ps (slow), hold -34.2 ps (fast); shift: setup met (slow), hold -26.7 ps (fast) | missed | `make check-flat-timing` on the final layouts |
-| clock insertion and spread | at most 595 ps to every flop and SRAM pin, spread within 100 ps across both levels | at most 552.9 ps; spread 157.7 ps | insertion met, spread missed | `make check-clock` |
-| four-state start | no unknown control output after reset | 0 unknown in 1,136 core edges | met | `make check-xcheck` (CI) |
-| scan chains | every chain flushes | 5 of 5 slice chains and 25 of 25 top chains flushed on the final netlists; the chains hold every scan flop (3,906 a slice, 4,119 at the top) | met | `make check-scan-chains`, `check-scan-slice`, `check-scan-top` |
-| slice cells | plan 28,000 | 16,854 synthesized, 17,490 placed | estimate missed, reported | `make slice-place` |
+| flat timing across levels | no negative slack | func: setup -48.9 ps (slow), hold -34.2 ps (fast); shift: setup met (slow), hold -26.7 ps (fast) | missed | `make check-flat-timing` on the final layouts of f6c7e1c |
+| clock insertion and spread | at most 595 ps to every flop and SRAM pin, spread within 100 ps across both levels | at most 552.9 ps; spread 157.7 ps | insertion met, spread missed | `make check-clock` on the final layouts of f6c7e1c |
+| four-state start | no unknown control output after reset | 0 unknown in 1,136 core edges | met | `make check-xcheck` (CI, last at e498555) |
+| scan chains | every chain flushes | 5 of 5 slice chains and 25 of 25 top chains flushed on the final netlists; the chains hold every scan flop (3,906 a slice, 4,119 at the top) | met | `make check-scan-chains`, `check-scan-slice`, `check-scan-top` on the final netlists of f6c7e1c |
+| slice cells | plan 28,000 | 16,854 synthesized, 17,490 placed | estimate missed, reported | `make slice-place` at 7f0b3f9 |
 | top cells (own logic) | plan 18,000 | 20,162 placed | near the plan | `make top-place` at 7f0b3f9 |
-| top outline | box within 3% of the plan's 384 x 352 um | 365.4 x 360.7 um (4.9% narrower, since the slice is 113.9 um wide) | missed, reported | `make top-check` |
-| SLVT share | at most 32% | slice 8.68%, top 3.37%, flat 7.48% (final) | met | `make check-vt-share` |
-| hold buffers | under 10% of cell area | slice 3.04%, top 5.83%, flat 3.65% (final) | met | `make check-hold-buffers` |
+| top outline | box within 3% of the plan's 384 x 352 um | 365.4 x 360.7 um (4.9% narrower, since the slice is 113.9 um wide) | missed, reported | `make top-check` at f6c7e1c; the rebuild keeps the outline |
+| SLVT share | at most 32% | slice 8.68%, top 3.37%, flat 7.48% (final) | met | `make check-vt-share` on the final layouts of f6c7e1c |
+| hold buffers | under 10% of cell area | slice 3.04%, top 5.83%, flat 3.65% (final) | met | `make check-hold-buffers` on the final layouts of f6c7e1c |
 | top IR drop | 2% of the supply at the top | 7f0b3f9, routed top before the ECO: VDD 4.92%, VSS 3.98%, worst at `u_session_limits`'s SRAM above the last bump row (f6c7e1c: 5.49% and 15.02%; grid trials on that route 3.74% to 6.08%, `runs/top_grid.rst`) | missed | signoff `--only ir` on the route stage's database with its supply pins joined |
 | hand-off views | GDS, LEF, Liberty a corner a session, netlist, SPEF, SDC | `make handoff` is the target that writes them (`doc/integration.rst`); it has not yet been seen to run to its end on a final top | open | `make handoff` |
 
