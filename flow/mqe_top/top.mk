@@ -26,7 +26,7 @@ top-synth: top-abstract
 
 top-floorplan: top-synth
 	$(call restart,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_RESULTS)/1_2_yosys.v $(filter %.sdc,$(TOP_RTL)) flow/mqe_top/config.mk $(TOP_SCRIPTS) \
-		flow/mqe_top/outline.tcl flow/mqe_top/floorplan.tcl flow/mqe_top/boundary.tcl flow/mqe_top/layer_rc.tcl flow/mqe_top/edge_pins.tcl \
+		flow/mqe_top/outline.tcl flow/mqe_top/floorplan.tcl flow/mqe_top/boundary.tcl flow/mqe_top/layer_rc.tcl flow/mqe_top/pdn.tcl flow/mqe_top/edge_pins.tcl \
 		flow/common/scan_swap.tcl \
 		$(TOP_VIEWS)/mqe_slice.lef)
 	$(TOP_FLOW) floorplan
