@@ -17,8 +17,17 @@ SLICE_SDC = constraints/mqe_common.sdc $(wildcard constraints/mqe_slice*.sdc)
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views
 .PHONY: slice-check slice-clean
 
+# $(call restart_synth,RESULTS,INPUTS) is restart for synthesis. Its results folder also
+# holds the clock period that the flow reads from the SDC, which a checkout laid anew dates
+# after the netlist, so that one is touched first where the netlist stands.
+restart_synth = $(call restart,$(1)/1_2_yosys.v,$(2)); \
+	if [ -e $(1)/1_2_yosys.v ]; then \
+		touch -c $(1)/clock_period.txt; \
+		for file in $$(ls $(1)/1_* | sort); do touch $$file; done; \
+	fi
+
 slice-synth:
-	$(call restart,$(SLICE_RESULTS)/1_2_yosys.v,$(SLICE_RTL) $(SLICE_SDC) flow/mqe_slice/config.mk flow/common/flow.mk)
+	$(call restart_synth,$(SLICE_RESULTS),$(SLICE_RTL) $(SLICE_SDC) flow/mqe_slice/config.mk flow/common/flow.mk)
 	$(SLICE_FLOW) synth
 
 # A new constraint may leave the netlist as it was, and every later stage reads it, so the

@@ -21,7 +21,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top-abstract: slice-views
 
 top-synth: top-abstract
-	$(call restart,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_RTL) $(TOP_VIEWS)/mqe_slice_slow.lib)
+	$(call restart_synth,$(TOP_RESULTS),$(TOP_RTL) $(TOP_VIEWS)/mqe_slice_slow.lib)
 	$(TOP_FLOW) synth
 
 top-floorplan: top-synth
