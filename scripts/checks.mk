@@ -141,3 +141,93 @@ check-xcheck:
 		$(XCHECK_RTL)/*.v tb/models/*.v $(CHECK_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/mqe_xcheck_tb.v
 	vvp -n $(CHECKS_DIR)/xcheck/xcheck.vvp 2>&1 | tee $(CHECKS_DIR)/xcheck.rpt
 	grep -q '^xcheck: PASS' $(CHECKS_DIR)/xcheck.rpt
+
+# Prove the surviving mutants equivalent
+# Each miter runs one unit against a copy of it with the mutation applied, in a
+# folder of its own. The copy must differ from the unit in exactly the module
+# name and the mutated line, so a mutation that no longer matches the RTL stops
+# the check. Override RING_RESET_MUTATION or ASK_NOTIONAL_MUTATION with another
+# sed expression to try another mutation. The ask notional miter covers the
+# checks stage and assumes what the issue products and steer products proofs
+# show. The ask forward and ask output miters carry its result to the slice's
+# ports.
+MUTANT_PROOFS = $(CHECKS_DIR)/mutants
+MUTANT_TIMEOUT = 900
+RING_RESET_MUTATION ?= /if (!ring_rst_n) begin/{n;s/access_state <= ACCESS_IDLE;/access_state <= ACCESS_ABORT;/}
+ASK_NOTIONAL_MUTATION ?= s/(c1_ask_active & ask_over)/(ask_over)/
+MUTANT_CHECKS = check-mutant-proofs check-mutant-ring-reset check-mutant-ask-notional check-mutant-ask-forward \
+	check-mutant-ask-output check-mutant-issue-products check-mutant-steer-products
+
+.PHONY: $(MUTANT_CHECKS)
+$(MUTANT_CHECKS): .SHELLFLAGS = -o pipefail -c
+
+# Run the proof in folder $(1) and stop unless it passed
+define run_proof
+	cd $(MUTANT_PROOFS)/$(1) && timeout $(MUTANT_TIMEOUT) sby -f $(1).sby 2>&1 | grep -v 'undriven bit' | tee sby.log
+	grep -q 'DONE (PASS' $(MUTANT_PROOFS)/$(1)/sby.log
+	@echo "$(1): PASS"
+endef
+
+# Make the mutated copy $(3) of $(2) in folder $(1) with the sed expression $(4)
+define mutate
+	sed -e 's/^module $(basename $(notdir $(2))) (/module $(basename $(3)) (/' -e "$(4)" $(2) > $(MUTANT_PROOFS)/$(1)/$(3)
+	@diff $(2) $(MUTANT_PROOFS)/$(1)/$(3) > $(MUTANT_PROOFS)/$(1)/mutation.diff; cat $(MUTANT_PROOFS)/$(1)/mutation.diff
+	@test $$(grep -c '^>' $(MUTANT_PROOFS)/$(1)/mutation.diff) -eq 2 || \
+		{ echo "$(1): the mutation does not change exactly one line"; exit 1; }
+endef
+
+check-mutant-proofs: check-mutant-ring-reset check-mutant-ask-notional
+	@echo "mutant proofs: both survivors proved equivalent, logs in $(MUTANT_PROOFS)"
+
+# u_slice0's ring node with its access state reset to ABORT
+check-mutant-ring-reset:
+	rm -rf $(MUTANT_PROOFS)/ring_reset
+	mkdir -p $(MUTANT_PROOFS)/ring_reset
+	cp scripts/mutants/ring_reset.sby scripts/mutants/ring_reset_miter.sv rtl/mqe_ring_node.v rtl/mqe_ring_access.v \
+		rtl/mqe_sync.v rtl/mqe_params.vh $(MUTANT_PROOFS)/ring_reset/
+	$(call mutate,ring_reset,rtl/mqe_ring_node.v,mqe_ring_node_mutant.v,$(RING_RESET_MUTATION))
+	$(call run_proof,ring_reset)
+
+# u_slice1's ask side held active in the notional check
+check-mutant-ask-notional: check-mutant-issue-products check-mutant-steer-products check-mutant-ask-forward \
+		check-mutant-ask-output
+	rm -rf $(MUTANT_PROOFS)/ask_notional
+	mkdir -p $(MUTANT_PROOFS)/ask_notional
+	cp scripts/mutants/ask_notional.sby scripts/mutants/ask_notional_miter.sv scripts/mutants/icg_model.v \
+		rtl/mqe_slice_checks.v rtl/mqe_slice_notional.v rtl/mqe_clock_gate.v rtl/mqe_params.vh $(MUTANT_PROOFS)/ask_notional/
+	$(call mutate,ask_notional,rtl/mqe_slice_checks.v,mqe_slice_checks_mutant.v,$(ASK_NOTIONAL_MUTATION))
+	$(call run_proof,ask_notional)
+
+# The forward stage uses the notional result only for an entry in C2
+check-mutant-ask-forward:
+	rm -rf $(MUTANT_PROOFS)/ask_forward
+	mkdir -p $(MUTANT_PROOFS)/ask_forward
+	cp scripts/mutants/ask_forward.sby scripts/mutants/ask_forward.sv scripts/mutants/icg_model.v rtl/mqe_slice_forward.v \
+		rtl/mqe_clock_gate.v rtl/mqe_params.vh $(MUTANT_PROOFS)/ask_forward/
+	$(call run_proof,ask_forward)
+
+# The output stage uses the status only for an entry
+check-mutant-ask-output:
+	rm -rf $(MUTANT_PROOFS)/ask_output
+	mkdir -p $(MUTANT_PROOFS)/ask_output
+	cp scripts/mutants/ask_output.sby scripts/mutants/ask_output.sv scripts/mutants/icg_model.v rtl/mqe_slice_output.v \
+		rtl/mqe_clock_gate.v rtl/mqe_params.vh $(MUTANT_PROOFS)/ask_output/
+	$(call run_proof,ask_output)
+
+# An entry reaches R1 with zero products for zero quantities
+check-mutant-issue-products:
+	rm -rf $(MUTANT_PROOFS)/issue_products
+	mkdir -p $(MUTANT_PROOFS)/issue_products
+	cp scripts/mutants/issue_products.sby scripts/mutants/issue_products.sv scripts/mutants/icg_model.v \
+		rtl/mqe_slice_queue.v rtl/mqe_slice_issue.v rtl/mqe_clock_gate.v rtl/mqe_params.vh $(MUTANT_PROOFS)/issue_products/
+	$(call run_proof,issue_products)
+
+# The top hands every slice zero products for zero quantities
+check-mutant-steer-products:
+	rm -rf $(MUTANT_PROOFS)/steer_products
+	mkdir -p $(MUTANT_PROOFS)/steer_products
+	cp scripts/mutants/steer_products.sby scripts/mutants/steer_products.sv scripts/mutants/sram_stubs.v \
+		scripts/mutants/icg_model.v rtl/mqe_top_ingest.v rtl/mqe_top_session.v rtl/mqe_top_class.v rtl/mqe_top_product.v \
+		rtl/mqe_top_steer.v rtl/mqe_sram_256x64.v rtl/mqe_sram_2048x39.v rtl/mqe_clock_gate.v rtl/mqe_params.vh \
+		$(MUTANT_PROOFS)/steer_products/
+	$(call run_proof,steer_products)
