@@ -115,6 +115,7 @@ cases:
 # The test command of continuous integration
 test: test-model test-function test-flow
 	$(MAKE) --no-print-directory check-xcheck
+	$(MAKE) --no-print-directory check-mutant-proofs
 	@echo "test: every step passed"
 
 test-model:
