@@ -13,7 +13,7 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 | last entry to acknowledgement | at most 17 cycles | 14 | met | bench `latency`; `runs/signoff.csv` at 7f0b3f9 |
 | testbench on RTL, both levels | every run passes | 12 of 12 runs pass at the top (with `held_ready`), every run at the slice | met | signoff `--only lock,design,bench` |
 | coverage of lines and branches | at least 90% | passes at both levels | met | signoff `--only coverage` (CI, last at e498555) |
-| mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels; the top's two survivors read as equivalent (see below) | met | signoff `--only mutants` (CI, last at e498555) |
+| mutants | 26 of 30, 14 of 20 in control | both bars pass at both levels; the top's two survivors are proven equivalent (see below) | met | signoff `--only mutants` (CI, last at e498555) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +21.3 ps (SS), hold +6.4 ps (FF), 37.7 mW, DRC and LVS pass | met | `signoff run signoff/mqe_slice.toml --record` on the slice built from an empty build folder at commit 7f0b3f9 (`runs/signoff.csv`, `runs/top_rebuild.rst`) |
 | slice clock | latency and skew in the plan's budget | clock pin to flops 190.7 to 271.8 ps in the four instances against 260 +/- 15 ps; the slice's own sign-off clock checks pass | missed | `make check-clock` on the final layouts of f6c7e1c |
 | SRAM clock pins | 40 to 50 ps ahead of the flops, within 10 ps | slices 28.3 to 62.7 ps (within 34.5), top 81.9 to 113.7 ps (within 31.8), on the final layouts of f6c7e1c; the rebuild's slice ECO left 44.6 to 45.6 ps on its own extracted wires, and the top's tree 47.9 to 49.5 ps on estimated wires | missed at f6c7e1c | `make check-clock`; the slice ECO's and the top tree stage's logs at 7f0b3f9 |
@@ -39,7 +39,7 @@ The rebuild's detailed route is clean at the session macros and keeps one violat
 
 `make handoff` is the target for the top's hand-off views (`doc/integration.rst`). `make signoff` was started on an empty build folder and built both levels through the top's detailed route in this rebuild, and was in the top's ECO route when this was written; it has not yet been seen to run to its end.
 
-The top's mutant draw leaves two survivors, both in control logic, and no test was written for them, because both read as equivalent; neither was proven so. Survivor 96 resets the access state of `u_slice0`'s ring node to ABORT instead of IDLE: with no access owned and no answer pending, ABORT returns to IDLE in the next ring cycle, before any frame can have started an access. Survivor 100 holds `u_slice1`'s ask side active in the notional check: an inactive ask has quantity 0, so its notional is 0 and cannot exceed a limit.
+The top's mutant draw leaves two survivors, both in control logic, and both are proven equivalent to the design by `make check-mutant-proofs` (SymbiYosys, part of `make test`), so no test can tell them apart. Survivor 96 resets the access state of `u_slice0`'s ring node to ABORT instead of IDLE: the same ring reset clears everything that could start or end an access, so the node leaves ABORT in the first ring cycle with nothing to do, and its miter against the design holds for every frame, response and reset sequence. Survivor 100 holds `u_slice1`'s ask side active in the notional check: an ask with quantity 0 carries a product of 0 from the top's ingest on, and a notional result that differs only for a ring access reaches no port; five miters cover the stages between. The proofs start both copies from an all-zero state, with `scan_en` held at 0 and the SRAMs returning free values, and each was seen to fail on a deliberately different mutation.
 
 ## RTL freeze
 
@@ -53,7 +53,7 @@ The machine's EDA tools: Yosys (with read_slang), OpenROAD and OpenSTA, OpenROAD
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command of continuous integration: model tests, regenerated cases, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its gate and floorplan check, `signoff run --early` on the placed slice and the synthesized top, and the four-state simulation |
+| `make test` | the test command of continuous integration: model tests, regenerated cases, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its gate and floorplan check, `signoff run --early` on the placed slice and the synthesized top, the four-state simulation, and the proofs of the two equivalent mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs the two Murphi protocol models (several minutes) |
 | `make slice-place`, `make top-place` | each level's flow through placement; every stage is saved under `build/` |
