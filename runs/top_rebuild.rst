@@ -134,3 +134,115 @@ and logged::
 
 against -54.4 ps of setup, -23.3 ps of hold and 110 slew pins in the first whole run's
 sign-off. It then routes the top afresh; that route had not finished when this was written.
+
+The top again from its floorplan
+--------------------------------
+
+``flow/mqe_top/edge_pins.tcl`` (commit 7eb804e) changed the top's floorplan, so the next
+``make signoff`` rebuilt the top from it, at commit 7010859, while the slice's stages stood.
+The floorplan stage moved 27 west-edge M6 pins out of the channel's strap rows. The tree
+stage logged::
+
+    mqe: top flops: 3754 from 470.7 to 553.2 ps, 510.8 on average
+    mqe: u_slice3/core_clk at 249.1 ps
+    mqe: u_slice2/core_clk at 250.9 ps
+    mqe: u_slice1/core_clk at 248.2 ps
+    mqe: u_slice0/core_clk at 252.3 ps
+    mqe: u_session_check.u_session_state.u_macro/clk at 463.2 ps
+    mqe: u_session_check.u_session_limits.u_macro/clk at 462.2 ps
+    mqe: u_class_lookup.u_class.u_macro/clk at 460.7 ps
+
+and inserted 2,956 hold buffers (2,391 in the first rebuild), leaving no failing setup
+endpoint and hold at +15.2 ps (``build/mqe_top/cts_timing.rpt``: 24,045 cells, 3,554.0 um2).
+
+Global routing then failed. After its 30 extra iterations it kept 40 tracks of overflow in
+23 tiles, all in two columns of tiles at x = 5.1 and 14.8 um across the channel above the
+south row, where the 367 west-edge pins of the rep0 and rep1 buses enter between their port
+registers::
+
+    violation type: Horizontal congestion
+        comment: capacity:18 usage:21 overflow:3
+        bbox = (5.1300, 179.5500) - (5.7000, 180.1200) on Layer -
+
+The first column is an M5 supply strap pair with an M2-to-M5 via stack in every row, which
+leaves 13 to 20 derated horizontal tracks a tile. Three fixes were tried on the same tree:
+
+====================================================== =========================================
+change                                                 result
+====================================================== =========================================
+no derating on M2, M4 and M6 over the channel's first  overflow 3,768, spread over the west slices
+20 um (``set_global_routing_region_adjustment``)
+overflow allowed (``-allow_congestion``)               the stage's incremental routes after its
+                                                       repairs stopped on the same overflow
+                                                       (GRT-0232, GRT-0116)
+M2, M4 and M6 derated by 6% instead of 15%, as         no overflow, routed in 23 s instead of
+GRT-0704 advised                                       6 min 41 s
+====================================================== =========================================
+
+The last is in ``flow/mqe_top/route_layers.tcl`` since commit 3fcb446. The stage's own
+repair then inserted 141 buffers on 93 nets for slew and 374 hold buffers.
+
+The route stage then ran on 8 threads from 12:55 and ended with no violation after 47 min
+30 s, against 2 h 39 min in the first rebuild:
+
+========= ============
+iteration violations
+========= ============
+5         42
+10        23
+15        5
+20        1
+========= ============
+
+The one left at the 20th iteration was again at the west edge, now on M4: the wire of the
+pin ``rep0_data[58]`` against the VSS via stack of the first M5 strap pair (x 0.24 to
+0.36 um), which ``edge_pins.tcl`` does not consider. The router removed it before its 25th.
+
+The ECO stage read the route's extraction at each corner and logged::
+
+    mqe: routed: worst setup slack -55.0 ps, worst hold slack 6.6 ps
+    mqe: 9 cells added or resized by design repair
+    mqe: u_class_lookup.u_class.u_macro was 82.5 ps ahead of the flops, 44.5 ps through 11 stages
+    mqe: u_session_check.u_session_limits.u_macro was 101.0 ps ahead of the flops, 45.4 ps through 11 stages
+    mqe: u_session_check.u_session_state.u_macro was 71.5 ps ahead of the flops, 47.7 ps through 11 stages
+    mqe: 4 endpoints to repair
+    mqe: 5 delay cells added
+
+Its setup figure is the flow's own view, with ``scan_en`` free: the worst path runs from
+``scan_en`` to the scan enables of ``u_rep3_port``'s registers at the foot of the east south
+channel, which sign-off times only in shift mode. With ``scan_en`` held at 0 on the same
+extraction (a session of ``sta`` on the route stage's database and ``5_eco.spef``), one
+endpoint failed:
+
+    -11.9 ps  rep0_ready -> u_rep0_port.port_valid/D
+
+That path carries eight hold buffers from the repairs of the tree and global-route stages
+in front of ``port_valid``, 260 ps in all, behind a 500 ps input budget;
+``u_rep1_port`` has the same chain. The ECO stage repairs hold and slew only, so this path
+stands in the final layout unless sign-off reads it differently.
+
+The ECO's new route ended with no violation, and the stage took 55 min 37 s in all. The
+final stage wrote the GDS at 14:40, and ``make handoff`` wrote every view into
+``build/handoff/``. The final top (``build/mqe_top/final.png``, reduced):
+
+.. image:: mqe_top_final.png
+
+Sign-off of the rebuild
+-----------------------
+
+``signoff run signoff/mqe_top.toml --record`` (6 cores, ``build/signoff/mqe_top_record``)
+on that final top passed routing, clocks, LVS, equivalence, gate-level simulation, the
+bench, coverage, crossings, the constraints and every hold check, and failed::
+
+    fail setup/func/SS: -0.015895 ns (at least 0), rep0_ready to u_rep0_port.port_valid$_SDFF_PN0_/D; 1 of 9566 endpoints miss
+    fail slew/func/SS: 16 pins over; worst u_rep2_port.port_word[84]$_DFF_P_/D 0.6004 ns (at most 0.32), wire10469/Y 0.571 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst wire10476/Y 23.73 fF (at most 23.04)
+    fail slew/func/TT: 6 pins over; worst u_rep2_port.port_word[84]$_DFF_P_/D 0.4058 ns (at most 0.32)
+    fail drop/VDD: 4.909 % (at most 2), 30.9 mV at u_session_check.u_session_limits.u_macro (190.36, 339.888)
+    fail drop/VSS: 3.9624 % (at most 2), 25 mV at u_session_check.u_session_limits.u_macro (190.36, 339.504)
+
+against the first whole run's setup -54.4 ps, hold -23.3 ps, 110 slew pins, port skew
+55.7 ps and a clock pin at 334.7 ps of slew. The setup miss is the path that the ECO's
+timing showed at -11.9 ps. The slew and capacitance misses are on the rep words down the
+south channels: the ECO repaired slew on the route stage's wires (9 cells) and then routed
+the top afresh, which gave those nets other wires.
