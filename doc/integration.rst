@@ -26,6 +26,13 @@ Placement and pins
 
 The engine's outline is an L whose notch, at the northeast corner, takes the port's MAC and PCS. Ingest enters and the acknowledgement leaves on the notch's west edge, the acknowledgement nearest the inner corner, and ``core_clk`` enters at that corner, so the MAC side of the engine needs no wire across the block. The replacement streams of slices 0 and 1 leave on the west edge, those of slices 2 and 3 on the south edge, toward the book shards. The configuration ring, ``ring_clk``, both resets and the scan ports are on the south edge.
 
+Power
+-----
+
+The engine takes VDD and VSS from bumps over its M9 straps, which run north to south in pairs every 5.24 um. The bumps stand on a square grid of 41.904 um, VDD and VSS alternating like a checkerboard, with the rows centred on the die. Each bump has a 16 um pad that lands on the three M9 straps of its net beneath it. The notch has no straps, so it has no bumps. The engine has 31 VDD and 30 VSS bumps, whose sites ``flow/mqe_top/bumps.tcl`` writes from the floorplan; they are the ``[power]`` sources of ``signoff/mqe_top.toml``, and ``make top-floorplan`` fails where the two differ.
+
+The static drop inside the engine is held to 2% of the supply, with 3 mW for every SRAM macro, and the slices' own grids to a further 1%. The package's drop to the bumps comes on top and is the chip's to budget.
+
 Clocks
 ------
 

@@ -54,3 +54,46 @@ stage's database, with the supply pins of the cells added since the floorplan jo
     fail drop/VSS: 3.9805 % (at most 2), 25.1 mV at u_session_check.u_session_limits.u_macro (190.36, 339.504)
 
 The worst node is the one of the trials, the SRAM above the last bump row.
+
+Trials on the rebuild's routed top
+----------------------------------
+
+The trials were run again on the rebuild's routed top (the route stage's database of commit
+7f0b3f9 with its supply pins joined). Each removed the grid and its supply pins, built the
+trial grid with pdngen from a copy of ``flow/mqe_top/pdn.tcl``, and ran ``signoff run
+--only ir`` with the trial's bump sites. Rebuilding the grid as built, with the centred
+sites below, read the same figures as the grid in the database (2.88% and 4.23%), so the
+method holds. The bump sites were also changed: "8 rows" are those of the first grid, the
+rows 21 um above the south edge and 46 um below the north edge; "9 rows" are centred on the
+die, 12.7 um from each edge; "swapped" exchanges VDD and VSS on every site; "one strap"
+feeds the strap under the bump at three points, and "pad" every strap of the net under its
+16 um pad.
+
+================================================== ========================= ======== ========
+grid                                               bump sites                VDD      VSS
+================================================== ========================= ======== ========
+as built: M9 1.6 um at a sixth of the slice step   8 rows, one strap         4.92%    3.98%
+as built                                           9 rows, one strap         2.88%    4.23%
+as built                                           9 rows, swapped           3.30%    3.99%
+M9 1.6 um at a twelfth                             9 rows, one strap         1.90%    2.77%
+M9 1.6 um at a twelfth                             9 rows, swapped           2.34%    2.36%
+M9 1.6 um at a twelfth                             31.4 um grid, one strap   1.65%    2.23%
+M9 at a twelfth, SRAM M5 straps every 1.35 um      9 rows, one strap         1.81%    2.63%
+M9 0.8 um at a 24th                                9 rows, pad               1.73%    1.85%
+================================================== ========================= ======== ========
+
+In every trial the worst nodes were the two session macros, which stand one above the other
+at x 182 to 199 um along the north edge, and in every trial the macro read about 5 mV more
+than the cells around it. A macro's supply leaves through its M4 bars and the M5 straps over
+it to the M6 straps, and from M6 to M9 only through the stacks where an M9 strap of its net
+crosses. Each stack keeps two columns of cuts, since a wider one breaks M7.W.2, so the drop
+follows the number of stacks near the macro rather than the M9 width: doubling the M5
+straps over the macros took off less than 1 mV. Narrow M9 straps at a 24th of the slice step
+have the same M9 cover as 1.6 um straps at a twelfth and twice their stacks, and a 16 um pad
+lands on three of them. That grid, with the centred pad sites, is the only one that passed.
+
+The M8 straps stand at 2.7 to 4.3 um of every 5.4 um (pdngen centres the first strap of a
+set on its offset, VSS first), over the M6 pins of the three R0 slices (2.529 to 3.201 um),
+so each of those pins meets a stack only every 10.8 um. With the M8 straps moved clear of
+them (offsets 4.1, 4.485 and 4.9 um), pdngen stopped with PDN-0179, unable to repair the
+channels' M6, so they stay where they are.

@@ -130,11 +130,12 @@ modes = ["shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Bumps on a 41.904 um grid over every second M9 strap pair, VDD and VSS alternating, each
-# feeding its strap at three points across a 16 um pad (flow/mqe_top/bumps.tcl)
+# Bumps on a 41.904 um grid, VDD and VSS alternating, rows centred on the die, each
+# 16 um pad feeding the three M9 straps of its net beneath it at three points each.
+# Written by flow/mqe_top/bumps.tcl from the floorplan; make top-floorplan checks them.
 [power]
-sources.VDD = [["M9", 15.866, 14.952], ["M9", 15.866, 20.952], ["M9", 15.866, 26.952], ["M9", 15.866, 98.760], ["M9", 15.866, 104.760], ["M9", 15.866, 110.760], ["M9", 15.866, 182.568], ["M9", 15.866, 188.568], ["M9", 15.866, 194.568], ["M9", 15.866, 266.376], ["M9", 15.866, 272.376], ["M9", 15.866, 278.376], ["M9", 57.770, 56.856], ["M9", 57.770, 62.856], ["M9", 57.770, 68.856], ["M9", 57.770, 140.664], ["M9", 57.770, 146.664], ["M9", 57.770, 152.664], ["M9", 57.770, 224.472], ["M9", 57.770, 230.472], ["M9", 57.770, 236.472], ["M9", 57.770, 308.280], ["M9", 57.770, 314.280], ["M9", 57.770, 320.280], ["M9", 99.674, 14.952], ["M9", 99.674, 20.952], ["M9", 99.674, 26.952], ["M9", 99.674, 98.760], ["M9", 99.674, 104.760], ["M9", 99.674, 110.760], ["M9", 99.674, 182.568], ["M9", 99.674, 188.568], ["M9", 99.674, 194.568], ["M9", 99.674, 266.376], ["M9", 99.674, 272.376], ["M9", 99.674, 278.376], ["M9", 141.578, 56.856], ["M9", 141.578, 62.856], ["M9", 141.578, 68.856], ["M9", 141.578, 140.664], ["M9", 141.578, 146.664], ["M9", 141.578, 152.664], ["M9", 141.578, 224.472], ["M9", 141.578, 230.472], ["M9", 141.578, 236.472], ["M9", 141.578, 308.280], ["M9", 141.578, 314.280], ["M9", 141.578, 320.280], ["M9", 183.482, 14.952], ["M9", 183.482, 20.952], ["M9", 183.482, 26.952], ["M9", 183.482, 98.760], ["M9", 183.482, 104.760], ["M9", 183.482, 110.760], ["M9", 183.482, 182.568], ["M9", 183.482, 188.568], ["M9", 183.482, 194.568], ["M9", 183.482, 266.376], ["M9", 183.482, 272.376], ["M9", 183.482, 278.376], ["M9", 225.386, 56.856], ["M9", 225.386, 62.856], ["M9", 225.386, 68.856], ["M9", 225.386, 140.664], ["M9", 225.386, 146.664], ["M9", 225.386, 152.664], ["M9", 267.290, 14.952], ["M9", 267.290, 20.952], ["M9", 267.290, 26.952], ["M9", 267.290, 98.760], ["M9", 267.290, 104.760], ["M9", 267.290, 110.760], ["M9", 309.194, 56.856], ["M9", 309.194, 62.856], ["M9", 309.194, 68.856], ["M9", 309.194, 140.664], ["M9", 309.194, 146.664], ["M9", 309.194, 152.664], ["M9", 351.098, 14.952], ["M9", 351.098, 20.952], ["M9", 351.098, 26.952], ["M9", 351.098, 98.760], ["M9", 351.098, 104.760], ["M9", 351.098, 110.760]]
-sources.VSS = [["M9", 12.666, 56.856], ["M9", 12.666, 62.856], ["M9", 12.666, 68.856], ["M9", 12.666, 140.664], ["M9", 12.666, 146.664], ["M9", 12.666, 152.664], ["M9", 12.666, 224.472], ["M9", 12.666, 230.472], ["M9", 12.666, 236.472], ["M9", 12.666, 308.280], ["M9", 12.666, 314.280], ["M9", 12.666, 320.280], ["M9", 54.570, 14.952], ["M9", 54.570, 20.952], ["M9", 54.570, 26.952], ["M9", 54.570, 98.760], ["M9", 54.570, 104.760], ["M9", 54.570, 110.760], ["M9", 54.570, 182.568], ["M9", 54.570, 188.568], ["M9", 54.570, 194.568], ["M9", 54.570, 266.376], ["M9", 54.570, 272.376], ["M9", 54.570, 278.376], ["M9", 96.474, 56.856], ["M9", 96.474, 62.856], ["M9", 96.474, 68.856], ["M9", 96.474, 140.664], ["M9", 96.474, 146.664], ["M9", 96.474, 152.664], ["M9", 96.474, 224.472], ["M9", 96.474, 230.472], ["M9", 96.474, 236.472], ["M9", 96.474, 308.280], ["M9", 96.474, 314.280], ["M9", 96.474, 320.280], ["M9", 138.378, 14.952], ["M9", 138.378, 20.952], ["M9", 138.378, 26.952], ["M9", 138.378, 98.760], ["M9", 138.378, 104.760], ["M9", 138.378, 110.760], ["M9", 138.378, 182.568], ["M9", 138.378, 188.568], ["M9", 138.378, 194.568], ["M9", 138.378, 266.376], ["M9", 138.378, 272.376], ["M9", 138.378, 278.376], ["M9", 180.282, 56.856], ["M9", 180.282, 62.856], ["M9", 180.282, 68.856], ["M9", 180.282, 140.664], ["M9", 180.282, 146.664], ["M9", 180.282, 152.664], ["M9", 180.282, 224.472], ["M9", 180.282, 230.472], ["M9", 180.282, 236.472], ["M9", 180.282, 308.280], ["M9", 180.282, 314.280], ["M9", 180.282, 320.280], ["M9", 222.186, 14.952], ["M9", 222.186, 20.952], ["M9", 222.186, 26.952], ["M9", 222.186, 98.760], ["M9", 222.186, 104.760], ["M9", 222.186, 110.760], ["M9", 264.090, 56.856], ["M9", 264.090, 62.856], ["M9", 264.090, 68.856], ["M9", 264.090, 140.664], ["M9", 264.090, 146.664], ["M9", 264.090, 152.664], ["M9", 305.994, 14.952], ["M9", 305.994, 20.952], ["M9", 305.994, 26.952], ["M9", 305.994, 98.760], ["M9", 305.994, 104.760], ["M9", 305.994, 110.760], ["M9", 347.898, 56.856], ["M9", 347.898, 62.856], ["M9", 347.898, 68.856], ["M9", 347.898, 140.664], ["M9", 347.898, 146.664], ["M9", 347.898, 152.664]]
+sources.VDD = [["M9", 10.228, 6.744], ["M9", 10.228, 12.744], ["M9", 10.228, 18.744], ["M9", 15.466, 6.744], ["M9", 15.466, 12.744], ["M9", 15.466, 18.744], ["M9", 20.704, 6.744], ["M9", 20.704, 12.744], ["M9", 20.704, 18.744], ["M9", 10.228, 90.552], ["M9", 10.228, 96.552], ["M9", 10.228, 102.552], ["M9", 15.466, 90.552], ["M9", 15.466, 96.552], ["M9", 15.466, 102.552], ["M9", 20.704, 90.552], ["M9", 20.704, 96.552], ["M9", 20.704, 102.552], ["M9", 10.228, 174.360], ["M9", 10.228, 180.360], ["M9", 10.228, 186.360], ["M9", 15.466, 174.360], ["M9", 15.466, 180.360], ["M9", 15.466, 186.360], ["M9", 20.704, 174.360], ["M9", 20.704, 180.360], ["M9", 20.704, 186.360], ["M9", 10.228, 258.168], ["M9", 10.228, 264.168], ["M9", 10.228, 270.168], ["M9", 15.466, 258.168], ["M9", 15.466, 264.168], ["M9", 15.466, 270.168], ["M9", 20.704, 258.168], ["M9", 20.704, 264.168], ["M9", 20.704, 270.168], ["M9", 10.228, 341.976], ["M9", 10.228, 347.976], ["M9", 10.228, 353.976], ["M9", 15.466, 341.976], ["M9", 15.466, 347.976], ["M9", 15.466, 353.976], ["M9", 20.704, 341.976], ["M9", 20.704, 347.976], ["M9", 20.704, 353.976], ["M9", 52.132, 48.648], ["M9", 52.132, 54.648], ["M9", 52.132, 60.648], ["M9", 57.370, 48.648], ["M9", 57.370, 54.648], ["M9", 57.370, 60.648], ["M9", 62.608, 48.648], ["M9", 62.608, 54.648], ["M9", 62.608, 60.648], ["M9", 52.132, 132.456], ["M9", 52.132, 138.456], ["M9", 52.132, 144.456], ["M9", 57.370, 132.456], ["M9", 57.370, 138.456], ["M9", 57.370, 144.456], ["M9", 62.608, 132.456], ["M9", 62.608, 138.456], ["M9", 62.608, 144.456], ["M9", 52.132, 216.264], ["M9", 52.132, 222.264], ["M9", 52.132, 228.264], ["M9", 57.370, 216.264], ["M9", 57.370, 222.264], ["M9", 57.370, 228.264], ["M9", 62.608, 216.264], ["M9", 62.608, 222.264], ["M9", 62.608, 228.264], ["M9", 52.132, 300.072], ["M9", 52.132, 306.072], ["M9", 52.132, 312.072], ["M9", 57.370, 300.072], ["M9", 57.370, 306.072], ["M9", 57.370, 312.072], ["M9", 62.608, 300.072], ["M9", 62.608, 306.072], ["M9", 62.608, 312.072], ["M9", 94.036, 6.744], ["M9", 94.036, 12.744], ["M9", 94.036, 18.744], ["M9", 99.274, 6.744], ["M9", 99.274, 12.744], ["M9", 99.274, 18.744], ["M9", 104.512, 6.744], ["M9", 104.512, 12.744], ["M9", 104.512, 18.744], ["M9", 94.036, 90.552], ["M9", 94.036, 96.552], ["M9", 94.036, 102.552], ["M9", 99.274, 90.552], ["M9", 99.274, 96.552], ["M9", 99.274, 102.552], ["M9", 104.512, 90.552], ["M9", 104.512, 96.552], ["M9", 104.512, 102.552], ["M9", 94.036, 174.360], ["M9", 94.036, 180.360], ["M9", 94.036, 186.360], ["M9", 99.274, 174.360], ["M9", 99.274, 180.360], ["M9", 99.274, 186.360], ["M9", 104.512, 174.360], ["M9", 104.512, 180.360], ["M9", 104.512, 186.360], ["M9", 94.036, 258.168], ["M9", 94.036, 264.168], ["M9", 94.036, 270.168], ["M9", 99.274, 258.168], ["M9", 99.274, 264.168], ["M9", 99.274, 270.168], ["M9", 104.512, 258.168], ["M9", 104.512, 264.168], ["M9", 104.512, 270.168], ["M9", 94.036, 341.976], ["M9", 94.036, 347.976], ["M9", 94.036, 353.976], ["M9", 99.274, 341.976], ["M9", 99.274, 347.976], ["M9", 99.274, 353.976], ["M9", 104.512, 341.976], ["M9", 104.512, 347.976], ["M9", 104.512, 353.976], ["M9", 135.940, 48.648], ["M9", 135.940, 54.648], ["M9", 135.940, 60.648], ["M9", 141.178, 48.648], ["M9", 141.178, 54.648], ["M9", 141.178, 60.648], ["M9", 146.416, 48.648], ["M9", 146.416, 54.648], ["M9", 146.416, 60.648], ["M9", 135.940, 132.456], ["M9", 135.940, 138.456], ["M9", 135.940, 144.456], ["M9", 141.178, 132.456], ["M9", 141.178, 138.456], ["M9", 141.178, 144.456], ["M9", 146.416, 132.456], ["M9", 146.416, 138.456], ["M9", 146.416, 144.456], ["M9", 135.940, 216.264], ["M9", 135.940, 222.264], ["M9", 135.940, 228.264], ["M9", 141.178, 216.264], ["M9", 141.178, 222.264], ["M9", 141.178, 228.264], ["M9", 146.416, 216.264], ["M9", 146.416, 222.264], ["M9", 146.416, 228.264], ["M9", 135.940, 300.072], ["M9", 135.940, 306.072], ["M9", 135.940, 312.072], ["M9", 141.178, 300.072], ["M9", 141.178, 306.072], ["M9", 141.178, 312.072], ["M9", 146.416, 300.072], ["M9", 146.416, 306.072], ["M9", 146.416, 312.072], ["M9", 177.844, 6.744], ["M9", 177.844, 12.744], ["M9", 177.844, 18.744], ["M9", 183.082, 6.744], ["M9", 183.082, 12.744], ["M9", 183.082, 18.744], ["M9", 188.320, 6.744], ["M9", 188.320, 12.744], ["M9", 188.320, 18.744], ["M9", 177.844, 90.552], ["M9", 177.844, 96.552], ["M9", 177.844, 102.552], ["M9", 183.082, 90.552], ["M9", 183.082, 96.552], ["M9", 183.082, 102.552], ["M9", 188.320, 90.552], ["M9", 188.320, 96.552], ["M9", 188.320, 102.552], ["M9", 177.844, 174.360], ["M9", 177.844, 180.360], ["M9", 177.844, 186.360], ["M9", 183.082, 174.360], ["M9", 183.082, 180.360], ["M9", 183.082, 186.360], ["M9", 188.320, 174.360], ["M9", 188.320, 180.360], ["M9", 188.320, 186.360], ["M9", 177.844, 258.168], ["M9", 177.844, 264.168], ["M9", 177.844, 270.168], ["M9", 183.082, 258.168], ["M9", 183.082, 264.168], ["M9", 183.082, 270.168], ["M9", 188.320, 258.168], ["M9", 188.320, 264.168], ["M9", 188.320, 270.168], ["M9", 177.844, 341.976], ["M9", 177.844, 347.976], ["M9", 177.844, 353.976], ["M9", 183.082, 341.976], ["M9", 183.082, 347.976], ["M9", 183.082, 353.976], ["M9", 188.320, 341.976], ["M9", 188.320, 347.976], ["M9", 188.320, 353.976], ["M9", 219.748, 48.648], ["M9", 219.748, 54.648], ["M9", 219.748, 60.648], ["M9", 224.986, 48.648], ["M9", 224.986, 54.648], ["M9", 224.986, 60.648], ["M9", 230.224, 48.648], ["M9", 230.224, 54.648], ["M9", 230.224, 60.648], ["M9", 219.748, 132.456], ["M9", 219.748, 138.456], ["M9", 219.748, 144.456], ["M9", 224.986, 132.456], ["M9", 224.986, 138.456], ["M9", 224.986, 144.456], ["M9", 230.224, 132.456], ["M9", 230.224, 138.456], ["M9", 230.224, 144.456], ["M9", 261.652, 6.744], ["M9", 261.652, 12.744], ["M9", 261.652, 18.744], ["M9", 266.890, 6.744], ["M9", 266.890, 12.744], ["M9", 266.890, 18.744], ["M9", 272.128, 6.744], ["M9", 272.128, 12.744], ["M9", 272.128, 18.744], ["M9", 261.652, 90.552], ["M9", 261.652, 96.552], ["M9", 261.652, 102.552], ["M9", 266.890, 90.552], ["M9", 266.890, 96.552], ["M9", 266.890, 102.552], ["M9", 272.128, 90.552], ["M9", 272.128, 96.552], ["M9", 272.128, 102.552], ["M9", 303.556, 48.648], ["M9", 303.556, 54.648], ["M9", 303.556, 60.648], ["M9", 308.794, 48.648], ["M9", 308.794, 54.648], ["M9", 308.794, 60.648], ["M9", 314.032, 48.648], ["M9", 314.032, 54.648], ["M9", 314.032, 60.648], ["M9", 303.556, 132.456], ["M9", 303.556, 138.456], ["M9", 303.556, 144.456], ["M9", 308.794, 132.456], ["M9", 308.794, 138.456], ["M9", 308.794, 144.456], ["M9", 314.032, 132.456], ["M9", 314.032, 138.456], ["M9", 314.032, 144.456], ["M9", 345.460, 6.744], ["M9", 345.460, 12.744], ["M9", 345.460, 18.744], ["M9", 350.698, 6.744], ["M9", 350.698, 12.744], ["M9", 350.698, 18.744], ["M9", 355.936, 6.744], ["M9", 355.936, 12.744], ["M9", 355.936, 18.744], ["M9", 345.460, 90.552], ["M9", 345.460, 96.552], ["M9", 345.460, 102.552], ["M9", 350.698, 90.552], ["M9", 350.698, 96.552], ["M9", 350.698, 102.552], ["M9", 355.936, 90.552], ["M9", 355.936, 96.552], ["M9", 355.936, 102.552]]
+sources.VSS = [["M9", 8.628, 48.648], ["M9", 8.628, 54.648], ["M9", 8.628, 60.648], ["M9", 13.866, 48.648], ["M9", 13.866, 54.648], ["M9", 13.866, 60.648], ["M9", 19.104, 48.648], ["M9", 19.104, 54.648], ["M9", 19.104, 60.648], ["M9", 8.628, 132.456], ["M9", 8.628, 138.456], ["M9", 8.628, 144.456], ["M9", 13.866, 132.456], ["M9", 13.866, 138.456], ["M9", 13.866, 144.456], ["M9", 19.104, 132.456], ["M9", 19.104, 138.456], ["M9", 19.104, 144.456], ["M9", 8.628, 216.264], ["M9", 8.628, 222.264], ["M9", 8.628, 228.264], ["M9", 13.866, 216.264], ["M9", 13.866, 222.264], ["M9", 13.866, 228.264], ["M9", 19.104, 216.264], ["M9", 19.104, 222.264], ["M9", 19.104, 228.264], ["M9", 8.628, 300.072], ["M9", 8.628, 306.072], ["M9", 8.628, 312.072], ["M9", 13.866, 300.072], ["M9", 13.866, 306.072], ["M9", 13.866, 312.072], ["M9", 19.104, 300.072], ["M9", 19.104, 306.072], ["M9", 19.104, 312.072], ["M9", 50.532, 6.744], ["M9", 50.532, 12.744], ["M9", 50.532, 18.744], ["M9", 55.770, 6.744], ["M9", 55.770, 12.744], ["M9", 55.770, 18.744], ["M9", 61.008, 6.744], ["M9", 61.008, 12.744], ["M9", 61.008, 18.744], ["M9", 50.532, 90.552], ["M9", 50.532, 96.552], ["M9", 50.532, 102.552], ["M9", 55.770, 90.552], ["M9", 55.770, 96.552], ["M9", 55.770, 102.552], ["M9", 61.008, 90.552], ["M9", 61.008, 96.552], ["M9", 61.008, 102.552], ["M9", 50.532, 174.360], ["M9", 50.532, 180.360], ["M9", 50.532, 186.360], ["M9", 55.770, 174.360], ["M9", 55.770, 180.360], ["M9", 55.770, 186.360], ["M9", 61.008, 174.360], ["M9", 61.008, 180.360], ["M9", 61.008, 186.360], ["M9", 50.532, 258.168], ["M9", 50.532, 264.168], ["M9", 50.532, 270.168], ["M9", 55.770, 258.168], ["M9", 55.770, 264.168], ["M9", 55.770, 270.168], ["M9", 61.008, 258.168], ["M9", 61.008, 264.168], ["M9", 61.008, 270.168], ["M9", 50.532, 341.976], ["M9", 50.532, 347.976], ["M9", 50.532, 353.976], ["M9", 55.770, 341.976], ["M9", 55.770, 347.976], ["M9", 55.770, 353.976], ["M9", 61.008, 341.976], ["M9", 61.008, 347.976], ["M9", 61.008, 353.976], ["M9", 92.436, 48.648], ["M9", 92.436, 54.648], ["M9", 92.436, 60.648], ["M9", 97.674, 48.648], ["M9", 97.674, 54.648], ["M9", 97.674, 60.648], ["M9", 102.912, 48.648], ["M9", 102.912, 54.648], ["M9", 102.912, 60.648], ["M9", 92.436, 132.456], ["M9", 92.436, 138.456], ["M9", 92.436, 144.456], ["M9", 97.674, 132.456], ["M9", 97.674, 138.456], ["M9", 97.674, 144.456], ["M9", 102.912, 132.456], ["M9", 102.912, 138.456], ["M9", 102.912, 144.456], ["M9", 92.436, 216.264], ["M9", 92.436, 222.264], ["M9", 92.436, 228.264], ["M9", 97.674, 216.264], ["M9", 97.674, 222.264], ["M9", 97.674, 228.264], ["M9", 102.912, 216.264], ["M9", 102.912, 222.264], ["M9", 102.912, 228.264], ["M9", 92.436, 300.072], ["M9", 92.436, 306.072], ["M9", 92.436, 312.072], ["M9", 97.674, 300.072], ["M9", 97.674, 306.072], ["M9", 97.674, 312.072], ["M9", 102.912, 300.072], ["M9", 102.912, 306.072], ["M9", 102.912, 312.072], ["M9", 134.340, 6.744], ["M9", 134.340, 12.744], ["M9", 134.340, 18.744], ["M9", 139.578, 6.744], ["M9", 139.578, 12.744], ["M9", 139.578, 18.744], ["M9", 144.816, 6.744], ["M9", 144.816, 12.744], ["M9", 144.816, 18.744], ["M9", 134.340, 90.552], ["M9", 134.340, 96.552], ["M9", 134.340, 102.552], ["M9", 139.578, 90.552], ["M9", 139.578, 96.552], ["M9", 139.578, 102.552], ["M9", 144.816, 90.552], ["M9", 144.816, 96.552], ["M9", 144.816, 102.552], ["M9", 134.340, 174.360], ["M9", 134.340, 180.360], ["M9", 134.340, 186.360], ["M9", 139.578, 174.360], ["M9", 139.578, 180.360], ["M9", 139.578, 186.360], ["M9", 144.816, 174.360], ["M9", 144.816, 180.360], ["M9", 144.816, 186.360], ["M9", 134.340, 258.168], ["M9", 134.340, 264.168], ["M9", 134.340, 270.168], ["M9", 139.578, 258.168], ["M9", 139.578, 264.168], ["M9", 139.578, 270.168], ["M9", 144.816, 258.168], ["M9", 144.816, 264.168], ["M9", 144.816, 270.168], ["M9", 134.340, 341.976], ["M9", 134.340, 347.976], ["M9", 134.340, 353.976], ["M9", 139.578, 341.976], ["M9", 139.578, 347.976], ["M9", 139.578, 353.976], ["M9", 144.816, 341.976], ["M9", 144.816, 347.976], ["M9", 144.816, 353.976], ["M9", 176.244, 48.648], ["M9", 176.244, 54.648], ["M9", 176.244, 60.648], ["M9", 181.482, 48.648], ["M9", 181.482, 54.648], ["M9", 181.482, 60.648], ["M9", 186.720, 48.648], ["M9", 186.720, 54.648], ["M9", 186.720, 60.648], ["M9", 176.244, 132.456], ["M9", 176.244, 138.456], ["M9", 176.244, 144.456], ["M9", 181.482, 132.456], ["M9", 181.482, 138.456], ["M9", 181.482, 144.456], ["M9", 186.720, 132.456], ["M9", 186.720, 138.456], ["M9", 186.720, 144.456], ["M9", 176.244, 216.264], ["M9", 176.244, 222.264], ["M9", 176.244, 228.264], ["M9", 181.482, 216.264], ["M9", 181.482, 222.264], ["M9", 181.482, 228.264], ["M9", 186.720, 216.264], ["M9", 186.720, 222.264], ["M9", 186.720, 228.264], ["M9", 176.244, 300.072], ["M9", 176.244, 306.072], ["M9", 176.244, 312.072], ["M9", 181.482, 300.072], ["M9", 181.482, 306.072], ["M9", 181.482, 312.072], ["M9", 186.720, 300.072], ["M9", 186.720, 306.072], ["M9", 186.720, 312.072], ["M9", 218.148, 6.744], ["M9", 218.148, 12.744], ["M9", 218.148, 18.744], ["M9", 223.386, 6.744], ["M9", 223.386, 12.744], ["M9", 223.386, 18.744], ["M9", 228.624, 6.744], ["M9", 228.624, 12.744], ["M9", 228.624, 18.744], ["M9", 218.148, 90.552], ["M9", 218.148, 96.552], ["M9", 218.148, 102.552], ["M9", 223.386, 90.552], ["M9", 223.386, 96.552], ["M9", 223.386, 102.552], ["M9", 228.624, 90.552], ["M9", 228.624, 96.552], ["M9", 228.624, 102.552], ["M9", 260.052, 48.648], ["M9", 260.052, 54.648], ["M9", 260.052, 60.648], ["M9", 265.290, 48.648], ["M9", 265.290, 54.648], ["M9", 265.290, 60.648], ["M9", 270.528, 48.648], ["M9", 270.528, 54.648], ["M9", 270.528, 60.648], ["M9", 260.052, 132.456], ["M9", 260.052, 138.456], ["M9", 260.052, 144.456], ["M9", 265.290, 132.456], ["M9", 265.290, 138.456], ["M9", 265.290, 144.456], ["M9", 270.528, 132.456], ["M9", 270.528, 138.456], ["M9", 270.528, 144.456], ["M9", 301.956, 6.744], ["M9", 301.956, 12.744], ["M9", 301.956, 18.744], ["M9", 307.194, 6.744], ["M9", 307.194, 12.744], ["M9", 307.194, 18.744], ["M9", 312.432, 6.744], ["M9", 312.432, 12.744], ["M9", 312.432, 18.744], ["M9", 301.956, 90.552], ["M9", 301.956, 96.552], ["M9", 301.956, 102.552], ["M9", 307.194, 90.552], ["M9", 307.194, 96.552], ["M9", 307.194, 102.552], ["M9", 312.432, 90.552], ["M9", 312.432, 96.552], ["M9", 312.432, 102.552], ["M9", 343.860, 48.648], ["M9", 343.860, 54.648], ["M9", 343.860, 60.648], ["M9", 349.098, 48.648], ["M9", 349.098, 54.648], ["M9", 349.098, 60.648], ["M9", 354.336, 48.648], ["M9", 354.336, 54.648], ["M9", 354.336, 60.648], ["M9", 343.860, 132.456], ["M9", 343.860, 138.456], ["M9", 343.860, 144.456], ["M9", 349.098, 132.456], ["M9", 349.098, 138.456], ["M9", 349.098, 144.456], ["M9", 354.336, 132.456], ["M9", 354.336, 138.456], ["M9", 354.336, 144.456]]
 
 # Ring node crossings: a four-phase handshake between ring_clk and core_clk, as in the slice
 [[crossing]]

@@ -17,20 +17,24 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Lay the M8 straps between the M6 pairs
+# Lay the M8 straps between the top's M6 pairs
 # A via stack from M6 to M9 passes M8, so an M8 strap of the other net above an M6 strap
-# would block it. The top's M6 pairs, and those of the R0 slices, take 0.513 to 1.185 um of
-# every 5.4 um, and u_slice0's mirrored pairs 2.055 to 2.727 um. Each M8 strap therefore
-# takes 3.5 to 5.1 um of its 5.4, VDD and VSS in turn every other period.
+# blocks it. pdngen centres the first strap of a set on its offset, VSS first, so the top's
+# M6 pairs take 0.369 to 1.041 um of every 5.4 um and the M8 straps 2.7 to 4.3 um, VDD and
+# VSS in turn. They clear u_slice0's mirrored pins (1.119 to 1.791 um) but cover those of
+# the R0 slices (2.529 to 3.201 um), which meet a stack only every 10.8 um. With the M8
+# straps moved clear of them, pdngen could not repair the channels' M6 (PDN-0179).
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.5
 
 # Lay the M9 straps with a pair over each vertical channel
-# The channels' own M6 straps reach the grid only from above. The pitch is a sixth of the
-# slice step, so every channel sees a pair at the same place. A twelfth read less drop in
-# trials on a routed top (runs/top_grid.rst) and has not been built.
+# The channels' own M6 straps reach the grid only from above. The pitch is a 24th of the
+# slice step, so every channel sees a pair at the same place. Each M6-to-M9 stack keeps only
+# two columns of cuts, so the drop at the session SRAMs follows the number of stacks. Straps
+# of 0.8 um at a 24th have the M9 cover of 1.6 um straps at a twelfth and twice their stacks,
+# and a bump's 16 um pad lands on three straps of its net (runs/top_grid.rst).
 set geometry [::mqe::top_geometry]
-set m9_width 1.6
-set m9_pitch [::mqe::microns [expr {[dict get $geometry step_x] / 6}]]
+set m9_width 0.8
+set m9_pitch [::mqe::microns [expr {[dict get $geometry step_x] / 24}]]
 set pair_start [expr {[::mqe::microns [expr {[dict get $geometry slice_width] + [dict get $geometry channel_x] / 2}]] - 1.5 * $m9_width}]
 set m9_offset [expr {fmod($pair_start, $m9_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_width -pitch $m9_pitch -offset $m9_offset

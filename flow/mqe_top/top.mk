@@ -30,6 +30,12 @@ top-floorplan: top-synth
 		flow/common/scan_swap.tcl \
 		$(TOP_VIEWS)/mqe_slice.lef)
 	$(TOP_FLOW) floorplan
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_top/bumps.tcl RUN_LOG_NAME_STEM=2_bumps \
+		MQE_BUMP_DB=$(CURDIR)/$(TOP_RESULTS)/2_floorplan.odb MQE_BUMP_SOURCES=$(CURDIR)/build/mqe_top/bump_sources.toml
+	@if ! grep '^sources\.' signoff/mqe_top.toml | diff - build/mqe_top/bump_sources.toml; then \
+		echo "flow: the bump sites in signoff/mqe_top.toml are not those of this grid (build/mqe_top/bump_sources.toml)"; \
+		exit 1; \
+	fi
 
 top-place: top-floorplan
 	$(call restart,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS) \
