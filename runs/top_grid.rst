@@ -97,3 +97,10 @@ set on its offset, VSS first), over the M6 pins of the three R0 slices (2.529 to
 so each of those pins meets a stack only every 10.8 um. With the M8 straps moved clear of
 them (offsets 4.1, 4.485 and 4.9 um), pdngen stopped with PDN-0179, unable to repair the
 channels' M6, so they stay where they are.
+
+A trial build of the top with this grid (a separate checkout of commit 7010859 with the new
+``pdn.tcl`` and ``bumps.tcl``, the top's stages on 4 threads) routed globally with no
+overflow, in detail with no violation, and through its ECO's new route with none. Its IR
+check could not run: three of the ECO's SRAM clock buffers had their supply pins on no net
+in the copy joined by ``global_connect``, which was not traced further. That build used the
+15% derating on every layer, and was not taken to GDS or signed off.
