@@ -23,8 +23,8 @@ The design is **not signed off**. The slice passes its whole `signoff run` (SIGN
 | top routing and sign-off | SIGNOFF PASS | rebuild: routed clean (route stage and ECO route, 0 violations); routing, clocks, DRC (274 sampled windows), LVS, equivalence, gate-level simulation, bench, coverage, mutants, crossings and hold pass, and levels passes in a rerun once the slice's own run on the same GDS had ended; setup -15.9 ps (func, SS) on 1 of 9,566 endpoints, `rep0_ready` to `u_rep0_port.port_valid`; 16 pins over the slew limit at SS (worst `u_rep2_port.port_word[84]/D` 0.600 ns) and one over the capacitance limit (23.73 fF against 23.04); IR drop VDD 4.91%, VSS 3.96% against 2% | open | `signoff run signoff/mqe_top.toml --record` on the top built at commits 7010859 to 3fcb446 (`runs/top_rebuild.rst`, `runs/signoff.csv`), `--only levels` after it |
 | flat timing across levels | no negative slack | func: setup -23.4 ps (slow, `rep0_ready`), hold -9.6 ps (fast, 53 endpoints at `u_rep1_port.port_valid`); shift: setup met, hold -9.6 ps (fast, 3 endpoints) | missed | `make check-flat-timing` on the final layouts at 3fcb446 (f6c7e1c: -48.9, -34.2 and -26.7 ps) |
 | clock insertion and spread | at most 595 ps to every flop and SRAM pin, spread within 100 ps across both levels | at most 554.4 ps; spread 122.5 ps | insertion met, spread missed | `make check-clock` on the final layouts at 3fcb446 (f6c7e1c: 552.9 and 157.7 ps) |
-| four-state start | no unknown control output after reset | 0 unknown in 1,136 core edges | met | `make check-xcheck` (CI, last at e498555) |
-| scan chains | every chain flushes | 5 of 5 slice chains and 25 of 25 top chains flushed on the final netlists; the chains hold every scan flop (3,906 a slice, 4,119 at the top) | met | `make check-scan-chains`, `check-scan-slice`, `check-scan-top` on the final netlists of f6c7e1c |
+| four-state start | no unknown control output after reset | 0 unknown in 1,136 core edges | met | `make check-xcheck` (CI, and within `make signoff` at 3fcb446) |
+| scan chains | every chain flushes | 5 of 5 slice chains and 25 of 25 top chains flushed on the final netlists, with no bit lost or flipped | met | `make check-scan-slice`, `check-scan-top` on the final netlists at 3fcb446 (within `make signoff`) |
 | slice cells | plan 28,000 | 16,854 synthesized, 17,490 placed | estimate missed, reported | `make slice-place` at 7f0b3f9 |
 | top cells (own logic) | plan 18,000 | 20,162 placed | near the plan | `make top-place` at 7f0b3f9 |
 | top outline | box within 3% of the plan's 384 x 352 um | 365.4 x 360.7 um (4.9% narrower, since the slice is 113.9 um wide) | missed, reported | `make top-check` at f6c7e1c; the rebuild keeps the outline |
@@ -37,7 +37,7 @@ The rebuild's remaining timing and electrical misses are at the rep ports. `rep0
 
 Global routing of the rebuild's tree at the 15% derating kept 40 tracks of overflow at the west end of the channel above the south row, where the rep0 and rep1 buses leave; with M2, M4 and M6 derated by 6% it ended with none, and both detailed routes ended clean within 25 iterations, the route stage's in 47 minutes against 2 h 39 min before. `flow/mqe_top/edge_pins.tcl` kept the west-edge M6 pins out of the strap rows. The top's clock tree stage takes 60 minutes, since every size that a chain tries costs a parasitic estimate of the whole top.
 
-`make signoff` built the rebuild: started at commit 7010859, it stopped twice at the top's global route and ran again at a4b92da and at 3fcb446, reusing the saved stages, through the final top, `make handoff` (every view in `build/handoff/`), the slice's sign-off (SIGNOFF PASS, 28 checks) and the project's checks, whose figures the table gives; it was in the top's scan flush, the last but one of them, when this was written. Its own run of the top's sign-off was stopped in DRC, since the recorded run of the same checks was already in DRC beside it.
+`make signoff` built the rebuild: started at commit 7010859, it stopped twice at the top's global route and ran again at a4b92da and at 3fcb446, reusing the saved stages, through the final top, `make handoff` (every view in `build/handoff/`), the slice's sign-off (SIGNOFF PASS, 28 checks) and the project's checks, whose figures the table gives, and ended with a failure, as the misses of flat timing and the clock budget require. Its own run of the top's sign-off was stopped in DRC, since the recorded run of the same checks was already in DRC beside it.
 
 The top's mutant draw leaves two survivors, both in control logic, and both are proven equivalent to the design by `make check-mutant-proofs` (SymbiYosys, part of `make test`), so no test can tell them apart. Survivor 96 resets the access state of `u_slice0`'s ring node to ABORT instead of IDLE: the same ring reset clears everything that could start or end an access, so the node leaves ABORT in the first ring cycle with nothing to do, and its miter against the design holds for every frame, response and reset sequence. Survivor 100 holds `u_slice1`'s ask side active in the notional check: an ask with quantity 0 carries a product of 0 from the top's ingest on, and a notional result that differs only for a ring access reaches no port; five miters cover the stages between. The proofs start both copies from an all-zero state, with `scan_en` held at 0 and the SRAMs returning free values, and each was seen to fail on a deliberately different mutation.
 
