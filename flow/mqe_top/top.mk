@@ -64,7 +64,7 @@ top-grt: top-cts
 # The ECO stage runs between detailed routing and fill (flow/mqe_top/eco.tcl, with the
 # steps in flow/common/eco.tcl).
 top-route: top-grt
-	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/common/eco.tcl flow/mqe_top/route_layers.tcl)
+	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/common/eco.tcl flow/mqe_top/route_layers.tcl)
 	$(TOP_FLOW) route
 
 top-final: top-route
