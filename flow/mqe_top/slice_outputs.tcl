@@ -4,16 +4,16 @@
 # slowest path to it, and the top reads hold against that arc too. This script times the
 # routed slice alone at one corner, as its views are written (constraints/mqe_slice_views.sdc,
 # extracted parasitics, no derate, which the top applies to the delays it is given), and
-# writes the earliest arrival at each output from the clock pin that launches it, one line a
-# pin: output, clock pin, picoseconds.
+# writes the earliest arrival at each output (earliest.tcl).
 #
 # Run by flow/mqe_top/eco.tcl in a session of its own:
 #   openroad -no_init -exit slice_outputs.tcl
 # with MQE_SLICE_DB, MQE_SLICE_SPEF, MQE_SLICE_LIBS (the corner's Liberty files) and
-# MQE_SLICE_OUTPUTS (the file to write). It fails where an input is missing or an output
-# that a clock launches has no path.
+# MQE_SLICE_OUTPUTS (the file to write). It fails where an input is missing or no output
+# has a clocked path.
 
-set root [file normalize [file join [file dirname [info script]] .. ..]]
+set here [file dirname [file normalize [info script]]]
+set root [file normalize [file join $here .. ..]]
 foreach name {MQE_SLICE_DB MQE_SLICE_SPEF MQE_SLICE_LIBS MQE_SLICE_OUTPUTS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "slice_outputs: $name is not set"
@@ -37,31 +37,6 @@ set_propagated_clock [all_clocks]
 read_spef $::env(MQE_SLICE_SPEF)
 unset_timing_derate
 
-# The earliest arrival at each output
-# Arrivals count from each clock's edge at its pin, since the views' constraints give the
-# clocks no source latency. Rise and fall are taken together: the earlier of the two stands
-# for both.
-set out [open $::env(MQE_SLICE_OUTPUTS) w]
-set written 0
-foreach port [lsort [lmap port [get_ports -filter "direction==output"] {get_full_name $port}]] {
-    set earliest [dict create]
-    foreach path [find_timing_paths -path_delay min -to [get_ports $port] -unconstrained \
-                      -group_path_count 64 -endpoint_path_count 64] {
-        set clock [get_property $path startpoint_clock]
-        if {$clock eq ""} continue
-        set source [lindex [get_full_name [get_property $clock sources]] 0]
-        set arrival [get_property [lindex [get_property $path points] end] arrival]
-        if {![dict exists $earliest $source] || $arrival < [dict get $earliest $source]} {
-            dict set earliest $source $arrival
-        }
-    }
-    dict for {source arrival} $earliest {
-        puts $out [format "%s %s %.2f" $port $source $arrival]
-        incr written
-    }
-}
-close $out
-if {!$written} {
-    error "slice_outputs: no output of the slice has a clocked path"
-}
-puts "slice_outputs: $written clocked outputs written to $::env(MQE_SLICE_OUTPUTS)"
+# Write the earliest arrival at each output
+source [file join $here earliest.tcl]
+::mqe::write_earliest_outputs $::env(MQE_SLICE_OUTPUTS)

@@ -64,7 +64,7 @@ top-grt: top-cts
 # The ECO stage runs between detailed routing and fill (flow/mqe_top/eco.tcl, with the
 # steps in flow/common/eco.tcl).
 top-route: top-grt
-	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/common/eco.tcl flow/mqe_top/route_layers.tcl)
+	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/earliest.tcl flow/common/eco.tcl flow/mqe_top/route_layers.tcl)
 	$(TOP_FLOW) route
 
 top-final: top-route
@@ -82,10 +82,10 @@ HANDOFF_MODES = func shift
 
 top-views: top-final
 	$(call restart,$(HANDOFF)/mqe_top_fast.lib,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
-		flow/mqe_top/views.tcl flow/common/views.tcl flow/mqe_top/config.mk $(filter %.sdc,$(TOP_RTL)) \
+		flow/mqe_top/views.tcl flow/mqe_top/earliest.tcl flow/common/views.tcl flow/mqe_top/config.mk $(filter %.sdc,$(TOP_RTL)) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/mqe_slice_$(corner).lib))
 	@if [ ! -e $(HANDOFF)/mqe_top_fast.lib ]; then \
-		rm -f $(HANDOFF)/mqe_top.lef $(HANDOFF)/mqe_top_*.lib $(HANDOFF)/mqe_top_*.sdc; \
+		rm -f $(HANDOFF)/mqe_top.lef $(HANDOFF)/mqe_top_*.lib $(HANDOFF)/mqe_top_*.sdc $(HANDOFF)/mqe_top_*.txt; \
 		for mode in $(HANDOFF_MODES); do \
 			$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_top/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
 				MQE_VIEWS=$(CURDIR)/$(HANDOFF) MQE_VIEW_MODE=$$mode \

@@ -47,6 +47,16 @@ if {$mode ne ""} {
     # Write the views
     source [file join [file dirname [info script]] .. common views.tcl]
     set abstract [::mqe::write_views $::env(MQE_VIEWS) $view_corner]
+
+    # Write the earliest clock-to-output at the fast corner
+    # The view's arcs carry each output's slowest path, and the chip times hold against
+    # them too: on the top built at commit 3fcb446, in_ready left at least 83 ps and
+    # ack_valid 54 ps earlier than their fast arcs said (the arcs at their lowest load).
+    # The table gives the chip each output's earliest arrival for its hold checks.
+    if {$view_corner eq "fast"} {
+        source [file join [file dirname [info script]] earliest.tcl]
+        ::mqe::write_earliest_outputs $::env(MQE_VIEWS)/$::env(DESIGN_NAME)_fast_earliest.txt
+    }
     if {$abstract ne ""} {
 
         # Clear the notch
