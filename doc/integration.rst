@@ -20,7 +20,7 @@ file                                 contents
 ``mqe_top_{func,shift}.sdc``         the constraints of each mode, as files that source nothing
 ==================================== ===================================================================
 
-The kit has one set of extraction rules, so one SPEF serves every corner. The SRAM macros are the platform's fakeram models, whose GDS cells are empty, so the chip merges the SRAM layouts of its own library in their place. The timing views leave derating to the chip. Their clock-to-output arcs differ from a timing run on the extracted block by 14 ps early to 5 ps late at SS, as written by ``write_timing_model``, so the chip's setup margin on the engine's outputs must cover 14 ps. ``write_timing_model`` gives each output one clock-to-output arc, from its slowest path, and a timer reads hold against the same arc. Most outputs leave from a register, but ``in_ready`` and ``ack_valid`` also have shorter paths: on the top built at commit 3fcb446 they left at least 83 and 54 ps earlier at FF than their fast arcs say. ``mqe_top_fast_earliest.txt`` lists each output with the clock pin that launches it and its earliest arrival in ps from that pin's edge, without derate; the chip's hold checks on the outputs should use it, for instance as early delays of the view's arcs (``set_assigned_delay -cell -min``). The engine treats its own slices' views the same way (``flow/mqe_top/eco.tcl``).
+The kit has one set of extraction rules, so one SPEF serves every corner. The SRAM macros are the platform's fakeram models, whose GDS cells are empty, so the chip merges the SRAM layouts of its own library in their place. The timing views leave derating to the chip. Their clock-to-output arcs differ from a timing run on the extracted block by 14 ps early to 5 ps late at SS, as written by ``write_timing_model``, so the chip's setup margin on the engine's outputs must cover 14 ps. ``write_timing_model`` gives each output one clock-to-output arc, from its slowest path, and a timer reads hold against the same arc. Most outputs leave from a register, but ``in_ready`` and ``ack_valid`` also have shorter paths: on the top built at commit 4d7c62e they left at least 118 and 87 ps earlier at FF than their fast arcs say (the arcs at their lowest load). ``mqe_top_fast_earliest.txt`` lists each output with the clock pin that launches it and its earliest arrival in ps from that pin's edge, without derate; the chip's hold checks on the outputs should use it, for instance as early delays of the view's arcs (``set_assigned_delay -cell -min``). The engine treats its own slices' views the same way (``flow/mqe_top/eco.tcl``).
 
 Placement and pins
 ------------------

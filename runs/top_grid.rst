@@ -104,3 +104,18 @@ overflow, in detail with no violation, and through its ECO's new route with none
 check could not run: three of the ECO's SRAM clock buffers had their supply pins on no net
 in the copy joined by ``global_connect``, which was not traced further. That build used the
 15% derating on every layer, and was not taken to GDS or signed off.
+
+The grid as built, with the slices' power
+-----------------------------------------
+
+``make signoff`` built this grid (the top built at commit 4d7c62e). Its recorded sign-off run
+reads 2.008% on VDD, worst at ``clknet_leaf_42_core_clk_regs_foot1_buf`` (246.3, 1.35 um, the
+foot of the channel beside ``u_slice3``), and 2.067% on VSS, worst in ``u_slice3`` (308.4,
+86.4 um). That run counted each slice at the 37.7 mW of the slice's own run (172.8 mW in all).
+Every trial in the table above, and the recorded run of the rebuild at 3fcb446, counted the
+slices at 0 W (their IR scripts give each ``u_slice`` instance 0.0 W): the trials ran
+``--only ir`` on configurations of their own, which was not traced further, and the rebuild's
+recorded run ran beside the slice's own. A first recorded run of this build, started while
+the slice's run was emptying its folder, also gave them 0 W and read 1.71% and 1.84%; it was
+stopped and run again once the slice's run had ended. So the table's figures leave out the
+slices' 151 mW, and the grid that passed in trial misses by 0.01 and 0.07 points with them.
