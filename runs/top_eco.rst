@@ -127,3 +127,23 @@ the worst slew pin; the other two are ``u_rep3_port.port_word[83]`` and ``[92]``
 pin is ``ring_reset_n``'s register (164.6, 187.1 um), driven by the repeater ``wire6924``
 (BUFx12f at 123.6, 118.0 um). All four are long wires of the ECO's new route, which repair had
 seen as the route stage's wires.
+
+A second round after the new route (trial)
+------------------------------------------
+
+A trial on a copy of this build's ECO output (``5_3_fillcell.odb``, 3 to 4 threads, outside
+``make``) repaired slew once more after the new route and routed only the changed nets.
+
+- With OpenRCX extraction in the same session (the ECO's own timing), the extracted timing
+  matched sign-off's (setup -24.3 ps, the same three slew pins), design repair added 10
+  ``BUFx2`` repeaters on 20 nets, and the incremental detailed route then read 626,209
+  violations at 60% of its first pass: extraction drops the router's patches, as the ECO's
+  comment on its full reroute says. Stopped.
+- Timed instead from sign-off's parasitics (``read_spef -corner`` of its SS and FF files,
+  no extraction in the session), the same 10 repeaters and 20 nets gave 555 violations after
+  the first pass (14.8 min) and 251 after the first optimization iteration (18.3 min),
+  which is no faster than the ECO's full reroute. Stopped there, at 4 threads.
+
+So a second round is not yet part of the flow. The remaining misses need either a route
+that keeps these wires within the repair's estimate, or a second round whose route
+converges; neither is done.

@@ -6,7 +6,7 @@ Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an 
 
 The design is **not signed off**. The slice passes its whole `signoff run` (SIGNOFF PASS). `make signoff` rebuilt the top from its floorplan with the new power grid and the new ECO (the top built at commit 4d7c62e), routed it with no violation, and ran every check; the top's recorded sign-off run passes routing, DRC, LVS, equivalence, gate-level simulation, the bench, hold and levels, and misses setup on one path by 24.3 ps, the slew limit on 3 pins, the clock-pin slew limit on one register at TT, and the IR-drop share by 0.01 and 0.07 points (`runs/top_eco.rst`). The table gives the state of every target and the run that gave each figure; figures from `signoff run` are in `runs/signoff.csv`. `runs/README.rst` has the table of runs and their records, and `signoff/pending` lists every known miss. Figures marked f6c7e1c are from the first whole run, those marked 7f0b3f9 from the first rebuild, those marked 3fcb446 from the top's second, and those marked 4d7c62e from this build.
 
-The remaining timing and electrical misses are on long wires that the ECO's new route made slower than the wires it repaired. The setup path ends through `_26130_`, whose input sees 365 ps of slew at the end of a 170 um wire down the channel from a channel-head copy; the two other slew pins are rep port registers at the foot of the same channel; the clock pin is `ring_reset_n`'s register, 110 um from the repeater that drives it. A second ECO round after the new route would repair them; a trial of one on this build is in `runs/top_eco.rst`.
+The remaining timing and electrical misses are on long wires that the ECO's new route made slower than the wires it repaired. The setup path ends through `_26130_`, whose input sees 365 ps of slew at the end of a 170 um wire down the channel from a channel-head copy; the two other slew pins are rep port registers at the foot of the same channel; the clock pin is `ring_reset_n`'s register, 110 um from the repeater that drives it. A second ECO round after the new route would repair them: in a trial on this build it added 10 repeaters on 20 nets, and its incremental route still had 251 violations after 33 minutes, so it is not yet in the flow (`runs/top_eco.rst`).
 
 The recorded top power is 172.8 mW, four slices of 37.7 mW and the top's own 22.0 mW. The top's recorded run of the previous build (3fcb446) ran beside the slice's own run, and counted the slices at 0 W, as did a first recorded run of this build that started while the slice's run was emptying its folder (stopped, and run again after it); the grid trials in `runs/top_grid.rst`, run with `--only ir` on configurations of their own, counted them at 0 W too (not traced further). Their power (22.0 mW) and IR figures (4.91%/3.96% on the old grid, 1.73%/1.85% for the grid now built) leave the slices out. With the slices, the built grid reads 2.008% on VDD and 2.067% on VSS, worst at the foot of the eastern south channel and in `u_slice3`. A top run must start after the slice's run has ended.
 
