@@ -62,10 +62,17 @@ top-grt: top-cts
 		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/grt.png
 
 # The ECO stage runs between detailed routing and fill (flow/mqe_top/eco.tcl, with the
-# steps in flow/common/eco.tcl).
+# steps in flow/common/eco.tcl). Its second round (flow/mqe_top/eco_round2.tcl) runs on the
+# first round's database and becomes the routed top (5_route.odb) that the final stage takes.
 top-route: top-grt
 	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/earliest.tcl flow/common/eco.tcl flow/mqe_top/route_layers.tcl)
 	$(TOP_FLOW) route
+	$(call restart,$(TOP_RESULTS)/5_4_eco2.odb,$(TOP_RESULTS)/5_3_fillcell.odb flow/mqe_top/eco_round2.tcl flow/common/eco.tcl)
+	@if [ ! -e $(TOP_RESULTS)/5_4_eco2.odb ]; then \
+		$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_top/eco_round2.tcl RUN_LOG_NAME_STEM=5_4_eco2 || exit 1; \
+		test -e $(TOP_RESULTS)/5_4_eco2.odb || { echo "flow: the ECO's second round wrote no database"; exit 1; }; \
+	fi
+	@cmp -s $(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_route.odb || cp $(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_route.odb
 
 top-final: top-route
 	$(TOP_FLOW) finish
