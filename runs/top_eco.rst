@@ -144,6 +144,70 @@ A trial on a copy of this build's ECO output (``5_3_fillcell.odb``, 3 to 4 threa
   the first pass (14.8 min) and 251 after the first optimization iteration (18.3 min),
   which is no faster than the ECO's full reroute. Stopped there, at 4 threads.
 
-So a second round is not yet part of the flow. The remaining misses need either a route
-that keeps these wires within the repair's estimate, or a second round whose route
-converges; neither is done.
+So the trial's second round did not become part of the flow as it stood.
+
+The second round in the flow (commit 744244d)
+---------------------------------------------
+
+Cause. The first round's new route laid the failing nets on other layers than the route
+stage had. Read from the wires of both databases (odb, per net and layer):
+
+============================ ========================== ============================ ================
+net                          route stage (5_2_route)    ECO's new route (6_final)    slew at SS
+============================ ========================== ============================ ================
+``net5596_foot1_net``        M5 165.3 um                M3 168.5 um                  106 -> 365 ps
+``net5784`` (port_word[92])  M5 139.1 um                M3 139.5 um                  141 -> 331 ps
+``net5794`` (port_word[83])  M3 142.2 um                M3 142.2 um                  256 -> 348 ps
+``net6923`` (ring_reset_n    M7 67.3, M4 27.4,          M5 66.5, M4 40.0 um          41 -> 70 ps
+clock pin)                   M6 13.2 um
+============================ ========================== ============================ ================
+
+Each is a two-pin net of 110 to 170 um, so the repair before the new route, which kept 15%
+of the limit in hand, saw them well inside it.
+
+Fix. ``flow/mqe_top/eco_round2.tcl`` runs in ``make top-route`` after the first round, on its
+database (``5_3_fillcell.odb``), and its output (``5_4_eco2.odb``) becomes ``5_route.odb``:
+
+- It extracts the first round's wires (the same figures as sign-off: setup -24.3 ps, hold
+  +6.7 ps, the same three slew pins).
+- Every cell input pin within 15% of the 320 ps slew limit at SS (10 pins) and every register
+  clock pin over 60 ps at SS (1 pin, 70.5 ps) gets a buffer halfway along the wire from its
+  driver, of the driver's cell (BUFx12f on the channel-head copy and the clock net, BUFx3 on
+  the rep words). The halfway point is taken on the L from driver to pin whose middle lies
+  outside the slices and SRAMs. Design repair, tried first in a dry run, timed the new nets
+  without wires and put a BUFx2 11 um from the BUFx12f driver of the 170 um net; it was
+  dropped. The slices' and SRAMs' pins carry no slew limit in their views and are left
+  alone (the slices' ``scan_in`` and ``ring_rx_valid`` pins read up to 536 ps at SS).
+- The changed nets are routed globally again (``-resistance_aware``), every signal wire is
+  removed, and detailed routing runs on the kept guides, so that the other nets keep their
+  layers. Filler and supply connections follow.
+
+Run (``make top-route`` at 744244d on the top of 4d7c62e, 8 threads): 11 buffers, legalized
+within 3.9 um; detailed routing 53.9 min, 0 violations after its 17th optimization iteration; 0 antenna violations.
+
+
+Figures after ``make handoff`` (final stage, views) at 744244d:
+
+- Sign-off (``signoff run signoff/mqe_top.toml --record``, after the slice's own run on its
+  re-merged GDS, SIGNOFF PASS): SIGNOFF OPEN, 28 checks pass; the IR drop is the one open item
+  (VDD 2.011%, VSS 2.067%, ``runs/top_grid.rst``).
+
+  ========================== =================================== ===============================
+  item                       4d7c62e                             744244d (second round)
+  ========================== =================================== ===============================
+  setup (func, SS)           -24.3 ps                            +14.4 ps (the session SRAM's
+                                                                 read to write, as at placement)
+  hold (FF)                  +6.7 ps                             +8.5 ps
+  slew over 0.32 ns (SS)     3 pins, worst 0.365 ns              none
+  clock-pin slew (TT)        66.7 ps against 60, one register    42.6 ps, none over
+  routing, DRC, LVS          pass (274 sampled windows)          pass (274 sampled windows)
+  power                      172.8 mW                            172.8 mW
+  IR drop VDD / VSS          2.008% / 2.067%                     2.011% / 2.067%
+  ========================== =================================== ===============================
+
+- ``make checks`` on the final layouts: flat timing passes in both modes at both corners
+  (func setup +14.4 ps slow, hold +6.4 ps fast; shift hold +6.4 ps fast); clock insertion at
+  most 546.9 ps, spread 116.1 ps against 100 (miss, as before); SRAM leads 45.5 to 55.3 ps at
+  the top and 50.3 to 69.9 ps in the slices (miss); SLVT 8.83/3.10/7.45%, hold buffers
+  3.06/7.92/4.18% (slice/top/flat); channels 11.772 um; 5 and 25 scan chains flush; the
+  four-state simulation has no unknown output.

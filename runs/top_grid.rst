@@ -119,3 +119,45 @@ recorded run ran beside the slice's own. A first recorded run of this build, sta
 the slice's run was emptying its folder, also gave them 0 W and read 1.71% and 1.84%; it was
 stopped and run again once the slice's run had ended. So the table's figures leave out the
 slices' 151 mW, and the grid that passed in trial misses by 0.01 and 0.07 points with them.
+
+Why runs counted the slices at 0 W
+----------------------------------
+
+A top run takes each slice's power from the slice's last run only while the files that run
+read still have the content recorded in its ``report.json``. ``make handoff`` merges the
+slice's GDS again (the merge step runs again and writes new time stamps), so its
+``6_final.gds`` no longer matches, and a top run started after it and before a new slice run
+counts every slice at 0 W, with only a note. A recorded run of the top at 744244d, started
+after ``make handoff``, read 22.0 mW and 1.71%/1.84% this way; it was stopped, the slice's
+run was repeated on the re-merged GDS (SIGNOFF PASS), and the top's recorded run after it
+counted the slices again. ``make signoff`` runs the slice's sign-off after ``make handoff``.
+
+The grid with the ECO's second round (744244d), and wider M9 on the routed top
+------------------------------------------------------------------------------
+
+The recorded run of the top at 744244d reads 2.011% on VDD at
+``clknet_leaf_42_core_clk_regs_foot1_buf`` (246.3, 1.35 um) and 2.067% on VSS in ``u_slice3``
+(308.4, 86.4 um), 172.8 mW in all.
+
+No signal uses M8 or M9 at the top, so the M9 straps can grow on the routed top. pdn.tcl
+draws each pair as a VSS and a VDD strap of 0.8 um, 0.8 um apart, 2.84 um from the next pair;
+below 1.0 um of width the technology asks 0.5 um of spacing, above it 1.0 um, so each strap
+can grow on the side away from its partner to 0.99 um. A script (kept outside the flow) drew
+each strap again at its new width over the old one on copies of the final database; 138 of
+139 straps grew (the last, at the die's east edge, would have left the die). Each copy was
+judged by the command itself with a configuration that names it (``signoff run ...
+--only ir``, the slices counted):
+
+============== ===================== ======================================================
+M9 strap       VDD                   VSS
+============== ===================== ======================================================
+0.8 um (built) 2.011%, channel foot  2.067%, ``u_slice3`` 13.0 mV (SRAM 11.6 mV)
+0.9 um         1.844%, channel foot  2.003%, ``u_slice3`` 12.6 mV (SRAM 11.2 mV)
+0.99 um        1.717%, channel foot  2.012%, ``u_session_limits``'s SRAM 12.7 mV (``u_slice3`` 12.3)
+============== ===================== ======================================================
+
+With 0.99 um straps ``u_slice3`` falls to 12.3 mV, but the session SRAM north of the south
+row rises from 11.2 mV (at 0.9 um) to 12.7 mV, and the region around 160 to 180 um by 300 to 360 um with
+it, though metal was only added. That is not understood, so no width went into the flow.
+The next step is wider M9 built by pdngen in ``pdn.tcl`` with its own vias, which rebuilds
+the top from its floorplan, and a look at how the analysis meshes the session SRAM's supply.
