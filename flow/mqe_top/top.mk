@@ -63,7 +63,8 @@ top-grt: top-cts
 
 # The ECO stage runs between detailed routing and fill (flow/mqe_top/eco.tcl, with the
 # steps in flow/common/eco.tcl). Its second round (flow/mqe_top/eco_round2.tcl) runs on the
-# first round's database and becomes the routed top (5_route.odb) that the final stage takes.
+# first round's database, and the grid ECO (flow/mqe_top/grid_eco.tcl) widens the M9 straps
+# on the second round's; that becomes the routed top (5_route.odb) that the final stage takes.
 top-route: top-grt
 	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/earliest.tcl flow/common/eco.tcl flow/mqe_top/route_layers.tcl)
 	$(TOP_FLOW) route
@@ -72,7 +73,12 @@ top-route: top-grt
 		$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_top/eco_round2.tcl RUN_LOG_NAME_STEM=5_4_eco2 || exit 1; \
 		test -e $(TOP_RESULTS)/5_4_eco2.odb || { echo "flow: the ECO's second round wrote no database"; exit 1; }; \
 	fi
-	@cmp -s $(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_route.odb || cp $(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_route.odb
+	$(call restart,$(TOP_RESULTS)/5_5_grid.odb,$(TOP_RESULTS)/5_4_eco2.odb flow/mqe_top/grid_eco.tcl)
+	@if [ ! -e $(TOP_RESULTS)/5_5_grid.odb ]; then \
+		$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_top/grid_eco.tcl RUN_LOG_NAME_STEM=5_5_grid || exit 1; \
+		test -e $(TOP_RESULTS)/5_5_grid.odb || { echo "flow: the grid ECO wrote no database"; exit 1; }; \
+	fi
+	@cmp -s $(TOP_RESULTS)/5_5_grid.odb $(TOP_RESULTS)/5_route.odb || cp $(TOP_RESULTS)/5_5_grid.odb $(TOP_RESULTS)/5_route.odb
 
 top-final: top-route
 	$(TOP_FLOW) finish
