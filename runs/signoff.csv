@@ -23,7 +23,7 @@ mqe_top,core_area_um2,131794
 mqe_top,die_area_um2,131794
 mqe_top,excepted_endpoints,2368
 mqe_top,exceptions,5
-mqe_top,hold_slack_ns,0.008476
+mqe_top,hold_slack_ns,0.008596
 mqe_top,max_delays_ns,10.9143
 mqe_top,period_ns,0.914286
 mqe_top,power_mw,172.797

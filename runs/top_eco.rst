@@ -211,3 +211,15 @@ Figures after ``make handoff`` (final stage, views) at 744244d:
   the top and 50.3 to 69.9 ps in the slices (miss); SLVT 8.83/3.10/7.45%, hold buffers
   3.06/7.92/4.18% (slice/top/flat); channels 11.772 um; 5 and 25 scan chains flush; the
   four-state simulation has no unknown output.
+
+With the grid ECO (commit 02a8e6f)
+----------------------------------
+
+``make top-route`` then ran ``flow/mqe_top/grid_eco.tcl`` on the second round's database (139
+M9 straps grown to 0.99 um about their centres, 5_5_grid.odb), and ``make handoff`` took it to
+GDS and the views; the slice's run was repeated on its re-merged GDS (SIGNOFF PASS, 28
+checks), and the top's recorded run followed: SIGNOFF PASS, 29 checks. Setup (+14.4 ps), hold (+8.6 ps),
+slew, clock-pin slew and power (172.8 mW) read as at 744244d; IR drop 1.72% on VDD (the foot
+of the eastern south channel) and 1.96% on VSS (``u_slice3``), against 2.011% and 2.067%.
+``make checks`` on these final layouts gave the figures above again, with insertion at most
+546.8 ps and the top's SRAM leads 45.4 to 55.3 ps.

@@ -125,7 +125,8 @@ Why runs counted the slices at 0 W
 
 A top run takes each slice's power from the slice's last run only while the files that run
 read still have the content recorded in its ``report.json``. ``make handoff`` merges the
-slice's GDS again (the merge step runs again and writes new time stamps), so its
+slice's GDS again (the flow's merge rule depends on a phony KLayout check, so every
+``finish`` runs it and writes new time stamps), so its
 ``6_final.gds`` no longer matches, and a top run started after it and before a new slice run
 counts every slice at 0 W, with only a note. A recorded run of the top at 744244d, started
 after ``make handoff``, read 22.0 mW and 1.71%/1.84% this way; it was stopped, the slice's
@@ -141,23 +142,34 @@ The recorded run of the top at 744244d reads 2.011% on VDD at
 
 No signal uses M8 or M9 at the top, so the M9 straps can grow on the routed top. pdn.tcl
 draws each pair as a VSS and a VDD strap of 0.8 um, 0.8 um apart, 2.84 um from the next pair;
-below 1.0 um of width the technology asks 0.5 um of spacing, above it 1.0 um, so each strap
-can grow on the side away from its partner to 0.99 um. A script (kept outside the flow) drew
-each strap again at its new width over the old one on copies of the final database; 138 of
-139 straps grew (the last, at the die's east edge, would have left the die). Each copy was
-judged by the command itself with a configuration that names it (``signoff run ...
---only ir``, the slices counted):
+below 1.0 um of width the technology asks 0.5 um of spacing, above it 1.0 um, so a strap can
+grow to 0.99 um. A script drew each strap again at its new width over the old one on copies
+of the final database, and each copy was judged by the command itself with a configuration
+that names it (``signoff run ... --only ir``). Two ways of growing were tried: outward only,
+away from the partner strap (pair spacing kept at 0.8 um), and on both sides about the
+strap's centre (pair spacing 0.61 um, the bump sites, which stand on the centres, unchanged):
 
-============== ===================== ======================================================
-M9 strap       VDD                   VSS
-============== ===================== ======================================================
-0.8 um (built) 2.011%, channel foot  2.067%, ``u_slice3`` 13.0 mV (SRAM 11.6 mV)
-0.9 um         1.844%, channel foot  2.003%, ``u_slice3`` 12.6 mV (SRAM 11.2 mV)
-0.99 um        1.717%, channel foot  2.012%, ``u_session_limits``'s SRAM 12.7 mV (``u_slice3`` 12.3)
-============== ===================== ======================================================
+======================== ===================== ======================================================
+M9 strap                 VDD                   VSS
+======================== ===================== ======================================================
+0.8 um (built)           2.011%, channel foot  2.067%, ``u_slice3`` 13.0 mV (session SRAM 11.6 mV)
+0.9 um, outward          1.844%, channel foot  2.003%, ``u_slice3`` 12.6 mV (SRAM 11.2 mV)
+0.99 um, outward         1.717%, channel foot  2.012%, session SRAM 12.7 mV (``u_slice3`` 12.3)
+0.99 um, about centre    1.715%, channel foot  1.959%, ``u_slice3`` 12.3 mV (SRAM 10.9 mV)
+======================== ===================== ======================================================
 
-With 0.99 um straps ``u_slice3`` falls to 12.3 mV, but the session SRAM north of the south
-row rises from 11.2 mV (at 0.9 um) to 12.7 mV, and the region around 160 to 180 um by 300 to 360 um with
-it, though metal was only added. That is not understood, so no width went into the flow.
-The next step is wider M9 built by pdngen in ``pdn.tcl`` with its own vias, which rebuilds
-the top from its floorplan, and a look at how the analysis meshes the session SRAM's supply.
+Grown outward to 0.99 um, the session SRAM north of the south row and the region around 160
+to 180 um by 300 to 360 um rose by about 1.5 mV, though metal was only added; moving the
+bump sites to the outward straps' new centres left the SRAM at 12.7 mV, and growing about
+the centre did not show it. The cause is not known. Two trials ran while the slice's own
+run was being repeated: the one with moved bump sites counted the slices at 0 W (the SRAM's
+figure does not depend on them: 10.88 and 10.89 mV in the centred trials without and with
+them), and the last gave the slices their power in its configuration
+(``macro_mw.mqe_slice = 37.6897``, the slice run's figure); the others took it from the
+slice's run. ``flow/mqe_top/grid_eco.tcl`` grows every strap about its centre in ``make
+top-route`` (commit 02a8e6f), after the ECO's second round.
+
+Built by ``make top-route`` and ``make handoff`` on the top of 744244d (139 straps grown), the
+recorded sign-off run reads 1.72% on VDD at ``clknet_leaf_42_core_clk_regs_foot1_buf`` and
+1.96% on VSS in ``u_slice3`` (12.3 mV), 172.8 mW with the slices counted, and the top's run
+ends SIGNOFF PASS; DRC (274 sampled windows) and LVS pass with the wider straps.
