@@ -223,3 +223,5 @@ slew, clock-pin slew and power (172.8 mW) read as at 744244d; IR drop 1.72% on V
 of the eastern south channel) and 1.96% on VSS (``u_slice3``), against 2.011% and 2.067%.
 ``make checks`` on these final layouts gave the figures above again, with insertion at most
 546.8 ps and the top's SRAM leads 45.4 to 55.3 ps.
+The reports' worst-slack tables, the clock check's lines and the runs' verdicts stand in
+``top_final_checks.rst``.
