@@ -30,7 +30,7 @@ The engine's outline is an L whose notch, at the northeast corner, takes the por
 Power
 -----
 
-The engine takes VDD and VSS from bumps over its M9 straps, which run north to south in pairs every 5.24 um. The bumps stand on a square grid of 41.904 um, VDD and VSS alternating like a checkerboard, with the rows centred on the die. Each bump has a 16 um pad that lands on the three M9 straps of its net beneath it. The notch has no straps, so it has no bumps. The engine has 31 VDD and 30 VSS bumps, whose sites ``flow/mqe_top/bumps.tcl`` writes from the floorplan; they are the ``[power]`` sources of ``signoff/mqe_top.toml``, and ``make top-floorplan`` fails where the two differ.
+The engine takes VDD and VSS from bumps over its M9 straps, which run north to south in pairs every 5.24 um; each strap is 0.99 um wide and the two of a pair are 0.61 um apart (the grid draws them 0.8 um wide, and ``flow/mqe_top/grid_eco.tcl`` widens them about their centres on the routed engine). The bumps stand on a square grid of 41.904 um, VDD and VSS alternating like a checkerboard, with the rows centred on the die. Each bump has a 16 um pad that lands on the three M9 straps of its net beneath it. The notch has no straps, so it has no bumps. The engine has 31 VDD and 30 VSS bumps, whose sites ``flow/mqe_top/bumps.tcl`` writes from the floorplan; they are the ``[power]`` sources of ``signoff/mqe_top.toml``, and ``make top-floorplan`` fails where the two differ.
 
 The static drop inside the engine is held to 2% of the supply, with 3 mW for every SRAM macro, and the slices' own grids to a further 1%. The package's drop to the bumps comes on top and is the chip's to budget.
 
