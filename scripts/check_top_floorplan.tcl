@@ -30,8 +30,9 @@ proc inside {box area} {
 }
 
 # Check the outline
-# The die is the box less a rectangle at its northeast corner. The box is about 384 x 352 um,
-# and the notch about a quarter of it.
+# The die is the box less a rectangle at its northeast corner, and the notch about a quarter
+# of the box. The box follows from the slice (doc/plan.rst, Floorplan): three slices and two
+# 12 um channels wide, two slices and one channel tall, held within 1%.
 set polygon [$block getDieAreaPolygon]
 set points [$polygon getPoints]
 set corners {}
@@ -48,8 +49,16 @@ set notch_y [lindex [lsort -integer [lmap corner $corners {expr {[lindex $corner
 set expected [lsort [list {0 0} [list $width 0] [list $width $notch_y] [list $notch_x $notch_y] [list $notch_x $height] [list 0 $height]]]
 expect {[llength $corners] == 6 && $notch_x ne "" && $notch_y ne "" && $corners eq $expected} \
     "outline is an L with its notch at the northeast corner ([llength $corners] corners)"
-expect {abs([::mqe::microns $width] - 384.0) <= 0.03 * 384.0 && abs([::mqe::microns $height] - 352.0) <= 0.03 * 352.0} \
-    "box [um $width] x [um $height] um within 3% of 384 x 352"
+set slice_master [[::ord::get_db] findMaster mqe_slice]
+if {$slice_master eq "NULL"} {
+    puts "check: no mqe_slice master, stopping"
+    exit 1
+}
+set channel [::mqe::dbu 12.0]
+set box_width [expr {3 * [$slice_master getWidth] + 2 * $channel}]
+set box_height [expr {2 * [$slice_master getHeight] + $channel}]
+expect {abs($width - $box_width) <= 0.01 * $box_width && abs($height - $box_height) <= 0.01 * $box_height} \
+    "box [um $width] x [um $height] um within 1% of [um $box_width] x [um $box_height] (three slices and two 12 um channels by two slices and one)"
 if {$notch_x eq "" || $notch_y eq ""} {
     puts "check: no notch found, stopping"
     exit 1

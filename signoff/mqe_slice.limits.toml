@@ -45,3 +45,8 @@ name = "ring_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: the slice at 52% starting utilization (19,873 um2 as built), within 2%
+[[goal]]
+figure = "die_area_um2"
+max = 20300

@@ -91,3 +91,9 @@ max = 14
 [[goal]]
 figure = "bench_ack_latency_cycles"
 max = 17
+
+# outline at RTL freeze: the box of three slices and two 12 um channels wide, two slices and
+# one channel tall (131,794 um2 as built), within 2%
+[[goal]]
+figure = "die_area_um2"
+max = 134400
