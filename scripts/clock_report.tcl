@@ -23,10 +23,12 @@ proc level_of {name slices} {
 
 # Collect the flop clock pins
 # Clock gates are no sinks, so a pin counts only where its edge launches data, as in the
-# port budgets. Flops of ring_clk alone are left out.
+# port budgets. Flops of ring_clk alone are left out. The SRAMs' clock pins are registers to
+# the timer too; they form their own group below and are left out here.
 puts "collecting the sinks of $clock"
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set vertex [lindex [$pin vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
     if {$edge eq ""} continue
