@@ -95,7 +95,25 @@ top status register, tracker update         11, 12
 
 An entry's replacement therefore completes 12 or 13 cycles after the entry, against the limit of 14, and a block's acknowledgement 14 or 15 cycles after its last beat, against 17. The bench's latency run, whose blocks give a slice several entries in a row, reports 14 and 14 as its worst.
 
-A tracker slot is reserved when a header enters cycle 1 and freed by the acknowledgement's handshake. For back-to-back blocks of a header and six entries, the header enters cycle 1 at edge 1, the last entry is taken at edge 6, and its acknowledgement completes at edge 20 or 21, so a slot is busy for 20 or 21 cycles. Blocks arrive every 7 cycles, so three slots (21 cycles) sustain them with no stall and two do not. The catalogue sets ``BLOCKS_IN_FLIGHT`` to 4, which leaves 7 cycles of margin for a slice that waits on its even cycle or a ring access taking an issue slot. Each slot costs about 1,300 cells.
+A tracker slot is reserved when a header enters cycle 1 and freed by the acknowledgement's handshake. For back-to-back blocks of a header and six entries, the header enters cycle 1 at edge 1, the last entry is taken at edge 6, and its acknowledgement completes at edge 20 or 21, so a slot is busy for 20 or 21 cycles. Blocks arrive every 7 cycles, so three slots (21 cycles) sustain them with no stall and two do not. The catalogue sets ``BLOCKS_IN_FLIGHT`` to 8, the largest accepted value, because it brings the design nearest the required size (see Size). Eight slots cover 56 cycles, 35 more than a slot's life, which is ample margin for a slice that waits on its even cycle or a ring access taking an issue slot. Up to eight blocks can then wait for their acknowledgement, and a ninth header waits in the ingest register.
+
+Size
+----
+
+The requirements estimate about 28,000 cells a slice and 18,000 at the top, about 130,000 placed cells in all, and leave ``BLOCKS_IN_FLIGHT`` between 2 and 8 after trial synthesis. The top was synthesized at each even value (``make top-synth``, the slice placed for its views, in trial builds of commit 2c19a09 with only the catalogue changed):
+
+==================== =================== =================
+``BLOCKS_IN_FLIGHT``   slice synthesized   top synthesized
+==================== =================== =================
+2                    16,669              14,931
+4                    16,860              18,280
+6                    16,674              21,504
+8                    16,674              24,960
+==================== =================== =================
+
+A slot costs about 1,670 synthesized cells at the top, its 32 status nibbles and block information with their clock gates and select. The slice changes only by a tag bit. At 8 the top placed at the slow corner with no failing path (worst +77 ps, ``make top-place`` in the same trial), so the catalogue takes 8. The slice then places 17,308 cells and the top 26,539, which is 95,771 placed cells for the engine, about 74% of the estimate.
+
+The slice comes out below its estimate because its tables live in macros (quote state and series definitions, 7,022 um2 of SRAM), its entry arrives with both price x quantity products formed once at the top for all four slices, and its checks are compares on narrow fields. The top comes out above its estimate at 8 slots, because the tracker grows with them.
 
 Flow control
 ------------
@@ -158,9 +176,9 @@ The SRAMs are clocked early because their inputs need 50 ps of hold at every cor
 Floorplan
 ---------
 
-The slice's core is 109.62 x 170.10 um (die 113.94 x 174.42 um). Its height holds two quote macros (84 um each) and their halos. Its width follows from the synthesized cells (2,323 um2 for 3,905 flops), the scan swap (285 um2), taps (60 um2) and the six SRAMs (7,022 um2): 9,690 um2 at 52% is 18,630 um2. The quote macros stand in two columns flush with the west and east edges, the west column mirrored so that both columns' pins (left edge, M4) face the logic between them. The two series macros stand back to back at the middle of the south edge. Each macro has a 1.08 um halo and a 5.4 um soft blockage in front of its pin edge for the hold buffers that its inputs need. All 451 signal pins lie on the north edge between the quote columns, alternating M3 and M5. Signals route on M2 to M6, and the supply pins are the M6 straps.
+The slice's core is 109.62 x 170.10 um (die 113.94 x 174.42 um). Its height holds two quote macros (84 um each) and their halos. Its width follows from the synthesized cells (2,323 um2 for 3,905 flops), the scan swap (285 um2), taps (60 um2) and the six SRAMs (7,022 um2): 9,690 um2 at 52% is 18,630 um2. The quote macros stand in two columns flush with the west and east edges, the west column mirrored so that both columns' pins (left edge, M4) face the logic between them. The two series macros stand back to back at the middle of the south edge. Each macro has a 1.08 um halo and a 5.4 um soft blockage in front of its pin edge for the hold buffers that its inputs need. All 453 signal pins lie on the north edge between the quote columns, alternating M3 and M5. Signals route on M2 to M6, and the supply pins are the M6 straps.
 
-The top's outline is an L: a box of 365.4 x 360.7 um with a notch of 166.6 x 174.4 um (22.1% of the box) for the MAC and PCS at its northeast corner. The box is three slices and two 11.8 um channels wide and two slices and an 11.9 um channel tall. It is 4.9% narrower than the first estimate of 384 um, because the slice came out 113.9 um wide, and the top's floorplan check, which holds the box within 3% of 384 x 352 um, reports that as a miss. ``u_slice1`` to ``u_slice3`` form the south row in R0, and ``u_slice0`` stands above ``u_slice1``, mirrored (MX) so that its port edge faces south. Every slice's port edge therefore faces the horizontal channel below the top logic. Channels between slices are under 12 um. The top logic lies between ``u_slice0`` and the notch and holds the class table (20.33 x 166.6 um, which sets the region's height), the two session macros, ingest, the tracker and the ring node. The top-side boundary registers of each slice are placed in the channel in front of the pins that they serve, and each rep port's registers in the channel rows nearest that port's pins, with a site's room beside each for its output logic. During global placement the channels may be filled to 20% at most, apart from their 60 um at the rep pins, so that the top logic stays out of the channel below the notch's corner. Ingest and the acknowledgement both enter and leave on the notch's west edge, the acknowledgement nearest the corner, and ``core_clk`` enters at the corner on the notch's south edge. On the south edge the acknowledgement would join ``u_slice3``'s entry bus in the channel below the corner, about 480 nets against some 420 tracks. The replacements of ``u_slice0`` and ``u_slice1`` leave on the west edge, and those of ``u_slice2`` and ``u_slice3`` turn down the channels beside them to the south edge. The ring, ``ring_clk``, the resets and scan use the south edge. The top routes signals up to M7, over the slices on M7 only, and puts its supply straps on M8 and M9, joined to each slice's M6 straps through stacked vias.
+The top's outline is an L: a box with a notch for the MAC and PCS at its northeast corner. The box follows from the slice: three slices and two 12 um channels wide, 3 x 113.94 + 2 x 12 = 365.8 um, and two slices and one channel tall, 2 x 174.42 + 12 = 360.8 um, or 132,000 um2. As built it is 365.4 x 360.7 um (131,794 um2), since the channels come out at 11.8 and 11.9 um on the track grid, with a notch of 166.6 x 174.4 um (22.1% of the box). The top's floorplan check holds the box within 1% of the derived one. The first estimate of 384 x 352 um assumed a slice 120 um wide. ``u_slice1`` to ``u_slice3`` form the south row in R0, and ``u_slice0`` stands above ``u_slice1``, mirrored (MX) so that its port edge faces south. Every slice's port edge therefore faces the horizontal channel below the top logic. Channels between slices are under 12 um. The top logic lies between ``u_slice0`` and the notch and holds the class table (20.33 x 166.6 um, which sets the region's height), the two session macros, ingest, the tracker and the ring node. The top-side boundary registers of each slice are placed in the channel in front of the pins that they serve, and each rep port's registers in the channel rows nearest that port's pins, with a site's room beside each for its output logic. During global placement the channels may be filled to 20% at most, apart from their 60 um at the rep pins, so that the top logic stays out of the channel below the notch's corner. Ingest and the acknowledgement both enter and leave on the notch's west edge, the acknowledgement nearest the corner, and ``core_clk`` enters at the corner on the notch's south edge. On the south edge the acknowledgement would join ``u_slice3``'s entry bus in the channel below the corner, about 480 nets against some 420 tracks. The replacements of ``u_slice0`` and ``u_slice1`` leave on the west edge, and those of ``u_slice2`` and ``u_slice3`` turn down the channels beside them to the south edge. The ring, ``ring_clk``, the resets and scan use the south edge. The top routes signals up to M7, over the slices on M7 only, and puts its supply straps on M8 and M9, joined to each slice's M6 straps through stacked vias.
 
 Below the top edge of the south row, the top has room only in the two channels between the slices, and M7 runs north and south, so no wire can cross a slice from one channel to the other. A net with pins at the feet of both channels would have to climb one, cross in the channel above the south row and come down the other, a detour that the global router does not find. Every net therefore reaches one channel foot at most. After global placement, after placement repair, after the clock tree and before global routing, each further foot of such a net gets a driver of its own at the head of its channel (a copy of the net's buffer or inverter where it has one, so that clock leaves keep their depth). Global routing derates every layer by 15%, since the rep buses pass through two narrow corridors (the west end of the channel above the south row, and the head of the channel beside ``u_slice3``, where ``u_slice3``'s words turn under its entry bus), while the top as a whole uses about 15% of its tracks.
 
@@ -177,7 +195,7 @@ Every flop is an ASAP7 scan flop (SDFH, which has only an inverted output, so ch
 Slice ports
 -----------
 
-Every slice port lies on the slice's local north edge. Every input goes straight into a slice-side boundary register, and every output comes straight from a register, apart from the AND with the slice's registered reset on ``ent_credit``, ``sts_valid``, ``rep_valid`` and ``ring_tx_valid``. ``ENTRY_TAG_BITS`` is 7 with ``BLOCKS_IN_FLIGHT`` at 4.
+Every slice port lies on the slice's local north edge. Every input goes straight into a slice-side boundary register, and every output comes straight from a register, apart from the AND with the slice's registered reset on ``ent_credit``, ``sts_valid``, ``rep_valid`` and ``ring_tx_valid``. ``ENTRY_TAG_BITS`` is 8 with ``BLOCKS_IN_FLIGHT`` at 8.
 
 ======================== ===== ================ ============================================================
 port                     dir   bits             use

@@ -1,7 +1,7 @@
 // Cloquet-MQE parameter catalogue
 
 // sizing parameter, accepted range 2 to 8
-localparam integer BLOCKS_IN_FLIGHT = 4;
+localparam integer BLOCKS_IN_FLIGHT = 8;
 
 // ingest beats
 localparam integer BEAT_BITS = 128;

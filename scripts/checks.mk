@@ -146,17 +146,21 @@ check-xcheck:
 # Each miter runs one unit against a copy of it with the mutation applied, in a
 # folder of its own. The copy must differ from the unit in exactly the module
 # name and the mutated line, so a mutation that no longer matches the RTL stops
-# the check. Override RING_RESET_MUTATION or ASK_NOTIONAL_MUTATION with another
-# sed expression to try another mutation. The ask notional miter covers the
-# checks stage and assumes what the issue products and steer products proofs
-# show. The ask forward and ask output miters carry its result to the slice's
-# ports.
+# the check. Override RING_RESET_MUTATION, RING_ANSWER_MUTATION or
+# ASK_NOTIONAL_MUTATION with another sed expression to try another mutation. The
+# ask notional miter covers the checks stage and assumes what the issue products
+# and steer products proofs show. The ask forward and ask output miters carry its
+# result to the slice's ports. The ring answer check is no miter. It runs the
+# mutated copy alone, with both clocks at their frequencies, both resets at least
+# their minimum lengths and the slice's own units answering, and shows that the
+# mutated term equals the node's own in every step.
 MUTANT_PROOFS = $(CHECKS_DIR)/mutants
 MUTANT_TIMEOUT = 900
 RING_RESET_MUTATION ?= /if (!ring_rst_n) begin/{n;s/access_state <= ACCESS_IDLE;/access_state <= ACCESS_ABORT;/}
+RING_ANSWER_MUTATION ?= s/wire access_answered = (access_state != ACCESS_IDLE)/wire access_answered = (access_state[0])/
 ASK_NOTIONAL_MUTATION ?= s/(c1_ask_active & ask_over)/(ask_over)/
-MUTANT_CHECKS = check-mutant-proofs check-mutant-ring-reset check-mutant-ask-notional check-mutant-ask-forward \
-	check-mutant-ask-output check-mutant-issue-products check-mutant-steer-products
+MUTANT_CHECKS = check-mutant-proofs check-mutant-ring-reset check-mutant-ring-answer check-mutant-ask-notional \
+	check-mutant-ask-forward check-mutant-ask-output check-mutant-issue-products check-mutant-steer-products
 
 .PHONY: $(MUTANT_CHECKS)
 $(MUTANT_CHECKS): .SHELLFLAGS = -o pipefail -c
@@ -176,8 +180,8 @@ define mutate
 		{ echo "$(1): the mutation does not change exactly one line"; exit 1; }
 endef
 
-check-mutant-proofs: check-mutant-ring-reset check-mutant-ask-notional
-	@echo "mutant proofs: both survivors proved equivalent, logs in $(MUTANT_PROOFS)"
+check-mutant-proofs: check-mutant-ring-reset check-mutant-ring-answer check-mutant-ask-notional
+	@echo "mutant proofs: all three survivors proved equivalent, logs in $(MUTANT_PROOFS)"
 
 # u_slice0's ring node with its access state reset to ABORT
 check-mutant-ring-reset:
@@ -187,6 +191,16 @@ check-mutant-ring-reset:
 		rtl/mqe_sync.v rtl/mqe_params.vh $(MUTANT_PROOFS)/ring_reset/
 	$(call mutate,ring_reset,rtl/mqe_ring_node.v,mqe_ring_node_mutant.v,$(RING_RESET_MUTATION))
 	$(call run_proof,ring_reset)
+
+# The slice's ring node with access_state[1] cut from its answer
+check-mutant-ring-answer:
+	rm -rf $(MUTANT_PROOFS)/ring_answer
+	mkdir -p $(MUTANT_PROOFS)/ring_answer
+	cp scripts/mutants/ring_answer.sby scripts/mutants/ring_answer.sv scripts/mutants/ring_answer_clocks.v \
+		scripts/mutants/icg_model.v rtl/mqe_ring_access.v rtl/mqe_sync.v rtl/mqe_slice_issue.v \
+		rtl/mqe_slice_ring_access.v rtl/mqe_clock_gate.v rtl/mqe_params.vh $(MUTANT_PROOFS)/ring_answer/
+	$(call mutate,ring_answer,rtl/mqe_ring_node.v,mqe_ring_node_mutant.v,$(RING_ANSWER_MUTATION))
+	$(call run_proof,ring_answer)
 
 # u_slice1's ask side held active in the notional check
 check-mutant-ask-notional: check-mutant-issue-products check-mutant-steer-products check-mutant-ask-forward \
