@@ -27,7 +27,7 @@ restart_synth = $(call restart,$(1)/1_2_yosys.v,$(2)); \
 	fi
 
 slice-synth:
-	$(call restart_synth,$(SLICE_RESULTS),$(SLICE_RTL) $(SLICE_SDC) flow/mqe_slice/config.mk flow/common/flow.mk)
+	$(call restart_synth,$(SLICE_RESULTS),$(SLICE_RTL) $(SLICE_SDC) flow/mqe_slice/config.mk flow/mqe_slice/srams.mk flow/common/flow.mk)
 	$(SLICE_FLOW) synth
 
 # A new constraint may leave the netlist as it was, and every later stage reads it, so the
@@ -55,16 +55,19 @@ slice-grt: slice-cts
 		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_slice/grt.png
 
 # The ECO stage runs between detailed routing and fill (flow/mqe_slice/eco.tcl, with the
-# steps in flow/common/eco.tcl). The flow's own dates rebuild it after a new detailed
+# steps in flow/common/eco.tcl) on the wires that extract.tcl extracts from the detailed
+# route in a session of its own. The flow's own dates rebuild both after a new detailed
 # route, so only the scripts are inputs here.
 slice-route: slice-grt
 	$(call restart,$(SLICE_RESULTS)/5_2_route.odb,$(SLICE_RESULTS)/5_1_grt.odb)
-	$(call restart,$(SLICE_RESULTS)/5_3_fillcell.odb,flow/mqe_slice/eco.tcl flow/mqe_slice/clock_arrival.tcl flow/common/eco.tcl)
+	$(call restart,$(SLICE_RESULTS)/5_3_fillcell.odb,flow/mqe_slice/eco.tcl flow/common/eco.tcl flow/common/extract.tcl)
+	$(SLICE_FLOW) $(CURDIR)/$(SLICE_RESULTS)/5_2_route.odb
+	$(call extract,$(SLICE_RESULTS),$(SLICE_FLOW))
 	$(SLICE_FLOW) route
 
 slice-final: slice-route
 	$(call restart,$(SLICE_RESULTS)/6_1_fill.odb,$(SLICE_RESULTS)/5_route.odb)
-	$(SLICE_FLOW) finish
+	$(call finish,$(SLICE_RESULTS),$(SLICE_FLOW))
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_image \
 		MQE_IMAGE_DB=6_final.odb MQE_IMAGE=$(CURDIR)/build/mqe_slice/final.png
 

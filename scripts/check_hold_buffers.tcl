@@ -9,9 +9,8 @@ set top_path [::check::input CHECK_TOP_DB]
 
 # Sum one level's cell and hold buffer area
 # repair_timing -hold names each buffer it inserts hold<number>, and later resizing keeps
-# the name, so the name finds them. The ECO stages name their delay cells eco_hold<number>
-# and eco_hold_slice<number>. No instance from synthesis has such a name, because those
-# carry their module path.
+# the name, so the name finds them. The ECO stages add no cell. No instance from synthesis
+# has such a name, because those carry their module path.
 proc measure {block} {
     set figures [dict create cells 0 area 0.0 buffers 0 buffer_area 0.0 repair 0]
     set masters [dict create]
@@ -24,7 +23,7 @@ proc measure {block} {
         if {[$inst getSourceType] eq "TIMING"} {
             dict incr figures repair
         }
-        if {[regexp {^(hold|eco_hold|eco_hold_slice)[0-9]+$} [$inst getName]]} {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
             dict incr figures buffers
             dict set figures buffer_area [expr {[dict get $figures buffer_area] + $area}]
             dict incr masters [$master getName]

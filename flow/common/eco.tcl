@@ -1,20 +1,18 @@
 # Cloquet-MQE ECO steps on a routed database
 
 # Time the routed level
-# The routed wires are extracted as in the final report. The flow's constraints are read
-# again, so that the port budgets count from the registers' mean arrival on the routed
-# tree and not from the register that was nearest it after the clock tree.
+# The wires are extracted by extract.tcl in a session of its own, since extraction in this
+# session drops the router's patches from the database that the ECO writes. The flow's
+# constraints are read again, so that the port budgets count from the registers' mean
+# arrival on the routed tree and not from the register that was nearest it after the tree.
 proc ::mqe::eco_time {} {
     set ::clock_tree_built 1
     read_sdc $::env(MQE_SDC)
     set_propagated_clock [all_clocks]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-
-    # Annotate every corner
-    # Extraction alone leaves the timer on wire load models, which count no wire at all.
     set spef $::env(RESULTS_DIR)/5_eco.spef
-    write_spef $spef
+    if {![file exists $spef]} {
+        error "no extracted wires in $spef"
+    }
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -23,123 +21,114 @@ proc ::mqe::eco_time {} {
     ::mqe::log [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 }
 
-# Repair slew and capacitance on the extracted wires
-# The margin is in percent of each limit. Returns the cells that repair added or resized,
-# for legalization.
-proc ::mqe::eco_repair_design {margin} {
-    set before [dict create]
-    foreach inst [[::mqe::block] getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
+# Threshold flavours
+# The platform's flavours of a cell (SL, L and R, fastest first) share one footprint and
+# one pin layout, so a swap among them moves no cell and no wire.
+proc ::mqe::flavours {master_name} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem]} {
+        return {}
     }
-    repair_design -verbose -slew_margin $margin -cap_margin $margin
-    set changed {}
-    foreach inst [[::mqe::block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-            lappend changed $name
+    set found {}
+    foreach flavour {SL L R} {
+        if {[[ord::get_db] findMaster $stem$flavour] ne "NULL"} {
+            lappend found $stem$flavour
         }
     }
-    ::mqe::log "[llength $changed] cells added or resized by design repair"
-    return $changed
+    return $found
 }
 
-# Find the pin to delay for an endpoint
-# An output port is delayed in front of its port buffer. A port driven by anything else
-# is left alone, so that no register pin is delayed.
-proc ::mqe::hold_pin {endpoint} {
-    if {[get_property $endpoint direction] ne "output" || [string first / [get_full_name $endpoint]] >= 0} {
-        return $endpoint
-    }
-    set source [::mqe::driver [[[::mqe::block] findBTerm [get_full_name $endpoint]] getNet]]
-    if {$source eq "NULL" || [::mqe::is_bterm $source] || ![::mqe::is_repeater [$source getInst]]} {
-        return ""
-    }
-    set input [lindex [::mqe::signal_iterms [$source getInst] input] 0]
-    return [get_pins [[$source getInst] getName]/[[$input getMTerm] getName]]
+# Swap a cell's flavour, the tree's kept chains included
+proc ::mqe::swap_flavour {inst master_name} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+    $inst setDoNotTouch $kept
 }
 
-# Plan the hold repair on the extracted wires
-# Each endpoint within the margin of hold gets one HB1xp67 delay cell for every 10 ps it
-# lacks (11 to 13 ps each, extracted). An endpoint whose setup slack could not take the
-# cells is left alone. Returns a list of pins and cell counts.
-proc ::mqe::eco_hold_repairs {hold_margin} {
-    set cell_delay 10.0
-    set cell_setup_cost 30.0
-    set failing {}
-    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 -slack_max $hold_margin] {
-        lappend failing [list [get_property $path endpoint] [get_property $path slack]]
-    }
-    set repairs {}
-    foreach entry $failing {
-        lassign $entry endpoint slack
-        set pin [::mqe::hold_pin $endpoint]
-        if {[llength $pin] != 1} {
-            ::mqe::log "[get_full_name $endpoint] has no pin that a delay cell can serve"
-            continue
+# Trim a group of cells towards a target by flavour
+# Each round tries every other flavour of every cell and keeps the single swap that brings
+# the measure nearest the target, until no swap helps or the measure is within 1 ps.
+# measure is a command that returns the value that the target is for. Returns the error.
+proc ::mqe::eco_flavour_trim {cells target measure} {
+    set error [expr {[{*}$measure] - $target}]
+    for {set round 0} {$round < 24 && abs($error) > 1.0} {incr round} {
+        set best {}
+        foreach inst $cells {
+            set current [[$inst getMaster] getName]
+            foreach master [::mqe::flavours $current] {
+                if {$master eq $current} continue
+                ::mqe::swap_flavour $inst $master
+                set trial [expr {[{*}$measure] - $target}]
+                if {abs($trial) < abs($error) && (![llength $best] || abs($trial) < abs([lindex $best 0]))} {
+                    set best [list $trial $inst $master]
+                }
+            }
+            ::mqe::swap_flavour $inst $current
         }
-        set count [expr {int(ceil(($hold_margin - $slack) / $cell_delay))}]
-        set setup_slack [get_property $endpoint slack_max]
-        if {$setup_slack < $count * $cell_setup_cost} {
-            ::mqe::log [format "%s needs %d delay cells, but has only %.1f ps of setup slack" [get_full_name $endpoint] $count $setup_slack]
-            continue
-        }
-        lappend repairs [list $pin $count]
+        if {![llength $best]} break
+        lassign $best error inst master
+        ::mqe::swap_flavour $inst $master
     }
-    ::mqe::log "[llength $repairs] endpoints to repair"
-    return $repairs
+    return $error
 }
 
-# Place the delay cells in front of each pin
-# A cell starts at the centre of the cell it delays. With at_macro_pins, a cell in front
-# of a macro's pin starts at the pin instead, since a hardened block's centre lies far
-# from its pin edge.
-proc ::mqe::eco_add_delay_cells {repairs {at_macro_pins 0}} {
-    set added 0
-    foreach repair [lsort -unique $repairs] {
-        lassign $repair pin count
-        set iterm [sta::sta_to_db_pin $pin]
-        set location [lmap value [::mqe::center [$iterm getInst]] {::mqe::microns $value}]
-        if {$at_macro_pins && [[[$iterm getInst] getMaster] isBlock]} {
-            set box [$iterm getBBox]
-            set location [list [::mqe::microns [expr {([$box xMin] + [$box xMax]) / 2}]] [::mqe::microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+# Repair hold by flavour
+# The cells of each failing endpoint's worst hold path are made one flavour slower at a
+# time, from the endpoint back, where the setup slack through the cell stays above
+# setup_keep. Clock cells are left alone. Returns the endpoints still within the margin.
+# The timer's slacks go stale across these swaps (the worst setup slack read -1188 ps
+# where every path met by 32 ps), so each swap is timed again from scratch.
+proc ::mqe::eco_flavour_hold {margin setup_keep} {
+    sta::arrivals_invalid
+    set swaps 0
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 2000 -slack_max $margin] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    set left {}
+    foreach name [lsort -unique $endpoints] {
+        set endpoint [get_pins -quiet $name]
+        if {![llength $endpoint]} {
+            set endpoint [get_ports $name]
         }
-        for {set index 0} {$index < $count} {incr index} {
-            incr added
-            insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] -location $location \
-                -buffer_name eco_hold$added -net_name eco_hold_net$added
+        for {set attempt 0} {$attempt < 24} {incr attempt} {
+            set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+            if {$path eq "" || [get_property $path slack] >= $margin} break
+            set cells {}
+            foreach point [lreverse [get_property $path points]] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} continue
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+                lappend cells [list [$iterm getInst] $pin]
+            }
+            set swapped 0
+            foreach entry $cells {
+                lassign $entry inst pin
+                set current [[$inst getMaster] getName]
+                set choices [::mqe::flavours $current]
+                set next [lindex $choices [expr {[lsearch $choices $current] + 1}]]
+                if {$next eq "" || [$inst isDoNotTouch]} continue
+                ::mqe::swap_flavour $inst $next
+                sta::arrivals_invalid
+                if {[get_property $pin slack_max] < $setup_keep} {
+                    ::mqe::swap_flavour $inst $current
+                    continue
+                }
+                incr swaps
+                set swapped 1
+                break
+            }
+            if {!$swapped} break
+        }
+        set slack [get_property $endpoint slack_min]
+        if {$slack < $margin} {
+            lappend left [list $name $slack]
         }
     }
-    ::mqe::log "$added delay cells added"
-}
-
-# Legalize only the new cells and the cells named as changed
-proc ::mqe::eco_legalize {{changed {}}} {
-    set block [::mqe::block]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]] && [$inst getName] ni $changed} {
-            $inst setPlacementStatus LOCKED
-        }
+    ::mqe::log "hold: [llength [lsort -unique $endpoints]] endpoints within $margin ps, $swaps cells made slower, [llength $left] left"
+    foreach entry $left {
+        ::mqe::log [format "hold: %s left at %.1f ps" {*}$entry]
     }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement -verbose
-}
-
-# Route the level again
-# Extraction drops the router's patches, and detailed routing on top of kept wires broke
-# the connectivity of untouched nets, so every signal wire is removed and the level is
-# routed afresh, as in the route stage. The result is timed by the final report.
-proc ::mqe::eco_reroute {} {
-    foreach net [[::mqe::block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    return $left
 }

@@ -3,9 +3,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Runs repeat exactly only at a fixed thread count.
-FLOW_THREADS = 8
-
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4
 # has no scan twin. The scan flops stay usable, so that repair can size them once swapped.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -14,7 +11,6 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
-	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # $(call restart,FILE,INPUTS) decides by content, not by date, whether a saved stage stands.
@@ -33,3 +29,17 @@ restart = @mkdir -p $(dir $(1)); \
 		fi; \
 	fi; \
 	echo "$$sum" > $(1).inputs
+
+# $(call extract,RESULTS,FLOW) extracts the detailed route's wires for the ECO, unless the
+# extraction is newer than the route
+extract = @if [ ! -e $(1)/5_eco.spef ] || [ $(1)/5_2_route.odb -nt $(1)/5_eco.spef ]; then \
+		rm -f $(1)/5_3_fillcell.odb; \
+		$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_extract || exit 1; \
+	fi
+
+# $(call finish,RESULTS,FLOW) runs the final stage unless its layout stands. The flow's merge
+# rule depends on a phony check, so every finish merges the GDS again with new time stamps
+# in it, which makes the level's last sign-off run stale.
+finish = @if [ ! -e $(1)/6_1_fill.odb ] || [ ! -e $(1)/6_final.gds ] || [ $(1)/5_route.odb -nt $(1)/6_final.gds ]; then \
+		$(2) finish || exit 1; \
+	fi

@@ -37,12 +37,14 @@ set first [lindex [::mqe::loads [[$block findBTerm core_clk] getNet]] 0]
 set pin_arrival [::mqe::latency [get_pins [[$first getInst] getName]/[[$first getMTerm] getName]]]
 ::mqe::log [format "flops of core_clk at %.1f ps, %.1f ps after the slice clock pin" $flop_mean [expr {$flop_mean - $pin_arrival}]]
 
-# Balance the gated branches
-# The tree builder leaves the clock gates' branches up to 30 ps apart. Each branch that
-# comes early gets a delay cell in front of its gate, so that every branch reaches its
-# flops about 255 ps after the clock pin. Routing adds some 5 ps to that. The delay of
-# each cell is measured on the first branch that needs one, and each later choice is
-# checked by measurement too.
+# Balance the branches
+# The tree builder leaves the clock gates' branches up to 30 ps apart, and the flops that
+# no gate serves some 20 ps ahead of them. Each branch that comes early gets a delay cell
+# in front of its gate, or of its root buffer for the flops without a gate, so that every
+# branch reaches its flops about 255 ps after the clock pin. Routing adds some 5 ps to
+# that, and the ECO trims each branch on the extracted wires. The delay of each cell is
+# measured on the first branch that needs one, and each later choice is checked by
+# measurement too.
 set branch_target [expr {$pin_arrival + 255.0}]
 set delay_cells {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
 
@@ -62,6 +64,20 @@ proc ::mqe::clock_gate_of {iterm} {
     return ""
 }
 
+proc ::mqe::clock_root_of {iterm} {
+    set net [$iterm getNet]
+    set inst ""
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set source [::mqe::driver $net]
+        if {$source eq "NULL" || [::mqe::is_bterm $source]} {
+            return $inst
+        }
+        set inst [$source getInst]
+        set net [[lindex [::mqe::signal_iterms $inst input] 0] getNet]
+    }
+    return ""
+}
+
 proc ::mqe::branch_mean {pins} {
     set total 0.0
     foreach pin $pins {
@@ -70,18 +86,29 @@ proc ::mqe::branch_mean {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-# Sample five flops of each branch
-set branches [dict create]
+# Group the flops by gate, and by root where no gate serves them
+# The roots come first, because a root that also feeds gates moves their branches too.
+set gated [dict create]
+set ungated [dict create]
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {![::mqe::is_flop [$iterm getInst]]} continue
     set gate [::mqe::clock_gate_of $iterm]
     if {$gate ne ""} {
-        dict lappend branches [$gate getName] $pin
+        dict lappend gated [list [$gate getName] CLK] $pin
+    } elseif {[::mqe::flop_clock [$iterm getInst]] eq "core_clk"} {
+        set root [::mqe::clock_root_of $iterm]
+        if {$root ne ""} {
+            dict lappend ungated [list [$root getName] [[[lindex [::mqe::signal_iterms $root input] 0] getMTerm] getName]] $pin
+        }
     }
 }
+set branches [dict merge $ungated $gated]
+
+# Sample five flops of each branch
 set delays [dict create]
-dict for {gate_name pins} $branches {
+dict for {branch pins} $branches {
+    lassign $branch head_name head_pin
     set step [expr {max(1, [llength $pins] / 5)}]
     set sample {}
     for {set index 0} {$index < [llength $pins]} {incr index $step} {
@@ -90,18 +117,18 @@ dict for {gate_name pins} $branches {
     set before [::mqe::branch_mean $sample]
     set deficit [expr {$branch_target - $before}]
     if {$deficit < 4.0} {
-        ::mqe::log [format "branch of %s at %.1f ps, left as it is" $gate_name $before]
+        ::mqe::log [format "branch of %s at %.1f ps, left as it is" $head_name $before]
         continue
     }
 
-    # Put a delay cell in front of the gate
-    set gate [$block findInst $gate_name]
-    set clock_pin [::mqe::pin $gate CLK]
+    # Put a delay cell in front of the branch
+    set head [$block findInst $head_name]
+    set clock_pin [::mqe::pin $head $head_pin]
     set feed [$clock_pin getNet]
-    set cell [odb::dbInst_create $block [$db findMaster [lindex $delay_cells 0]] [string map {. _} $gate_name]_clock_delay]
-    $cell setLocation {*}[$gate getLocation]
+    set cell [odb::dbInst_create $block [$db findMaster [lindex $delay_cells 0]] [string map {. _} $head_name]_clock_delay]
+    $cell setLocation {*}[$head getLocation]
     $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block [string map {. _} $gate_name]_clock_delayed]
+    set net [odb::dbNet_create $block [string map {. _} $head_name]_clock_delayed]
     $net setSigType CLOCK
     $clock_pin disconnect
     [::mqe::pin $cell A] connect $feed
@@ -115,7 +142,7 @@ dict for {gate_name pins} $branches {
             estimate_parasitics -placement
             dict set delays $master [expr {[::mqe::branch_mean $sample] - $before}]
         }
-        ::mqe::log "delay cells in front of a gate: $delays"
+        ::mqe::log "delay cells in front of a branch: $delays"
     }
     set ranked [lsort -real -index 0 [lmap master $delay_cells {list [expr {abs([dict get $delays $master] - $deficit)}] $master}]]
     set best {}
@@ -130,7 +157,7 @@ dict for {gate_name pins} $branches {
     }
     lassign $best error master
     $cell swapMaster [$db findMaster $master]
-    ::mqe::log [format "branch of %s at %.1f ps, delayed by a %s to %.1f ps from its target" $gate_name $before $master $error]
+    ::mqe::log [format "branch of %s at %.1f ps, delayed by a %s to %.1f ps from its target" $head_name $before $master $error]
 }
 estimate_parasitics -placement
 set flop_mean [::mqe::flop_mean]
@@ -139,10 +166,10 @@ set flop_mean [::mqe::flop_mean]
 # Hang each SRAM on the register tree
 # Each SRAM gets a feed buffer beside a tap, which drives the wire across the slice with
 # little load on the tree, and a driver beside its clock pin. The tap and the feed's size
-# are chosen by measurement, so that the pin is clocked 42 ps ahead of the flops, which
-# routing widens to about 45. The wire and the two buffers take much the same time from
+# are chosen by measurement, so that the pin is clocked 45 ps ahead of the flops. The ECO
+# trims it on the extracted wires. The wire and the two buffers take much the same time from
 # any tap, so that time is measured once and the taps that then come nearest are tried.
-set sram_lead 42.0
+set sram_lead 45.0
 set feed_sizes {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set target [expr {$flop_mean - $sram_lead}]
 

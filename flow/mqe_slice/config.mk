@@ -8,12 +8,16 @@ export PLATFORM = asap7
 export DESIGN_NAME = mqe_slice
 export DESIGN_NICKNAME = mqe_slice
 
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES = 8
+
 # Design
 export VERILOG_FILES = $(filter-out $(MQE_ROOT)/rtl/mqe_top%,$(sort $(wildcard $(MQE_ROOT)/rtl/mqe_*.v)))
 export VERILOG_INCLUDE_DIRS = $(MQE_ROOT)/rtl
 export SDC_FILE = $(MQE_ROOT)/constraints/mqe_slice_func.sdc
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+include $(MQE_ROOT)/flow/mqe_slice/srams.mk
+export ADDITIONAL_LEFS = $(SLICE_SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SLICE_SRAM_LIBS)
 
 # Corners
 # Synthesis maps at the slow corner. Repair sees slow and fast, and the SRAMs' typical

@@ -199,22 +199,6 @@ proc ::mqe::tune_chain {name driver sinks path target measure} {
 }
 set ::mqe::tuned [dict create]
 
-# A chain's stages in order
-proc ::mqe::chain_stages {name} {
-    set prefix ${name}_
-    set stages {}
-    foreach inst [[::mqe::block] getInsts] {
-        set inst_name [$inst getName]
-        if {[string equal -length [string length $prefix] $prefix $inst_name]} {
-            set index [string range $inst_name [string length $prefix] end]
-            if {[string is digit -strict $index]} {
-                lappend stages [list $index $inst]
-            }
-        }
-    }
-    return [lmap entry [lsort -integer -index 0 $stages] {lindex $entry 1}]
-}
-
 # Resize a chain's stages towards a target and return what is left of the error
 proc ::mqe::resize_chain {stages target measure} {
     estimate_parasitics -placement
@@ -369,6 +353,86 @@ dict for {leaf pins} $leaves {
 }
 ::mqe::log "$moved far leaves fed from the corner"
 
+# Delay the early leaves
+# The tree builder leaves some leaves 40 ps ahead of the latency, most of them near the
+# corner (the tracker's, behind its clock gates). Each leaf, a buffer or a clock gate that
+# drives flops, whose flops average more than 6 ps ahead gets one or two delay cells in
+# front of it, chosen from each cell's delay measured once on the first such leaf. The ECO
+# trims every leaf on the extracted wires.
+set drivers [dict create]
+foreach pin $::mqe::clock_flops {
+    set driver [::mqe::driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "NULL" || [::mqe::is_bterm $driver]} continue
+    dict lappend drivers [[$driver getInst] getName] $pin
+}
+set delay_cells {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+set cell_delays [dict create]
+set delayed 0
+dict for {leaf pins} $drivers {
+    set inst [$block findInst $leaf]
+    if {$inst eq "NULL" || $leaf in $root_names} continue
+    if {[llength [::mqe::chain_stages [string map {. _ [ _ ] _} $leaf]_feed]]} continue
+    set before [::mqe::group_mean $pins]
+    set deficit [expr {$flop_latency - $before}]
+    if {$deficit <= 6.0} continue
+
+    # Put a delay cell in front of the leaf
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        set input [::mqe::pin $inst CLK]
+    } else {
+        set input [lindex [::mqe::signal_iterms $inst input] 0]
+    }
+    set feed [$input getNet]
+    set base [string map {. _ [ _ ] _} $leaf]_delay
+    set cells {}
+    foreach index {0 1} {
+        set cell [odb::dbInst_create $block [$db findMaster [lindex $delay_cells 0]] ${base}_$index]
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${base}_net_$index]
+        $net setSigType CLOCK
+        $input disconnect
+        [::mqe::pin $cell A] connect $feed
+        [::mqe::pin $cell Y] connect $net
+        $input connect $net
+        set feed $net
+        lappend cells $cell
+        if {![dict size $cell_delays]} {
+            foreach master $delay_cells {
+                $cell swapMaster [$db findMaster $master]
+                estimate_parasitics -placement
+                dict set cell_delays $master [expr {[::mqe::group_mean $pins] - $before}]
+            }
+            ::mqe::log "delay cells in front of a leaf: $cell_delays"
+        }
+        set choices [lsort -real -index 0 [lmap master $delay_cells {list [expr {abs([dict get $cell_delays $master] - $deficit)}] $master}]]
+        $cell swapMaster [$db findMaster [lindex $choices 0 1]]
+        estimate_parasitics -placement
+        set error [expr {$flop_latency - [::mqe::group_mean $pins]}]
+
+        # Take the cell out again where it overshoots by more than the leaf lacked
+        if {abs($error) >= abs($deficit)} {
+            set upstream [[::mqe::pin $cell A] getNet]
+            $input disconnect
+            [::mqe::pin $cell A] disconnect
+            [::mqe::pin $cell Y] disconnect
+            $input connect $upstream
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            set cells [lrange $cells 0 end-1]
+            estimate_parasitics -placement
+            break
+        }
+        set deficit $error
+        if {$deficit <= 6.0} break
+    }
+    if {![llength $cells]} continue
+    incr delayed
+    ::mqe::log [format "leaf %s at %.1f ps, delayed by %s to %.1f ps" $leaf $before \
+        [join [lmap cell $cells {[$cell getMaster] getName}] " and "] [::mqe::group_mean $pins]]
+}
+::mqe::log "$delayed early leaves delayed"
+
 # Branch the SRAMs off the stem
 # Each SRAM clock pin gets a chain from the root of the larger tree to the logic in front
 # of its pin, past the 1.08 um halo, to arrive ahead of the flops by the lead.
@@ -423,13 +487,7 @@ foreach iterm $roots {
     set pins [dict get $groups $name]
     set mean [::mqe::group_mean $pins]
     if {abs($mean - $flop_latency) <= 5.0} continue
-    set stages {}
-    foreach inst [$block getInsts] {
-        if {[string match ${name}_stem_* [$inst getName]]} {
-            lappend stages [list [string range [$inst getName] [string length ${name}_stem_] end] $inst]
-        }
-    }
-    set stem [lmap entry [lsort -integer -index 0 $stages] {lindex $entry 1}]
+    set stem [::mqe::chain_stages ${name}_stem]
     set sinks [::mqe::loads [[::mqe::pin [lindex $stem end] Y] getNet]]
     set target [expr {[::mqe::arrival $root_pin($name)] + $flop_latency - $mean}]
     set box [[$iterm getInst] getBBox]
@@ -516,7 +574,7 @@ if {$resized} {
 # global_connect skips cells so marked, so their supply pins are connected first.
 global_connect
 foreach inst [$block getInsts] {
-    if {[regexp {^(core_clk_root|.*_(stem|trunk|clock|feed)_[0-9]+)$} [$inst getName]]} {
+    if {[regexp {^(core_clk_root|.*_(stem|trunk|clock|feed|delay)_[0-9]+)$} [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
@@ -535,6 +593,11 @@ set ::clock_tree_built 1
 read_sdc $::env(MQE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Time the slices' outputs at their earliest
+# Hold behind them is repaired here, before routing, and not on the routed top.
+source [file join [file dirname [info script]] earliest.tcl]
+::mqe::assign_slice_outputs
 
 # Repair and legalize
 repair_timing_helper

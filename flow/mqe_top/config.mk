@@ -8,6 +8,9 @@ export PLATFORM = asap7
 export DESIGN_NAME = mqe_top
 export DESIGN_NICKNAME = mqe_top
 
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES = 8
+
 # Design
 # The slices are hardened blocks, so their RTL stays out and their views stand in.
 export VERILOG_FILES = $(filter-out $(MQE_ROOT)/rtl/mqe_slice%,$(sort $(wildcard $(MQE_ROOT)/rtl/mqe_*.v)))
@@ -22,6 +25,9 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
 	$(SLICE_VIEWS)/mqe_slice.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/mqe_slice_slow.lib
+# The slice's own SRAM views time it alone for its earliest outputs (earliest.tcl).
+include $(MQE_ROOT)/flow/mqe_slice/srams.mk
+export SLICE_SRAM_LIBS
 # The final GDS takes in the routed slice's own.
 export SLICE_GDS ?= $(MQE_ROOT)/build/mqe_slice/results/asap7/mqe_slice/base/6_final.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)
@@ -88,15 +94,14 @@ export HOLD_SLACK_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(MQE_ROOT)/flow/mqe_top/global_route.tcl
 # Design repair keeps 40% of the slew limit in hand, because the long nets down the south
 # channels came out of routing with up to twice the slew that the global route estimated.
-# The ECO stage repairs slew and hold on the extracted wires, between detailed routing and
-# fill.
+# Global routing weighs each net's resistance, which lays the long channel nets on the upper
+# layers that the estimate assumes; a route that laid them on M3 gave 365 ps of slew where
+# M5 gave 106. The ECO stage trims the clock and hold on the extracted wires by threshold
+# flavour, between detailed routing and fill, and routes nothing again.
 export SLEW_MARGIN = 40
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_FILLCELL_TCL = $(MQE_ROOT)/flow/mqe_top/eco.tcl
-# The ECO routes the top afresh, so the route stage serves only its timing and stops after
-# 40 iterations: at commit 7f0b3f9 it had one violation left by the 35th, and the 50th
-# alone took over an hour to remove it. The ECO's own route runs to 64.
-export DETAILED_ROUTE_END_ITERATION = 40
 
 # Final
-# final.tcl connects the kept chains' supply pins and keeps the outline's obstructions.
+# final.tcl checks the kept chains' supply pins and keeps the outline's obstructions.
 export PRE_FINAL_REPORT_TCL = $(MQE_ROOT)/flow/mqe_top/final.tcl

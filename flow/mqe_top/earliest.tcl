@@ -37,3 +37,42 @@ proc ::mqe::write_earliest_outputs {file} {
     puts "mqe: $written clocked outputs written to $file"
     return $written
 }
+
+# Give the slices' outputs their earliest delays
+# slice_outputs.tcl times the routed slice alone at the fast corner in a session of its own
+# and writes each output's earliest arrival, which becomes the slice arcs' early delay at
+# the fast corner here. On the rebuild of commit 3fcb446, u_slice1/rep_valid left the slice
+# 259 ps after its clock pin in the fast view and 190 ps after it in flat timing. Returns
+# the number of arcs assigned.
+proc ::mqe::assign_slice_outputs {} {
+    set slice_results [file dirname $::env(SLICE_GDS)]
+    set slice_outputs $::env(RESULTS_DIR)/slice_outputs.txt
+    set slice_libs [lsearch -all -inline -not -regexp $::env(FAST_LIB_FILES) {mqe_slice|fakeram}]
+    lappend slice_libs {*}$::env(SLICE_SRAM_LIBS)
+    file delete $slice_outputs
+    set ::env(MQE_SLICE_DB) $slice_results/6_final.odb
+    set ::env(MQE_SLICE_SPEF) $slice_results/6_final.spef
+    set ::env(MQE_SLICE_LIBS) $slice_libs
+    set ::env(MQE_SLICE_OUTPUTS) $slice_outputs
+    exec [info nameofexecutable] -no_init -no_splash -threads 1 -exit \
+        [file join $::mqe::root flow mqe_top slice_outputs.tcl] > $::env(LOG_DIR)/slice_outputs.log 2>@1
+    set assigned 0
+    set stream [open $slice_outputs]
+    foreach line [split [string trim [read $stream]] \n] {
+        if {[llength $line] != 3 || ![string is double [lindex $line 2]]} {
+            error "unparsed line in $slice_outputs: $line"
+        }
+        lassign $line port clock delay
+        foreach slice [::mqe::instances_of $::mqe::slice_master] {
+            set name [$slice getName]
+            set_assigned_delay -cell -min -scene fast -from [get_pins $name/$clock] -to [get_pins $name/$port] $delay
+            incr assigned
+        }
+    }
+    close $stream
+    if {!$assigned} {
+        error "no slice output delay was read from $slice_outputs"
+    }
+    ::mqe::log "$assigned slice arcs take their earliest delays at the fast corner"
+    return $assigned
+}

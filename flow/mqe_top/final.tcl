@@ -2,19 +2,16 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
-# Connect the supply pins of the kept chains
-# global_connect skips cells marked do-not-touch, and the chains that feed clock leaves at
-# the channel heads are marked before any later stage connects them.
-set kept {}
+# Check the supply pins of the kept chains
+# global_connect skips cells marked do-not-touch. The tree connects its chains before it
+# marks them, and the ECO adds no cell, so a loose supply pin here is an error.
 foreach inst [[::mqe::block] getInsts] {
-    if {[$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
-        lappend kept $inst
+    if {![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
     }
-}
-global_connect
-foreach inst $kept {
-    $inst setDoNotTouch 1
 }
 
 # Keep the outline's obstructions

@@ -9,3 +9,8 @@ if {[llength [::mqe::split_feet "global route"]]} {
     detailed_placement
     check_placement -verbose
 }
+
+# Time the slices' outputs at their earliest
+# Repair after global routing then holds the paths behind them to the margin too.
+source [file join [file dirname [info script]] earliest.tcl]
+::mqe::assign_slice_outputs

@@ -31,13 +31,18 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 # slice step, so every channel sees a pair at the same place. Each M6-to-M9 stack keeps only
 # two columns of cuts, so the drop at the session SRAMs follows the number of stacks. Straps
 # of 0.8 um at a 24th have the M9 cover of 1.6 um straps at a twelfth and twice their stacks,
-# and a bump's 16 um pad lands on three straps of its net (runs/top_grid.rst).
+# and a bump's 16 um pad lands on three straps of its net (runs/top_grid.rst). The straps
+# are 0.99 um wide, just under the 1.0 um above which the spacing rule doubles, with their
+# centres 1.6 um apart in a pair. pdngen centres the first strap on the offset, so each
+# pair's VSS strap is centred 1.2 um west of a channel's centre line and its VDD strap
+# 0.4 um east of it, where the bump sites stand (bumps.tcl).
 set geometry [::mqe::top_geometry]
-set m9_width 0.8
+set m9_width 0.99
+set m9_spacing 0.61
 set m9_pitch [::mqe::microns [expr {[dict get $geometry step_x] / 24}]]
-set pair_start [expr {[::mqe::microns [expr {[dict get $geometry slice_width] + [dict get $geometry channel_x] / 2}]] - 1.5 * $m9_width}]
-set m9_offset [expr {fmod($pair_start, $m9_pitch)}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_width -pitch $m9_pitch -offset $m9_offset
+set channel_centre [::mqe::microns [expr {[dict get $geometry slice_width] + [dict get $geometry channel_x] / 2}]]
+set m9_offset [expr {fmod($channel_centre - 1.2, $m9_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -81,3 +81,19 @@ proc ::mqe::top_geometry {} {
         width [expr {2 * $step_x + $width}] height [expr {$step_y + $height}] \
         notch_x $notch_x notch_y $step_y]
 }
+
+# A chain's stages in order
+proc ::mqe::chain_stages {name} {
+    set prefix ${name}_
+    set stages {}
+    foreach inst [[::mqe::block] getInsts] {
+        set inst_name [$inst getName]
+        if {[string equal -length [string length $prefix] $prefix $inst_name]} {
+            set index [string range $inst_name [string length $prefix] end]
+            if {[string is digit -strict $index]} {
+                lappend stages [list $index $inst]
+            }
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $stages] {lindex $entry 1}]
+}

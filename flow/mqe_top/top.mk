@@ -1,8 +1,5 @@
 # Cloquet-MQE top level flow
 
-# The top runs at a fixed thread count of its own, so that its runs repeat.
-TOP_THREADS = 8
-
 TOP_RESULTS = build/mqe_top/results/asap7/mqe_top/base
 TOP_VIEWS = build/mqe_slice/views
 TOP_RTL = $(filter-out rtl/mqe_slice%,$(wildcard rtl/mqe_*.v)) rtl/mqe_params.vh \
@@ -11,7 +8,6 @@ TOP_SCRIPTS = flow/common/setup.tcl flow/common/helpers.tcl flow/mqe_top/setup.t
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/mqe_top/config.mk \
 	WORK_HOME=$(CURDIR)/build/mqe_top \
-	NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	SLICE_VIEWS=$(CURDIR)/$(TOP_VIEWS)
 
@@ -50,38 +46,34 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS) \
-		flow/mqe_top/clock.tcl flow/mqe_top/clock_tree.tcl flow/mqe_top/feet.tcl)
+		flow/mqe_top/clock.tcl flow/mqe_top/clock_tree.tcl flow/mqe_top/feet.tcl flow/mqe_top/earliest.tcl flow/mqe_top/slice_outputs.tcl \
+		$(SLICE_RESULTS)/6_final.spef)
 	$(TOP_FLOW) cts
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=4_cts_timing \
 		MQE_REPORT_DB=4_cts.odb MQE_REPORT=$(CURDIR)/build/mqe_top/cts_timing.rpt
 
 top-grt: top-cts
-	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/4_1_cts.odb flow/mqe_top/config.mk flow/mqe_top/feet.tcl flow/mqe_top/global_route.tcl flow/mqe_top/route_layers.tcl)
+	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/4_1_cts.odb flow/mqe_top/config.mk flow/mqe_top/feet.tcl flow/mqe_top/global_route.tcl flow/mqe_top/route_layers.tcl \
+		flow/mqe_top/earliest.tcl flow/mqe_top/slice_outputs.tcl)
 	$(TOP_FLOW) grt
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=5_grt_image \
 		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/grt.png
 
 # The ECO stage runs between detailed routing and fill (flow/mqe_top/eco.tcl, with the
-# steps in flow/common/eco.tcl). Its second round (flow/mqe_top/eco_round2.tcl) runs on the
-# first round's database, and the grid ECO (flow/mqe_top/grid_eco.tcl) widens the M9 straps
-# on the second round's; that becomes the routed top (5_route.odb) that the final stage takes.
+# steps in flow/common/eco.tcl) on the wires that extract.tcl extracts from the detailed
+# route in a session of its own. It changes cells only among their threshold flavours, so
+# the detailed route stands as it is. The flow's own dates rebuild both after a new
+# detailed route, so only the scripts are inputs here.
 top-route: top-grt
-	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/earliest.tcl flow/common/eco.tcl flow/mqe_top/route_layers.tcl)
+	$(call restart,$(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_1_grt.odb)
+	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/earliest.tcl flow/common/eco.tcl flow/common/extract.tcl)
+	$(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/5_2_route.odb
+	$(call extract,$(TOP_RESULTS),$(TOP_FLOW))
 	$(TOP_FLOW) route
-	$(call restart,$(TOP_RESULTS)/5_4_eco2.odb,$(TOP_RESULTS)/5_3_fillcell.odb flow/mqe_top/eco_round2.tcl flow/common/eco.tcl)
-	@if [ ! -e $(TOP_RESULTS)/5_4_eco2.odb ]; then \
-		$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_top/eco_round2.tcl RUN_LOG_NAME_STEM=5_4_eco2 || exit 1; \
-		test -e $(TOP_RESULTS)/5_4_eco2.odb || { echo "flow: the ECO's second round wrote no database"; exit 1; }; \
-	fi
-	$(call restart,$(TOP_RESULTS)/5_5_grid.odb,$(TOP_RESULTS)/5_4_eco2.odb flow/mqe_top/grid_eco.tcl)
-	@if [ ! -e $(TOP_RESULTS)/5_5_grid.odb ]; then \
-		$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_top/grid_eco.tcl RUN_LOG_NAME_STEM=5_5_grid || exit 1; \
-		test -e $(TOP_RESULTS)/5_5_grid.odb || { echo "flow: the grid ECO wrote no database"; exit 1; }; \
-	fi
-	@cmp -s $(TOP_RESULTS)/5_5_grid.odb $(TOP_RESULTS)/5_route.odb || cp $(TOP_RESULTS)/5_5_grid.odb $(TOP_RESULTS)/5_route.odb
 
 top-final: top-route
-	$(TOP_FLOW) finish
+	$(call restart,$(TOP_RESULTS)/6_1_fill.odb,$(TOP_RESULTS)/5_route.odb)
+	$(call finish,$(TOP_RESULTS),$(TOP_FLOW))
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_image \
 		MQE_IMAGE_DB=6_final.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/final.png
 
