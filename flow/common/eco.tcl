@@ -76,8 +76,16 @@ proc ::mqe::eco_flavour_trim {cells target measure} {
 # The cells of each failing endpoint's worst hold path are made one flavour slower at a
 # time, from the endpoint back, where the setup slack through the cell stays above
 # setup_keep. Clock cells are left alone. Returns the endpoints still within the margin.
-# The timer's slacks go stale across these swaps (the worst setup slack read -1188 ps
-# where every path met by 32 ps), so each swap is timed again from scratch.
+# The timer's pin and worst slacks go stale across flavour swaps (the worst setup slack
+# read -1188 ps where every path met by 32 ps), so every slack here is read from a path.
+proc ::mqe::path_slack {kind args} {
+    set path [lindex [find_timing_paths -path_delay $kind {*}$args] 0]
+    if {$path eq ""} {
+        return 1e9
+    }
+    return [get_property $path slack]
+}
+
 proc ::mqe::eco_flavour_hold {margin setup_keep} {
     sta::arrivals_invalid
     set swaps 0
@@ -110,8 +118,7 @@ proc ::mqe::eco_flavour_hold {margin setup_keep} {
                 set next [lindex $choices [expr {[lsearch $choices $current] + 1}]]
                 if {$next eq "" || [$inst isDoNotTouch]} continue
                 ::mqe::swap_flavour $inst $next
-                sta::arrivals_invalid
-                if {[get_property $pin slack_max] < $setup_keep} {
+                if {[::mqe::path_slack max -through $pin] < $setup_keep} {
                     ::mqe::swap_flavour $inst $current
                     continue
                 }
@@ -121,7 +128,7 @@ proc ::mqe::eco_flavour_hold {margin setup_keep} {
             }
             if {!$swapped} break
         }
-        set slack [get_property $endpoint slack_min]
+        set slack [::mqe::path_slack min -to $endpoint]
         if {$slack < $margin} {
             lappend left [list $name $slack]
         }
