@@ -43,12 +43,14 @@ export CHECK_SLICE_DB CHECK_TOP_DB CHECK_SLICE_FLOORPLAN_DB CHECK_SLICE_NETLIST 
 CHECK_MODELS = $(CHECKS_DIR)/scan/models
 CHECK_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_FLAT = $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-$(mode)-$(corner)))
+CHECK_CLOCK_OTHERS = check-clock-func-fast check-clock-shift-slow check-clock-shift-fast
 
 .PHONY: checks check-vt-share check-hold-buffers check-channels check-flat-timing $(CHECK_FLAT)
-.PHONY: check-clock check-scan-chains check-scan-slice check-scan-top check-xcheck
+.PHONY: check-clock $(CHECK_CLOCK_OTHERS) check-scan-chains check-scan-slice check-scan-top check-xcheck
 
 CHECK_TARGETS = checks check-vt-share check-hold-buffers check-channels check-flat-timing $(CHECK_FLAT) \
-	check-clock check-scan-chains check-scan-slice check-scan-top check-xcheck $(CHECK_VIEWS) $(CHECK_MODELS)/done
+	check-clock $(CHECK_CLOCK_OTHERS) check-scan-chains check-scan-slice check-scan-top check-xcheck \
+	$(CHECK_VIEWS) $(CHECK_MODELS)/done
 $(CHECK_TARGETS): .SHELLFLAGS = -o pipefail -c
 
 checks: check-vt-share check-hold-buffers check-channels check-flat-timing check-clock check-scan-slice check-scan-top check-xcheck
@@ -92,12 +94,23 @@ $(CHECK_FLAT): check-flat-%: $(CHECK_VIEWS)
 		CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(word 2,$(subst -, ,$*))) \
 		$(CHECK_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_DIR)/flat_timing_$(subst -,_,$*).log
 
-# Measure the clock at the slow corner
-check-clock: $(CHECK_VIEWS)
+# Measure the clock
+# The functional run at the slow corner judges the budget and gives the target its status.
+# The runs at the fast corner and in shift mode report the same figures and fail only when
+# they cannot finish.
+check-clock: $(CHECK_CLOCK_OTHERS) $(CHECK_VIEWS)
 	mkdir -p $(CHECKS_DIR)
 	CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=constraints/mqe_top_func.sdc \
 		CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF_slow) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_slow) \
 		$(CHECK_STA) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report.log
+
+$(CHECK_CLOCK_OTHERS): check-clock-%: $(CHECK_VIEWS)
+	mkdir -p $(CHECKS_DIR)
+	CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+		CHECK_SDC=constraints/mqe_top_$(word 1,$(subst -, ,$*)).sdc \
+		CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF_$(word 2,$(subst -, ,$*))) \
+		CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(word 2,$(subst -, ,$*))) \
+		$(CHECK_STA) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report_$(subst -,_,$*).log
 
 # Flush every scan chain
 # The platform's cell models are RVT only, so each is copied once for LVT and SLVT under

@@ -1,7 +1,11 @@
 # Cloquet-MQE clock insertion delay and skew
 
 source [file join [file dirname [info script]] check_common.tcl]
-::check::start clock_report
+
+# Judge the budget in the functional mode at the slow corner only
+# The other corners and modes give the same figures without a verdict.
+set judged [expr {$::env(CHECK_MODE) eq "func" && $::env(CHECK_CORNER) eq "slow"}]
+::check::start [expr {$judged ? "clock_report" : "clock_report_$::env(CHECK_MODE)_$::env(CHECK_CORNER)"}]
 source [file join [file dirname [info script]] flat_session.tcl]
 
 set clock core_clk
@@ -27,13 +31,19 @@ proc level_of {name slices} {
 # the timer too; they form their own group below and are left out here.
 puts "collecting the sinks of $clock"
 set sinks [dict create]
+set unclocked 0
 foreach pin [all_registers -clock_pins] {
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set vertex [lindex [$pin vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
     if {$edge eq ""} continue
+    set arrivals [::clock_arrival::edges $vertex $edge max]
+    if {![dict size $arrivals]} {
+        incr unclocked
+        continue
+    }
     set late {}
-    dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+    dict for {key time} $arrivals {
         if {[lindex $key 0] eq $clock} {
             lappend late [sta::time_sta_ui $time]
         }
@@ -41,6 +51,9 @@ foreach pin [all_registers -clock_pins] {
     if {![llength $late]} continue
     set name [get_full_name $pin]
     dict lappend sinks "[level_of $name $slices] flops" [tcl::mathfunc::max {*}$late]
+}
+if {$unclocked} {
+    ::check::say "note: no clock reaches $unclocked register clock pins in $mode mode, which are left out"
 }
 
 # Collect the SRAM clock pins
@@ -95,7 +108,55 @@ foreach level [concat mqe_top $slices] {
 }
 lappend rows [list "slices all" {*}[summary $slice_all]]
 lappend rows [list "both levels" {*}[summary $all]]
-::check::say "$clock insertion delay at $corner, late arrival at each sink"
+::check::say "$clock insertion delay at $corner in $mode mode, late arrival at each sink"
+::check::table $rows
+
+# Group the SRAMs by function
+set macro_groups [list]
+foreach slice $slices {
+    lappend macro_groups "$slice quote macros" $slice/u_quote* "$slice series macros" $slice/u_def*
+}
+lappend macro_groups "mqe_top session macros" u_session_check.* "mqe_top class table" u_class_lookup.*
+set grouped [dict create]
+foreach entry $srams {
+    lassign $entry name arrival
+    set found {}
+    foreach {group pattern} $macro_groups {
+        if {[string match $pattern $name]} {
+            lappend found $group
+        }
+    }
+    if {[llength $found] != 1} {
+        error "$name falls in [llength $found] SRAM groups, not one"
+    }
+    dict lappend grouped [lindex $found 0] $arrival
+}
+foreach {group pattern} $macro_groups {
+    if {![dict exists $grouped $group]} {
+        error "no SRAM matches $pattern ($group)"
+    }
+}
+
+# Report each slice and SRAM group
+set rows [list {group "clock pin ps" sinks "least ps" "most ps" "skew ps"}]
+proc extent {group pin values} {
+    set least [tcl::mathfunc::min {*}$values]
+    set most [tcl::mathfunc::max {*}$values]
+    return [list $group $pin [llength $values] [ps $least] [ps $most] [ps [expr {$most - $least}]]]
+}
+foreach slice $slices {
+    set values [concat [dict get $sinks "$slice flops"] [dict get $sinks "$slice srams"]]
+    lappend rows [extent "$slice all sinks" [ps [dict get $trunk $slice]] $values]
+    lappend rows [extent "$slice flops" "" [dict get $sinks "$slice flops"]]
+    foreach group [list "$slice quote macros" "$slice series macros"] {
+        lappend rows [extent $group "" [dict get $grouped $group]]
+    }
+}
+lappend rows [extent "mqe_top flops" "" [dict get $sinks "mqe_top flops"]]
+foreach group {"mqe_top session macros" "mqe_top class table"} {
+    lappend rows [extent $group "" [dict get $grouped $group]]
+}
+::check::say "$clock insertion by slice and SRAM group at $corner in $mode mode, from the $clock port"
 ::check::table $rows
 
 # Report each SRAM against the flops of its level
@@ -110,6 +171,16 @@ foreach entry $srams {
     lappend rows [list $name [ps $arrival] [ps $lead]]
 }
 ::check::table $rows
+
+# Close a run that judges nothing
+if {!$judged} {
+    ::check::say "no verdict, the budget is judged in func mode at slow"
+    set file [open [::check::report_path] w]
+    puts $file [join $::check::lines \n]
+    close $file
+    puts "report written to [::check::report_path]"
+    exit 0
+}
 
 # Compare the budget with the measured values
 proc span {values} {

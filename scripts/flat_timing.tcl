@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] check_common.tcl]
 ::check::start flat_timing_$::env(CHECK_MODE)_$::env(CHECK_CORNER)
+set paths_report [file join $::check::directory flat_paths_$::env(CHECK_MODE)_$::env(CHECK_CORNER).rpt]
+file delete -force $paths_report
 source [file join [file dirname [info script]] flat_session.tcl]
 
 proc ps {value} {
@@ -35,6 +37,45 @@ foreach check {max min} {
 ::check::say "worst slack by path group"
 ::check::table $rows
 ::check::table $totals
+
+# Count the registers that no clock reaches
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge ne "" && ![dict size [::clock_arrival::edges $vertex $edge max]]} {
+        incr unclocked
+    }
+}
+if {$unclocked} {
+    ::check::say "note: no clock reaches $unclocked register clock pins in $mode mode, so no path is timed to or from them"
+}
+
+# Write the worst paths of each path group in full
+set path_count 10
+puts "writing the $path_count worst paths of each path group"
+set file [open $paths_report w]
+puts $file "flat paths of both levels in $mode mode at $corner, the $path_count worst endpoints of each path group"
+foreach line $::check::lines {
+    if {[string match "input *" $line]} {
+        puts $file $line
+    }
+}
+puts $file ""
+close $file
+sta::redirect_file_append_begin $paths_report
+foreach check {max min} {
+    report_checks -path_delay $check -group_path_count $path_count -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+sta::redirect_file_end
+set file [open $paths_report]
+set written_paths [regexp -all -line {^Startpoint:} [read $file]]
+close $file
+if {!$written_paths} {
+    error "no path was written to $paths_report"
+}
+::check::say "$written_paths paths, the $path_count worst endpoints of each path group, in [file tail $paths_report]"
 
 # Find the mean clock arrival at each level's registers
 # This is the reference of every port budget in the slice's constraints, taken here from
@@ -187,7 +228,194 @@ if {$mode eq "func"} {
         ::check::say "note: $over boundary sides use more than their budget"
     }
 } else {
-    ::check::say "note: no boundary budgets in shift mode, where the chains run from port to port"
+    ::check::say "note: no boundary share tables in shift mode, where the chains run from port to port"
+}
+
+# Read the slice's port groups
+# The slice's constraints run in an interpreter of their own, in which each delay command
+# only records its clock, side, value and ports. The periods are those of the flat clocks,
+# which the slice's mode files share. Sourced files are skipped, since mqe_common.sdc holds
+# no port group.
+proc ignore_command {args} {}
+proc same_name {name} {
+    return $name
+}
+proc record_delay {direction args} {
+    lappend ::port_delays [list $direction {*}$args]
+}
+set port_delays {}
+set sdc_reader [interp create]
+foreach command {create_clock set_clock_latency set_load all_outputs source} {
+    $sdc_reader alias $command ignore_command
+}
+$sdc_reader alias get_ports list
+$sdc_reader alias get_clocks same_name
+$sdc_reader alias at_mean_arrival list -clock
+$sdc_reader alias set_input_delay record_delay in
+$sdc_reader alias set_output_delay record_delay out
+$sdc_reader eval [list set core_period [get_property [get_clocks core_clk] period]]
+$sdc_reader eval [list set ring_period [get_property [get_clocks ring_clk] period]]
+$sdc_reader eval [list set scan_mode [expr {$mode eq "shift"}]]
+if {[catch {$sdc_reader eval $slice_constraints} message]} {
+    error "cannot read the port groups of the slice constraints: $message"
+}
+interp delete $sdc_reader
+
+set port_groups [dict create]
+foreach delay $port_delays {
+    set direction [lindex $delay 0]
+    set clock ""
+    set side ""
+    set arguments [lrange $delay 1 end-1]
+    while {[llength $arguments]} {
+        set arguments [lassign $arguments option]
+        switch -- $option {
+            -clock {
+                set arguments [lassign $arguments clock]
+            }
+            -max - -min {
+                set side [string range $option 1 end]
+                set arguments [lassign $arguments value]
+            }
+            default {
+                error "the slice constraints give a port delay the option $option, which is not read here"
+            }
+        }
+    }
+    if {$clock eq "" || $side eq ""} {
+        error "a port delay in the slice constraints has no clock or no side: $delay"
+    }
+    dict set port_groups [list $direction $clock [lindex $delay end]] $side $value
+}
+::check::nonempty [dict keys $port_groups] "port group in the slice constraints"
+
+# Find where a path crosses a slice's pins
+# The crossing is read at the first cell inside the slice on the way in and at the last one
+# on the way out, as above. The pin is named after the slice's net there, which keeps the
+# port's name, or else after the top's net next to it.
+proc crossing {path slice direction pin_names} {
+    set points [get_property $path points]
+    set inside [lmap point $points {expr {[string first $slice/ [get_full_name [get_property $point pin]]] == 0}}]
+    if {$direction eq "in"} {
+        set index [lsearch -exact $inside 1]
+        set outside [expr {$index - 1}]
+    } else {
+        set index [lindex [lsearch -all -exact $inside 1] end]
+        set outside [expr {$index eq "" ? -1 : $index + 1}]
+    }
+    if {$index eq "" || $index < 0} {
+        error "a path through $slice's $direction ports never enters $slice"
+    }
+    set point [lindex $points $index]
+    set nets [list [get_nets -quiet -of_objects [get_property $point pin]]]
+    if {$outside >= 0 && $outside < [llength $points]} {
+        set pin [get_property [lindex $points $outside] pin]
+        if {[$pin is_top_level_port]} {
+            lappend nets [get_nets -quiet -of_objects [get_ports [get_full_name $pin]]]
+        } else {
+            lappend nets [get_nets -quiet -of_objects $pin]
+        }
+    }
+    set name [get_full_name [get_property $point pin]]
+    foreach net $nets {
+        if {$net ne "" && [dict exists $pin_names [get_full_name $net]]} {
+            set name [dict get $pin_names [get_full_name $net]]
+            break
+        }
+    }
+    return [list [get_property $point arrival] [string range $name [string length $slice/] end]]
+}
+
+# Compare each port group's budget with the flat timing at every instance
+# Times count from the mean clock arrival at the instance's registers, as the budgets do.
+# An input must arrive within its budget for setup and no earlier than it for hold. An
+# output is required by the period less its budget for setup and must hold for minus its
+# budget. Each row takes, among the worst paths of the group's own clock through the
+# instance's pins, the one with the least margin.
+puts "comparing the slice port budgets with flat timing"
+set rows [list {ports dir clock check "budget ps" instance pin "flat time" "flat ps" "limit ps" "margin ps"}]
+set short 0
+set untimed 0
+dict for {key sides} $port_groups {
+    lassign $key direction clock ports
+    set filter [lrange $ports 0 end-1]
+    set patterns [lindex $ports end]
+    set period [get_property [get_clocks $clock] period]
+    set crossed [dict create]
+    foreach slice $slices {
+        set pins [get_pins -quiet {*}$filter [lmap pattern $patterns {string cat $slice/ $pattern}]]
+        if {![llength $pins]} {
+            error "$slice has no $direction pin among $patterns"
+        }
+        set pin_names [dict create]
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            dict set pin_names $name $name
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                dict set pin_names [get_full_name $net] $name
+            }
+        }
+        dict set crossed $slice [list $pins $pin_names]
+    }
+    foreach check {max min} {
+        if {![dict exists $sides $check]} {
+            error "the slice's $direction ports $patterns have no $check delay"
+        }
+        set budget [dict get $sides $check]
+        foreach slice $slices {
+            lassign [dict get $crossed $slice] pins pin_names
+            set reference [mean_of [dict get $means $clock,$slice]]
+            set worst ""
+            foreach path [find_timing_paths -through $pins -to [get_clocks $clock] -path_delay $check \
+                              -group_path_count 20 -endpoint_path_count 1] {
+                set start_clock [get_property $path startpoint_clock]
+                if {$start_clock eq "" || [get_name $start_clock] ne $clock || [$path is_path_delay]} continue
+                lassign [crossing $path $slice $direction $pin_names] arrival pin
+                set arrival [expr {$arrival - $reference}]
+                set slack [get_property $path slack]
+                if {$direction eq "in"} {
+                    set time arrival
+                    set flat $arrival
+                    set limit $budget
+                } elseif {$check eq "max"} {
+                    set time required
+                    set flat [expr {$arrival + $slack}]
+                    set limit [expr {$period - $budget}]
+                } else {
+                    set time required
+                    set flat [expr {$arrival - $slack}]
+                    set limit [expr {-$budget}]
+                }
+                if {($direction eq "in") == ($check eq "max")} {
+                    set margin [expr {$limit - $flat}]
+                } else {
+                    set margin [expr {$flat - $limit}]
+                }
+                if {$worst eq "" || $margin < [lindex $worst end]} {
+                    set worst [list $pin $time [ps $flat] [ps $limit] $margin]
+                }
+            }
+            set name [expr {$check eq "max" ? "setup" : "hold"}]
+            if {$worst eq ""} {
+                lappend rows [list $patterns $direction $clock $name [ps $budget] $slice - none - - -]
+                incr untimed
+                continue
+            }
+            if {[lindex $worst end] < 0} {
+                incr short
+            }
+            lappend rows [list $patterns $direction $clock $name [ps $budget] $slice {*}[lrange $worst 0 end-1] [ps [lindex $worst end]]]
+        }
+    }
+}
+::check::say "slice port budgets against flat timing, from the mean clock arrival at each instance's registers"
+::check::table $rows
+if {$short} {
+    ::check::say "note: [expr {$short == 1 ? "1 row leaves" : "$short rows leave"}] a negative margin, where the flat path takes part of the other side's budget"
+}
+if {$untimed} {
+    ::check::say "note: [expr {$untimed == 1 ? "1 row has" : "$untimed rows have"}] no timed path of their clock in $mode mode"
 }
 
 # Judge the slack

@@ -79,37 +79,75 @@ top-final: top-route
 
 # Hand-off views for the chip
 # make top-views writes the top's abstract, one timing view a corner, each in a session of
-# its own, and the constraints of each mode as one file that sources nothing. make handoff
-# adds the layout, and the netlists and parasitics of both levels.
-HANDOFF = build/handoff
+# its own, and the constraints of each mode as one file that sources nothing. make
+# handoff-slice-views writes the same for the slice. make handoff adds the layouts,
+# netlists and parasitics of both levels and the flat timing and clock reports, and ends
+# with make handoff-list, which lists the folder and fails on a missing or empty view.
+# HANDOFF names another folder.
+HANDOFF ?= build/handoff
+HANDOFF_DIR = $(abspath $(HANDOFF))
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 
+.PHONY: handoff-slice-views handoff-reports handoff-list
+
 top-views: top-final
-	$(call restart,$(HANDOFF)/mqe_top_fast.lib,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+	$(call restart,$(HANDOFF_DIR)/mqe_top_fast.lib,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
 		flow/mqe_top/views.tcl flow/mqe_top/earliest.tcl flow/common/views.tcl flow/mqe_top/config.mk $(filter %.sdc,$(TOP_RTL)) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/mqe_slice_$(corner).lib))
-	@if [ ! -e $(HANDOFF)/mqe_top_fast.lib ]; then \
-		rm -f $(HANDOFF)/mqe_top.lef $(HANDOFF)/mqe_top_*.lib $(HANDOFF)/mqe_top_*.sdc $(HANDOFF)/mqe_top_*.txt; \
+	@if [ ! -e $(HANDOFF_DIR)/mqe_top_fast.lib ]; then \
+		rm -f $(HANDOFF_DIR)/mqe_top.lef $(HANDOFF_DIR)/mqe_top_*.lib $(HANDOFF_DIR)/mqe_top_*.sdc $(HANDOFF_DIR)/mqe_top_*.txt; \
 		for mode in $(HANDOFF_MODES); do \
 			$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_top/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
-				MQE_VIEWS=$(CURDIR)/$(HANDOFF) MQE_VIEW_MODE=$$mode \
+				MQE_VIEWS=$(HANDOFF_DIR) MQE_VIEW_MODE=$$mode \
 				MQE_VIEWS_SDC=$(CURDIR)/constraints/mqe_top_$$mode.sdc || exit 1; \
 		done; \
 		for corner in $(HANDOFF_CORNERS); do \
 			$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_top/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-				CORNERS=$$corner MQE_VIEWS=$(CURDIR)/$(HANDOFF) \
+				CORNERS=$$corner MQE_VIEWS=$(HANDOFF_DIR) \
 				MQE_VIEWS_SDC=$(CURDIR)/constraints/mqe_top_views.sdc || exit 1; \
 		done; \
 	fi
 
-handoff: top-views slice-final
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mqe_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mqe_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mqe_top.spef
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/mqe_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/mqe_slice.spef
-	@echo "handoff: views of mqe_top in $(HANDOFF)"
+# The slice's views for the top (make slice-views) leave scan_en free, as the top's flow
+# needs. These hold it as sign-off does, like the top's own.
+handoff-slice-views: slice-final
+	$(call restart,$(HANDOFF_DIR)/mqe_slice_fast.lib,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
+		flow/mqe_slice/views.tcl flow/mqe_top/earliest.tcl flow/common/views.tcl flow/mqe_slice/config.mk \
+		constraints/mqe_common.sdc $(wildcard constraints/mqe_slice*.sdc))
+	@if [ ! -e $(HANDOFF_DIR)/mqe_slice_fast.lib ]; then \
+		rm -f $(HANDOFF_DIR)/mqe_slice.lef $(HANDOFF_DIR)/mqe_slice_*.lib $(HANDOFF_DIR)/mqe_slice_*.sdc $(HANDOFF_DIR)/mqe_slice_*.txt; \
+		for mode in $(HANDOFF_MODES); do \
+			$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_slice/views.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+				MQE_VIEWS=$(HANDOFF_DIR) MQE_VIEW_STAGE=6_final MQE_VIEW_MODE=$$mode \
+				MQE_VIEWS_SDC=$(CURDIR)/constraints/mqe_slice_$$mode.sdc || exit 1; \
+		done; \
+		for corner in $(HANDOFF_CORNERS); do \
+			$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mqe_slice/views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+				CORNERS=$$corner MQE_VIEWS=$(HANDOFF_DIR) MQE_VIEW_STAGE=6_final MQE_VIEW_CHIP=1 \
+				MQE_VIEWS_SDC=$(CURDIR)/constraints/mqe_slice_views.sdc || exit 1; \
+		done; \
+	fi
+
+# Write the flat timing and clock reports
+# Their verdicts belong to make checks. A report that judges a miss is still handed off,
+# and a run that stops leaves its report missing, which handoff-list reports.
+handoff-reports:
+	$(MAKE) --no-print-directory -k check-flat-timing check-clock CHECKS_DIR=$(HANDOFF_DIR)/reports || \
+		echo "handoff: a flat timing or clock report judged a miss or stopped, see $(HANDOFF)/reports"
+
+handoff-list:
+	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" scripts/handoff_list.sh $(HANDOFF_DIR)
+
+handoff: top-views handoff-slice-views
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/mqe_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/mqe_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/mqe_top.spef
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF_DIR)/mqe_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF_DIR)/mqe_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/mqe_slice.spef
+	$(MAKE) --no-print-directory handoff-reports
+	$(MAKE) --no-print-directory handoff-list
 
 # Hold the placed top to its floorplan targets. CHECK_DB names another database.
 top-check:
