@@ -132,3 +132,103 @@ These faults were found by runs after the review, and each run stays in the test
      - high
      - Every net reaches one channel foot at most: each further foot gets a driver of its own at its channel's head, after global placement, after placement repair, after the clock tree (where a clock leaf's copy is fed by a tuned chain from the corner) and before global routing. Global routing derates the layers by 15%, since the rep buses pass two narrow corridors. Registers at the channels' heads (3,009 tracks) and pins below ``u_slice1`` and ``u_slice3`` on M7 (26,866) had been tried first and dropped.
      - the top's global route (``runs/top_channel_feet.rst``, ``runs/top_rep_ports.rst``)
+
+Closure
+-------
+
+These cases were found on the build signed off at 02a8e6f, whose sign-off runs passed while the flow's own checks and its rebuild did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The clock spread across both levels read 116.1 ps against the required 100 ps on the final layouts. The trunk to ``u_slice0`` (four stages about 50 um apart) arrived 23 ps later routed than the tree's estimate, the ECO's fresh route undid its SRAM clock trims (leads of 50.4 to 70.0 ps against 40 to 50), the slice's ungated flops stayed 20 ps ahead of its gated branches, and the top's tree left the tracker's leaves 40 ps early.
+     - high
+     - The slice delays its ungated root like its gated branches, and the top delays every early leaf, gated or not. Both ECOs trim every branch, leaf, trunk and SRAM chain on the extracted wires by threshold flavour, which moves no cell and no wire, so the trims stand at sign-off.
+     - ``make check-clock`` on the final layouts of the rebuild (``runs/closure.rst``)
+   * - C2
+     - With ``BLOCKS_IN_FLIGHT`` at 4 the design placed about 90,200 cells against the required 130,000, and the sizing parameter had never been set from trial synthesis.
+     - medium
+     - The top was synthesized at 2, 4, 6 and 8, and the catalogue takes 8, the largest accepted value, which places with no failing path (plan, Size). The difference to the estimate is given there.
+     - the trial builds in the plan's Size section; bench ``checks`` (9 blocks in flight, exactly 8 slots and one waiting header)
+   * - C3
+     - The signed-off build did not come from one ``make signoff``. The ECO routed the top afresh and a second round and a grid ECO followed, each about 50 minutes, because the ECO's global route laid long nets on M3, the ECO's trims did not survive its own route, and M9 was widened after routing.
+     - high
+     - Extraction runs in a session of its own, and the ECO changes cells only among their flavours, so the route stage's wires stand. Global routing weighs resistance, M9 is drawn at 0.99 um by the grid script, and hold behind the slices' outputs is repaired before routing from their earliest delays. The final stage runs only when the routed database has changed.
+     - ``make signoff`` (``runs/closure.rst``)
+
+Review of the sizing change
+---------------------------
+
+A review of ``BLOCKS_IN_FLIGHT`` at 8 worked these cases through the plan, the interface and the RTL. The estimates it cites came from a trial synthesis and placement of the tracker alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With ``ack_ready`` high and several slots complete, ``send_pointer`` steps every cycle through ``slot_complete[send_pointer]`` back to itself, and at 8 slots it also selects the 172-bit acknowledgement mux. A placement of the tracker alone left this loop 8.5 ps at 8 slots against 170 ps at 4.
+     - medium
+     - None needed. In the top's own placement at 8 (trial of the Size section, and the rebuild) no path has less than +77 ps, and the loop is not among the slowest paths.
+     - the placed top's timing report (``make top-place``, ``build/mqe_top/place_timing.rpt``)
+   * - T2
+     - In every slot ``c2_slot == INDEX`` clears 128 nibble bits and loads 44 info bits, and at 8 slots ``c2_slot`` feeds eight compares. The estimate gave 8.4 ps of slack at ``g_slot[3].info``.
+     - medium
+     - None needed, as for T1: the slowest placed paths end at the tracker's info registers with +77 ps or more.
+     - the placed top's timing report
+   * - T3
+     - At 8 slots the top exceeds its 18,000-cell share while the engine stays far below 130,000 cells.
+     - medium
+     - The plan's Size section gives the synthesized and placed counts of both levels against the estimates and where the difference lies.
+     - the plan's Size section
+   * - T4
+     - The plan still gave the old slot count, margin, tag width and pin count.
+     - low
+     - The plan now states 8 slots with 35 cycles of margin, an 8-bit entry tag and 453 slice pins.
+     - reading the plan against ``rtl/mqe_params.vh``
+   * - T5
+     - The catalogue change is an RTL change after freeze, and it widens the slice's ports.
+     - medium
+     - This row and C2 record it. Both levels are rebuilt from RTL.
+     - ``make signoff``
+   * - T6
+     - The new tag bit must be constrained and placed on the slice's port edge and routed through the channels.
+     - low
+     - Already handled: it follows the same register-to-register paths as the other tag bits.
+     - the slice's sign-off and floorplan check; the top's global route
+   * - T7
+     - With all 8 slots busy the ninth header waits in ingest, and ring accesses must still be answered.
+     - low
+     - Already handled (ingest and tracker reservation).
+     - ``checks`` (9 blocks in flight; a class word and a slice 1 quote word written and read while full)
+   * - T8
+     - The slot index wraps from 7 to 0 and the tag runs to 0xFF, with bit 7 set only for slots 4 to 7.
+     - low
+     - Already handled: pointers wrap at ``LAST_SLOT`` and every slot signal takes its width from the catalogue.
+     - ``checks`` (64 blocks of 32 entries, every slot used more than once)
+   * - T9
+     - A 32-entry block for one slice followed by seven one-entry blocks for the others must still be acknowledged first.
+     - low
+     - Already handled: the acknowledgement register loads only ``send_pointer``'s slot.
+     - ``reset_core`` (its last step)
+   * - T10
+     - A core reset with all 8 slots busy, once at the edge of an acknowledgement handshake, must leave no stale nibble or acknowledgement.
+     - low
+     - Already handled: every slot flag and pointer is reset, and nibbles are cleared by the next header.
+     - ``reset_core`` (its last step)
+   * - T11
+     - Malformed blocks arrive while the tracker is full.
+     - low
+     - Already handled: malformed headers wait for a slot like any header, and stray beats are dropped.
+     - ``checks`` (the malformed case with the tracker full)

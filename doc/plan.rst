@@ -111,7 +111,7 @@ The requirements estimate about 28,000 cells a slice and 18,000 at the top, abou
 8                    16,674              24,960
 ==================== =================== =================
 
-A slot costs about 1,670 synthesized cells at the top, its 32 status nibbles and block information with their clock gates and select. The slice changes only by a tag bit. At 8 the top placed at the slow corner with no failing path (worst +77 ps, ``make top-place`` in the same trial), so the catalogue takes 8. The slice then places 17,308 cells and the top 26,539, which is 95,771 placed cells for the engine, about 74% of the estimate.
+A slot costs about 1,670 synthesized cells at the top, its 32 status nibbles and block information with their clock gates and select. The slice changes only by a tag bit. At 8 the top placed at the slow corner with no failing path (worst +77 ps, ``make top-place`` in the same trial), so the catalogue takes 8. Built at commit a819ce2, the slice places 17,308 cells and the top 26,528 (worst path +87 ps), which is 95,760 placed cells for the engine, about 74% of the estimate.
 
 The slice comes out below its estimate because its tables live in macros (quote state and series definitions, 7,022 um2 of SRAM), its entry arrives with both price x quantity products formed once at the top for all four slices, and its checks are compares on narrow fields. The top comes out above its estimate at 8 slots, because the tracker grows with them.
 
@@ -176,7 +176,7 @@ The SRAMs are clocked early because their inputs need 50 ps of hold at every cor
 Floorplan
 ---------
 
-The slice's core is 109.62 x 170.10 um (die 113.94 x 174.42 um). Its height holds two quote macros (84 um each) and their halos. Its width follows from the synthesized cells (2,323 um2 for 3,905 flops), the scan swap (285 um2), taps (60 um2) and the six SRAMs (7,022 um2): 9,690 um2 at 52% is 18,630 um2. The quote macros stand in two columns flush with the west and east edges, the west column mirrored so that both columns' pins (left edge, M4) face the logic between them. The two series macros stand back to back at the middle of the south edge. Each macro has a 1.08 um halo and a 5.4 um soft blockage in front of its pin edge for the hold buffers that its inputs need. All 453 signal pins lie on the north edge between the quote columns, alternating M3 and M5. Signals route on M2 to M6, and the supply pins are the M6 straps.
+The slice's core is 109.62 x 170.10 um (die 113.94 x 174.42 um). Its height holds two quote macros (84 um each) and their halos. Its width follows from the synthesized cells (2,323 um2 for 3,905 flops at 4 tracker slots, 2,320 um2 for 3,915 at 8), the scan swap (285 um2), taps (60 um2) and the six SRAMs (7,022 um2): 9,690 um2 at 52% is 18,630 um2. The quote macros stand in two columns flush with the west and east edges, the west column mirrored so that both columns' pins (left edge, M4) face the logic between them. The two series macros stand back to back at the middle of the south edge. Each macro has a 1.08 um halo and a 5.4 um soft blockage in front of its pin edge for the hold buffers that its inputs need. All 453 signal pins lie on the north edge between the quote columns, alternating M3 and M5. Signals route on M2 to M6, and the supply pins are the M6 straps.
 
 The top's outline is an L: a box with a notch for the MAC and PCS at its northeast corner. The box follows from the slice: three slices and two 12 um channels wide, 3 x 113.94 + 2 x 12 = 365.8 um, and two slices and one channel tall, 2 x 174.42 + 12 = 360.8 um, or 132,000 um2. As built it is 365.4 x 360.7 um (131,794 um2), since the channels come out at 11.8 and 11.9 um on the track grid, with a notch of 166.6 x 174.4 um (22.1% of the box). The top's floorplan check holds the box within 1% of the derived one. The first estimate of 384 x 352 um assumed a slice 120 um wide. ``u_slice1`` to ``u_slice3`` form the south row in R0, and ``u_slice0`` stands above ``u_slice1``, mirrored (MX) so that its port edge faces south. Every slice's port edge therefore faces the horizontal channel below the top logic. Channels between slices are under 12 um. The top logic lies between ``u_slice0`` and the notch and holds the class table (20.33 x 166.6 um, which sets the region's height), the two session macros, ingest, the tracker and the ring node. The top-side boundary registers of each slice are placed in the channel in front of the pins that they serve, and each rep port's registers in the channel rows nearest that port's pins, with a site's room beside each for its output logic. During global placement the channels may be filled to 20% at most, apart from their 60 um at the rep pins, so that the top logic stays out of the channel below the notch's corner. Ingest and the acknowledgement both enter and leave on the notch's west edge, the acknowledgement nearest the corner, and ``core_clk`` enters at the corner on the notch's south edge. On the south edge the acknowledgement would join ``u_slice3``'s entry bus in the channel below the corner, about 480 nets against some 420 tracks. The replacements of ``u_slice0`` and ``u_slice1`` leave on the west edge, and those of ``u_slice2`` and ``u_slice3`` turn down the channels beside them to the south edge. The ring, ``ring_clk``, the resets and scan use the south edge. The top routes signals up to M7, over the slices on M7 only, and puts its supply straps on M8 and M9, joined to each slice's M6 straps through stacked vias.
 
@@ -190,7 +190,7 @@ The 3% static drop limit is shared out as 1% inside a slice and 2% at the top, b
 Scan
 ----
 
-Every flop is an ASAP7 scan flop (SDFH, which has only an inverted output, so chains invert). Each level has four ``core_clk`` chains and one ``ring_clk`` chain, stitched by location, and no chain crosses a level or a clock domain or ends on a synchronizer's first stage. The slices' chains go straight to top ports, which gives 25 chains at the top. The slice's core chains hold 885 flops each and its ring chain 365.
+Every flop is an ASAP7 scan flop (SDFH, which has only an inverted output, so chains invert). Each level has four ``core_clk`` chains and one ``ring_clk`` chain, stitched by location, and no chain crosses a level or a clock domain or ends on a synchronizer's first stage. The slices' chains go straight to top ports, which gives 25 chains at the top. The slice's core chains hold 886 to 889 flops each and its ring chain 365 (commit a819ce2).
 
 Slice ports
 -----------
@@ -236,4 +236,4 @@ port                     dir   bits             use
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 67c5b3a. A later change to ``rtl/`` needs a reason from a report, a review row or a failing test, and is entered in ``doc/design_review.rst``.
+The RTL is frozen as of commit 67c5b3a. A later change to ``rtl/`` needs a reason from a report, a review row or a failing test, and is entered in ``doc/design_review.rst``. It has changed once since, at commit 288e824, where the sizing parameter went from 4 to 8 (rows C2 and T5).

@@ -1,0 +1,54 @@
+Closure of the clock budget and a flow in one pass
+==================================================
+
+The build signed off at 02a8e6f passed both sign-off runs but missed the requirements' clock spread (116.1 ps against 100 across both levels) and needed four routes of the top, each about 50 minutes: the route stage, the ECO's fresh route, the ECO's second round and, after them, a grid ECO on M9. This record gives the causes found on that build's layouts, the changes made for them, and the figures of the rebuild.
+
+Causes on the layouts of 02a8e6f
+--------------------------------
+
+``make check-clock`` counted the SRAMs' clock pins among the flops as well, because the timer lists them as registers. With the SRAMs in their own group only (commit 355ea4b), the same layouts read:
+
+=============================== ====================== ====================== ============
+segment                         target                 measured               result
+=============================== ====================== ====================== ============
+slice clock pins                250 ps within 10       246.6 to 275.8         missed
+slice pin to flops              260 +/- 15 ps          238.7 to 270.4         missed
+top flops                       510 +/- 20 ps          468.8 to 546.8         missed
+SRAM leads, slices              40 to 50 ps            50.4 to 70.0           missed
+SRAM leads, top                 40 to 50 ps            45.4 to 55.3           missed
+spread, both levels             at most 100 ps         116.1                  missed
+=============================== ====================== ====================== ============
+
+The spread runs from ``u_slice2``'s series macro ``u_def0`` (430.8 ps) to the top's boundary registers of ``u_slice0`` (``u_steer.g_slice[0].*``, 546.8 ps). Four causes were read from the layouts and logs:
+
+1. The trunk drifted after routing. At the tree the four slice pins read 248.0 to 253.0 ps. Routed, ``u_slice0``'s trunk (four stages about 50 um apart on M4, three of them BUFx2 after resizing) took 7 to 14 ps more per stage than the tree's estimate, ``u_slice1``'s (five stages 38 um apart) 2 to 7 ps, and ``u_slice2``'s (eight stages 3.4 um apart) under 1 ps. The trunk wires were the same in the route stage's database and in the final one, so the drift is the estimate's, not the ECO's.
+2. The ECO's fresh route undid its own trims. The slice's ECO trimmed its SRAM clocks to 45 ps ahead of the flops on the route stage's wires and then routed the slice again, after which the flat check read 50.4 to 70.0 ps.
+3. The slice's flops without a clock gate stayed about 20 ps ahead of the gated branches, which its tree step delayed to 255 ps after the pin. These set the slice's earliest flops (``u_issue.issue_cycle``, ``u_queue.write_select``, 238.7 ps after the pin).
+4. The top's tree builder left leaves up to 40 ps ahead of the 510 ps latency (the tracker's, near the corner, at 468.8 ps), and the tree step moved only the late ones.
+
+Changes
+-------
+
+- The slice's tree step delays the root of the ungated flops as it does each gated branch (``flow/mqe_slice/clock_repair.tcl``), and the top's delays each leaf more than 6 ps early with one or two delay cells (``flow/mqe_top/clock_tree.tcl``).
+- Both ECOs change cells only among the platform's threshold flavours (SL, L, R), which share one footprint and pin layout, so no cell moves and no wire is rerouted, and every trim made on the extracted wires holds at sign-off. The slice's ECO brings every branch to 260 ps after its clock pin and each SRAM to 45 ps ahead of the flops. The top's brings the four trunks to one target, every leaf to the trunk's target and 260 ps, and each SRAM chain to 45 ps ahead. Both repair hold by making cells on the failing paths slower (``flow/common/eco.tcl``).
+- Extraction for the ECO runs in a session of its own (``flow/common/extract.tcl``), because extraction in the ECO's session drops the router's patches from the database that it writes.
+- The top's hold behind the slices' outputs is repaired before routing: the tree step and the global route take each output's earliest delay from ``slice_outputs.tcl`` (``flow/mqe_top/earliest.tcl``), which only the ECO did before (691 delay cells on the routed top of 4d7c62e).
+- Global routing weighs each net's resistance (``ENABLE_RESISTANCE_AWARE``), which lays long nets on the upper layers that the estimate assumes.
+- The M9 straps are drawn 0.99 um wide by ``flow/mqe_top/pdn.tcl``, with the same centres and bump sites as the grid ECO gave, so the grid ECO is gone, and so is the ECO's second round.
+- The final stage runs only when the routed database has changed, since the flow's merge rule depends on a phony check and re-merged the slice's GDS on every ``make``, which made the slice's last sign-off run stale.
+
+The flavour ECO on the slice of 02a8e6f
+---------------------------------------
+
+Before the rebuild, the slice's new ECO ran on a copy of the routed slice of 02a8e6f (route stage's database, its extraction in a session of its own, 4 threads) and took 1.5 minutes against 25 for the ECO with its fresh route:
+
+========================================= ========================= =========================
+figure                                    routed                    after the flavour ECO
+========================================= ========================= =========================
+gated branches, after the first buffer    247.4 to 277.7 ps         256.7 to 261.2 ps
+SRAM leads                                40.0 to 65.2 ps           44.0 to 47.2 ps
+worst hold (slice's own timing, FF)       +3.7 ps                   +6.3 ps
+cells moved, nets rerouted                --                        none
+========================================= ========================= =========================
+
+In the rebuild's first slice ECO, the timer's worst setup slack read -1188 ps after the trims while every path reported met by 32 ps (a copy of that session, ``report_checks`` and ``find_timing_paths``). Invalidating the arrivals and timing again from scratch gave +32.3 ps, so the hold repair now times each swap from scratch, and the ECO ran again with the same trims and swaps (setup +32.3 ps, hold +8.5 ps).
