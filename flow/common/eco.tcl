@@ -21,6 +21,21 @@ proc ::mqe::eco_time {} {
     ::mqe::log [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 }
 
+# Take the backslashes out of names
+# A name built from an escaped one kept a backslash before each underscore
+# (clkbuf_leaf_1_u_steer_g_slice\_3\__boundary_clock_delay_0), which the SPEF reader rejects.
+# Extraction and the ECO rename them alike, so the extracted wires keep their names.
+proc ::mqe::plain_names {} {
+    set renamed 0
+    foreach object [concat [[::mqe::block] getInsts] [[::mqe::block] getNets]] {
+        set name [$object getName]
+        if {[string first "\\_" $name] < 0} continue
+        $object rename [string map {"\\_" _} $name]
+        incr renamed
+    }
+    ::mqe::log "$renamed names without backslashes before underscores"
+}
+
 # Threshold flavours
 # The platform's flavours of a cell (SL, L and R, fastest first) share one footprint and
 # one pin layout, so a swap among them moves no cell and no wire.

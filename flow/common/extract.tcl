@@ -2,6 +2,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco.tcl]
+::mqe::plain_names
 
 # Extract the routed wires
 # This session writes no database, because extraction drops the router's patches.

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] earliest.tcl]
 set block [::mqe::block]
 
 # Time the routed top
+::mqe::plain_names
 ::mqe::eco_time
 ::mqe::assign_slice_outputs
 report_check_types -max_slew -max_capacitance -violators
@@ -83,7 +84,7 @@ foreach flop [::mqe::flops] {
 }
 set trimmed 0
 dict for {leaf pins} $leaves {
-    set base [string map {. _ [ _ ] _} $leaf]
+    set base [string map {\\ {} . _ [ _ ] _} $leaf]
     set cells [concat [list [$block findInst $leaf]] [::mqe::chain_stages ${base}_delay] [::mqe::chain_stages ${base}_feed]]
     set before [::mqe::mean_late $pins]
     set error [::mqe::eco_flavour_trim $cells $flop_target [list ::mqe::mean_late $pins]]
