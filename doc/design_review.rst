@@ -160,7 +160,7 @@ These cases were found on the build signed off at 02a8e6f, whose sign-off runs p
    * - C3
      - The signed-off build did not come from one ``make signoff``. The ECO routed the top afresh and a second round and a grid ECO followed, each about 50 minutes, because the ECO's global route laid long nets on M3, the ECO's trims did not survive its own route, and M9 was widened after routing.
      - high
-     - Extraction runs in a session of its own, and the ECO changes cells only among their flavours, so the route stage's wires stand. Global routing weighs resistance, M9 is drawn at 0.99 um by the grid script, and hold behind the slices' outputs is repaired before routing from their earliest delays. The final stage runs only when the routed database has changed.
+     - Extraction runs in a session of its own, and the ECO changes cells only among their flavours, so the route stage's wires stand. M9 is drawn at 0.99 um by the grid script, and hold behind the slices' outputs is repaired before routing from their earliest delays. The final stage runs only when the routed database has changed.
      - ``make signoff`` (``runs/closure.rst``)
 
 Review of the sizing change
