@@ -52,3 +52,26 @@ cells moved, nets rerouted                --                        none
 ========================================= ========================= =========================
 
 In the rebuild's first slice ECO, the timer's worst setup slack read -1188 ps after the trims while every path reported met by 32 ps (a copy of that session, ``report_checks`` and ``find_timing_paths``). Invalidating the arrivals and timing again from scratch gave +32.3 ps, so the hold repair now times each swap from scratch, and the ECO ran again with the same trims and swaps (setup +32.3 ps, hold +8.5 ps).
+
+The rebuild
+-----------
+
+``make slice-views`` and ``make top-final`` ran at commits 288e824 to a819ce2 on 8 threads, from synthesis for both levels, since the sizing parameter changed the slice's ports.
+
+============================ ================================================== ==========================================
+stage                        figures                                            before (02a8e6f or its log)
+============================ ================================================== ==========================================
+slice tree (estimate)        branches and ungated root within 6.8 ps of 255     gated branches only
+slice ECO (extracted)        branches 256.8 to 262.2 ps after the pin, SRAMs    SRAMs 45.5 to 45.6 ps before the fresh
+                             42.9 to 46.9 ps ahead, 3 cells slower for hold,    route, 50.4 to 70.0 after it; 25 min
+                             1.4 min, no cell moved
+slice sign-off               SIGNOFF PASS, 28 checks, +32.3 / +8.5 ps           SIGNOFF PASS, +21.3 / +6.4 ps
+top placement                26,528 cells, worst path +87.0 ps                  20,226 cells, +42.9 ps
+top tree (estimate)          top flops 477.2 to 530.2 ps, 510.5 on average,     471.7 to 535.2 ps, 508.0 on average;
+                             72 early leaves delayed; slice pins 248.3 to       slice pins 248.0 to 253.0 ps
+                             252.3 ps; 2,655 hold buffers to 15 ps with the
+                             slices' earliest outputs
+top global route             0 overflow                                         0 overflow
+============================ ================================================== ==========================================
+
+The top's tree stage took 2 h 2 min against 56 min before: every chain is tuned by whole-design estimates, and the design has 6,300 more cells and 72 more leaves to delay. A step that times only the clock network would serve it better. At the tree the flat clock check could not run, because the leaf delay cells behind the steering's gated clocks carried backslashes in their names, which the SPEF reader rejects; extraction and the ECO now rename them (commit cd02738), and the tree step still makes them until its next rebuild.

@@ -4,7 +4,7 @@ Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an 
 
 ![The routed top level built at commit 4d7c62e with the ECO's second round (commit 744244d) and the grid ECO (commit 02a8e6f): the L outline with the MAC's notch at the northeast, the four slices, the top logic with its three SRAMs between u_slice0 and the notch, and the rep port registers at the west end of the channel and at the feet of the two south channels](runs/mqe_top_final.png)
 
-The design is not signed off at this commit. The sizing parameter now stands at 8 slots (288e824), and the flow was changed to rebuild in one pass (a819ce2): both levels' ECOs change cells only among their threshold flavours on the extracted wires, so nothing is routed twice. The slice has been rebuilt with both and signs off. The top's rebuild was still in its clock-tree stage when this was written, so its figures below are those of the last top signed off, built at 4 slots with the old flow (02a8e6f). `signoff/pending` lists the open clock budget.
+The design is not signed off at this commit. The sizing parameter now stands at 8 slots (288e824), and the flow was changed to rebuild in one pass (a819ce2): both levels' ECOs change cells only among their threshold flavours on the extracted wires, so nothing is routed twice. The slice has been rebuilt with both and signs off. The top's rebuild was in detailed routing when this was written (21 violations left after the 9th iteration), so its sign-off figures below are those of the last top signed off, built at 4 slots with the old flow (02a8e6f). `signoff/pending` lists the open clock budget.
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
@@ -20,6 +20,8 @@ The design is not signed off at this commit. The sizing parameter now stands at 
 | clock insertion and spread | at most 595 ps to every flop and SRAM pin, spread within 100 ps across both levels | 02a8e6f: at most 546.8 ps, spread 116.1 ps; the rebuild has no final layout yet | open | `make check-clock` at 355ea4b on the layouts of 02a8e6f (`runs/closure.rst`) |
 | slice clock, rebuilt | 260 +/- 15 ps from its pin to its flops; SRAMs 40 to 50 ps ahead, within 10 | slice ECO on the extracted wires: branches 256.8 to 262.2 ps after the pin, SRAMs 42.9 to 46.9 ps ahead (the slice's own timing) | met in the slice's own timing, flat figures open | slice ECO log at a819ce2 (`runs/closure.rst`) |
 | flat timing across levels | no negative slack | 02a8e6f: func setup +14.4 ps, hold +6.4 ps; shift hold +6.4 ps (shift mode times only ungated flops, see below) | open on the rebuild | `make checks` at 02a8e6f |
+| top after its clock tree | no negative slack; top flops 510 +/- 20 ps | setup met (worst +85.5 ps), hold +6.5 ps at FF; top flops 477.2 to 530.2 ps at the tree's estimate (471.7 to 535.2 before), slice pins 248.3 to 252.3 ps | setup and hold met, flop window open | `make top-cts` at a819ce2 (`build/mqe_top/cts_timing.rpt`, `runs/closure.rst`) |
+| top global route | no overflow | 0 tracks on every layer | met | `make top-grt` at a819ce2 |
 | slice cells | estimate 28,000 | 16,674 synthesized, 17,308 placed | estimate missed, reported (plan, Size) | `make slice-place` at a819ce2 |
 | top cells (own logic) | estimate 18,000 | 24,960 synthesized, 26,528 placed | above the estimate, reported (plan, Size) | `make top-place` at a819ce2 |
 | engine | about 130,000 placed cells | 95,760 (4 x 17,308 + 26,528) | estimate missed, reported (plan, Size) | the same runs |
