@@ -33,7 +33,7 @@ Changes
 - Both ECOs change cells only among the platform's threshold flavours (SL, L, R), which share one footprint and pin layout, so no cell moves and no wire is rerouted, and every trim made on the extracted wires holds at sign-off. The slice's ECO brings every branch to 260 ps after its clock pin and each SRAM to 45 ps ahead of the flops. The top's brings the four trunks to one target, every leaf to the trunk's target and 260 ps, and each SRAM chain to 45 ps ahead. Both repair hold by making cells on the failing paths slower (``flow/common/eco.tcl``).
 - Extraction for the ECO runs in a session of its own (``flow/common/extract.tcl``), because extraction in the ECO's session drops the router's patches from the database that it writes.
 - The top's hold behind the slices' outputs is repaired before routing: the tree step and the global route take each output's earliest delay from ``slice_outputs.tcl`` (``flow/mqe_top/earliest.tcl``), which only the ECO did before (691 delay cells on the routed top of 4d7c62e).
-- ``flow/mqe_top/config.mk`` sets ``ENABLE_RESISTANCE_AWARE`` so that global routing would weigh each net's resistance, but the flow erases variables that it does not list for a stage, and the global route of the rebuild ran without ``-resistance_aware``. Its comment there is wrong. The setting has to move into ``GLOBAL_ROUTE_ARGS`` at the next rebuild from global routing. The cause that it was meant to remove, the ECO's fresh route laying long nets on M3, is gone with the fresh route itself.
+- ``flow/mqe_top/config.mk`` sets ``ENABLE_RESISTANCE_AWARE``, and the rebuild's global route ran with it: its log (``5_1_grt.log``) shows ``global_route ... -resistance_aware`` for the first route and each incremental one, since the flow's ``global_route.tcl`` reads the variable itself. Commit 6c6a579 said the opposite, from the list of variables that the flow keeps for a stage, without reading the log; that statement was wrong. Resistance-aware routing still laid two 142 um nets from ``u_slice2`` to its port registers on M3 (section on sign-off below).
 - The M9 straps are drawn 0.99 um wide by ``flow/mqe_top/pdn.tcl``, with the same centres and bump sites as the grid ECO gave, so the grid ECO is gone, and so is the ECO's second round.
 - The final stage runs only when the routed database has changed, since the flow's merge rule depends on a phony check and re-merged the slice's GDS on every ``make``, which made the slice's last sign-off run stale.
 

@@ -82,6 +82,57 @@ foreach flop [::mqe::flops] {
     if {$source eq "NULL" || [::mqe::is_bterm $source]} continue
     dict lappend leaves [[$source getInst] getName] [get_pins [$flop getName]/CLK]
 }
+# Trim the gated branches on the extracted wires
+# A clock gate's buffers in front of it and above its leaves serve the whole branch. The
+# route moved the rep3 port's branch 50 ps early against the tree's estimate, more than its
+# leaves can take, so each branch that drifted is trimmed there first.
+set branches [dict create]
+dict for {leaf pins} $leaves {
+    set inst [$block findInst $leaf]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set input [lindex [::mqe::signal_iterms $inst input] 0]
+        set source [::mqe::driver [$input getNet]]
+        if {$source eq "NULL" || [::mqe::is_bterm $source]} break
+        set inst [$source getInst]
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+            dict lappend branches [$inst getName] $leaf
+            break
+        }
+        if {![::mqe::is_repeater $inst]} break
+    }
+}
+dict for {gate branch_leaves} $branches {
+    set pins [concat {*}[lmap leaf $branch_leaves {dict get $leaves $leaf}]]
+    set before [::mqe::mean_late $pins]
+    if {abs($before - $flop_target) <= 5.0} continue
+
+    # Collect the buffers that serve this branch alone
+    set cells {}
+    set net [[::mqe::pin [$block findInst $gate] CLK] getNet]
+    while {[llength [::mqe::loads $net]] == 1} {
+        set source [::mqe::driver $net]
+        if {$source eq "NULL" || [::mqe::is_bterm $source] || ![::mqe::is_repeater [$source getInst]]} break
+        lappend cells [$source getInst]
+        set net [[lindex [::mqe::signal_iterms [$source getInst] input] 0] getNet]
+    }
+    set below [list [[::mqe::pin [$block findInst $gate] GCLK] getNet]]
+    while {[llength $below]} {
+        set next {}
+        foreach net $below {
+            foreach load [::mqe::loads $net] {
+                set inst [$load getInst]
+                if {[::mqe::is_bterm $load] || ![::mqe::is_repeater $inst] || [$inst getName] in $branch_leaves} continue
+                lappend cells $inst
+                lappend next [[lindex [::mqe::signal_iterms $inst output] 0] getNet]
+            }
+        }
+        set below $next
+    }
+    set error [::mqe::eco_flavour_trim $cells $flop_target [list ::mqe::mean_late $pins]]
+    ::mqe::log [format "branch %s: %d flops from %.1f to %.1f ps by %d buffers" $gate [llength $pins] \
+        $before [expr {$flop_target + $error}] [llength $cells]]
+}
+
 set trimmed 0
 dict for {leaf pins} $leaves {
     set base [string map {\\ {} . _ [ _ ] _} $leaf]
@@ -117,6 +168,26 @@ foreach sram [$block getInsts] {
 # Repair hold on the extracted wires
 # Into a slice, flat timing reads hold up to 6 ps worse than the slice's view.
 ::mqe::eco_flavour_hold 10.0 10.0
+
+# Speed up the drivers of slow edges
+# A flavour swap cannot add a repeater, so the driver of a pin over the slew limit takes its
+# fastest flavour, after hold repair so that hold repair does not slow it again.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set driver [::mqe::driver [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]]
+    if {$driver eq "NULL" || [::mqe::is_bterm $driver]} continue
+    set inst [$driver getInst]
+    set current [[$inst getMaster] getName]
+    set fastest [lindex [::mqe::flavours $current] 0]
+    if {$fastest eq "" || $fastest eq $current} continue
+    ::mqe::swap_flavour $inst $fastest
+    ::mqe::log [format "%s: driver %s made %s, slew %.1f ps" $pin_name [$inst getName] $fastest \
+        [get_property [get_pins $pin_name] slew_max]]
+}
+
 sta::arrivals_invalid
 ::mqe::log [format "trimmed: worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -42,7 +42,7 @@ Open:
 
 - the top's sign-off run on the rebuild, flat hold (-3.9 ps at FF behind `u_slice0`'s replacement outputs, where the ECO repaired the top's own timing to 9.7 ps), and the rest of `make checks`;
 - the plan's clock windows: the ECO trims each top leaf alone, which cannot follow a drift shared by a gated branch (the rep3 port's clock came out of routing 65 ps early), and the slices' flops sit 9 ps earlier after their pin in flat timing than in their own;
-- the ECO repairs no setup (the top's own timing read -16.3 ps after it, flat timing +18.3 ps), and `ENABLE_RESISTANCE_AWARE` had no effect (`runs/closure.rst`);
+- the ECO repairs no setup (the top's own timing read -16.3 ps after it, flat timing +18.3 ps);
 - one `make signoff` from a clean checkout at one commit, with each stage's wall time;
 - shift mode: with `scan_en` at 1 the timer passes no rising clock through the platform's clock gates, so shift-mode timing, in the flow and in the flat reports, covers only the ungated flops (119 in a slice, 579 at the top);
 - the hand-off on the rebuilt top, the clock latency budget for integration and the release.
