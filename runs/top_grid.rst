@@ -173,3 +173,27 @@ Built by ``make top-route`` and ``make handoff`` on the top of 744244d (139 stra
 recorded sign-off run reads 1.72% on VDD at ``clknet_leaf_42_core_clk_regs_foot1_buf`` and
 1.96% on VSS in ``u_slice3`` (12.3 mV), 172.8 mW with the slices counted, and the top's run
 ends SIGNOFF PASS; DRC (274 sampled windows) and LVS pass with the wider straps.
+
+The session SRAMs' straps
+-------------------------
+
+The top rebuilt at commit cd02738 (26,528 placed cells against 20,226 at 02a8e6f) read 1.70%
+on VDD and 2.054% on VSS in its unrecorded sign-off run, with the worst VSS node on the
+supply pin of ``u_session_check.u_session_limits.u_macro`` (12.9 mV at 190.36, 339.50 um).
+That pin read 4 mV more than any cell around it (8.8 mV at most within 20 um), so the drop
+sat in the macro's own connection, the M5 straps that ``pdn.tcl`` lays over each SRAM onto
+its M4 supply bars, and not in the M9 straps or the bumps. Two trials on the final database
+of cd02738 removed the grid, built it again with pdngen from a copy of ``pdn.tcl``, and ran
+``signoff run --only ir`` with the configuration's bump sites (4 threads):
+
+============================================ ===================== ============================================
+grid                                         VDD                   VSS
+============================================ ===================== ============================================
+as built (SRAM M5 straps every 2.7 um)       1.698%, ``u_slice3``  2.054%, session limits SRAM 12.9 mV
+SRAM M5 straps every 1.35 um                 1.698%, ``u_slice3``  1.959%, ``u_slice3`` 12.3 mV
+============================================ ===================== ============================================
+
+The first row repeats the built grid's figures exactly, so the method holds. With straps every
+1.35 um the SRAM drops out of the worst nodes and VSS is set by ``u_slice3`` again, at the
+figure of 02a8e6f. No DRC was run on the trial grid; the denser straps take M5 tracks over the
+three SRAMs only. ``pdn.tcl`` lays them at 1.35 um from the next rebuild of the floorplan on.

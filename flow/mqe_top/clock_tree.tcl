@@ -53,6 +53,28 @@ proc ::mqe::mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Estimate the wires of the nets that a step changed
+# A whole-design estimate takes about 7 s and a chain is tried hundreds of times. Each net's
+# estimate stands alone, so the nets that a swap or a new chain touches are estimated by
+# themselves, and the whole design once a chain is done.
+proc ::mqe::estimate_nets {nets} {
+    foreach net [lsort -unique $nets] {
+        if {$net ne "NULL"} {
+            est::estimate_parasitic_net [sta::find_net [$net getName]]
+        }
+    }
+}
+
+proc ::mqe::inst_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
 # Lay a chain of buffers from a net to its sinks
 # The stages stand evenly along a path of two or more points, and the last drives the sinks.
 proc ::mqe::path_point {path fraction} {
@@ -121,7 +143,7 @@ proc ::mqe::remove_chain {stages} {
 # ends nearer is kept. measure is a command that returns the arrival that the target is for.
 proc ::mqe::try_chain {name driver sinks path count measure} {
     set stages [::mqe::build_chain $name $driver $sinks $path $count]
-    estimate_parasitics -placement
+    ::mqe::estimate_nets [concat [list $driver] [lmap inst $stages {[::mqe::pin $inst Y] getNet}]]
     set value [{*}$measure]
     set driver_arrival [::mqe::arrival ${name}_0/A]
     ::mqe::remove_chain $stages
@@ -201,7 +223,7 @@ set ::mqe::tuned [dict create]
 
 # Resize a chain's stages towards a target and return what is left of the error
 proc ::mqe::resize_chain {stages target measure} {
-    estimate_parasitics -placement
+    ::mqe::estimate_nets [concat {*}[lmap inst $stages {::mqe::inst_nets $inst}]]
     set error [expr {[{*}$measure] - $target}]
     set count [llength $stages]
     for {set stage [expr {$count - 1}]} {$stage >= 0 && abs($error) > 1.0} {incr stage -1} {
@@ -210,13 +232,14 @@ proc ::mqe::resize_chain {stages target measure} {
         foreach size $::mqe::chain_sizes {
             if {$stage == $count - 1 && $size in {BUFx2 BUFx3}} continue
             $inst swapMaster [[ord::get_db] findMaster $size$::mqe::chain_flavour]
-            estimate_parasitics -placement
+            ::mqe::estimate_nets [::mqe::inst_nets $inst]
             set trial [expr {[{*}$measure] - $target}]
             if {abs($trial) < abs([lindex $best 0])} {
                 set best [list $trial $size$::mqe::chain_flavour]
             }
         }
         $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        ::mqe::estimate_nets [::mqe::inst_nets $inst]
         set error [lindex $best 0]
     }
     return $error
@@ -279,6 +302,7 @@ foreach iterm $roots {
     $iterm disconnect
     $iterm connect $root_net
 }
+estimate_parasitics -placement
 
 # Delay the register trees
 # A chain from the corner to each root brings its flops to their latency. A tree's own
@@ -337,7 +361,7 @@ dict for {leaf pins} $leaves {
     set input [lindex [::mqe::signal_iterms $inst input] 0]
     set old_net [$input getNet]
     set box [$inst getBBox]
-    ::mqe::tune_chain [string map {. _ [ _ ] _} $leaf]_feed $root_net [list $input] \
+    ::mqe::tune_chain [string map {\\ {} . _ [ _ ] _} $leaf]_feed $root_net [list $input] \
         [list [list $corner_x $middle_y] [list [$box xMin] [$box yMin]]] $flop_latency [list ::mqe::group_mean $pins]
     incr moved
 
@@ -352,6 +376,7 @@ dict for {leaf pins} $leaves {
     }
 }
 ::mqe::log "$moved far leaves fed from the corner"
+estimate_parasitics -placement
 
 # Delay the early leaves
 # The tree builder leaves some leaves 40 ps ahead of the latency, most of them near the
@@ -371,7 +396,7 @@ set delayed 0
 dict for {leaf pins} $drivers {
     set inst [$block findInst $leaf]
     if {$inst eq "NULL" || $leaf in $root_names} continue
-    if {[llength [::mqe::chain_stages [string map {. _ [ _ ] _} $leaf]_feed]]} continue
+    if {[llength [::mqe::chain_stages [string map {\\ {} . _ [ _ ] _} $leaf]_feed]]} continue
     set before [::mqe::group_mean $pins]
     set deficit [expr {$flop_latency - $before}]
     if {$deficit <= 6.0} continue
@@ -383,7 +408,7 @@ dict for {leaf pins} $drivers {
         set input [lindex [::mqe::signal_iterms $inst input] 0]
     }
     set feed [$input getNet]
-    set base [string map {. _ [ _ ] _} $leaf]_delay
+    set base [string map {\\ {} . _ [ _ ] _} $leaf]_delay
     set cells {}
     foreach index {0 1} {
         set cell [odb::dbInst_create $block [$db findMaster [lindex $delay_cells 0]] ${base}_$index]
@@ -400,14 +425,14 @@ dict for {leaf pins} $drivers {
         if {![dict size $cell_delays]} {
             foreach master $delay_cells {
                 $cell swapMaster [$db findMaster $master]
-                estimate_parasitics -placement
+                ::mqe::estimate_nets [::mqe::inst_nets $cell]
                 dict set cell_delays $master [expr {[::mqe::group_mean $pins] - $before}]
             }
             ::mqe::log "delay cells in front of a leaf: $cell_delays"
         }
         set choices [lsort -real -index 0 [lmap master $delay_cells {list [expr {abs([dict get $cell_delays $master] - $deficit)}] $master}]]
         $cell swapMaster [$db findMaster [lindex $choices 0 1]]
-        estimate_parasitics -placement
+        ::mqe::estimate_nets [::mqe::inst_nets $cell]
         set error [expr {$flop_latency - [::mqe::group_mean $pins]}]
 
         # Take the cell out again where it overshoots by more than the leaf lacked
@@ -420,7 +445,7 @@ dict for {leaf pins} $drivers {
             odb::dbInst_destroy $cell
             odb::dbNet_destroy $net
             set cells [lrange $cells 0 end-1]
-            estimate_parasitics -placement
+            ::mqe::estimate_nets [list $upstream]
             break
         }
         set deficit $error
@@ -432,6 +457,7 @@ dict for {leaf pins} $drivers {
         [join [lmap cell $cells {[$cell getMaster] getName}] " and "] [::mqe::group_mean $pins]]
 }
 ::mqe::log "$delayed early leaves delayed"
+estimate_parasitics -placement
 
 # Branch the SRAMs off the stem
 # Each SRAM clock pin gets a chain from the root of the larger tree to the logic in front
@@ -526,6 +552,7 @@ proc ::mqe::flop_clocks_behind {iterm} {
 }
 source [file join [file dirname [info script]] feet.tcl]
 set copies [::mqe::split_feet "clock tree"]
+estimate_parasitics -placement
 foreach inst $copies {
     set output [lindex [::mqe::signal_iterms $inst output] 0]
     if {[[$output getNet] getSigType] ne "CLOCK"} continue
@@ -537,6 +564,7 @@ foreach inst $copies {
     set load_y [expr {round([::mqe::mean [lmap point $loads {lindex $point 1}]])}]
     lassign [$inst getLocation] head_x head_y
     $inst setLocation $head_x $load_y
+    ::mqe::estimate_nets [::mqe::inst_nets $inst]
 
     ::mqe::tune_chain [$inst getName]_feed $root_net [list [lindex [::mqe::signal_iterms $inst input] 0]] \
         [list [list $corner_x $middle_y] [list $head_x $middle_y] [list $head_x $load_y]] \

@@ -92,13 +92,12 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 # Timing repair after the tree may join two channel feet again: global_route.tcl parts them.
 export PRE_GLOBAL_ROUTE_TCL = $(MQE_ROOT)/flow/mqe_top/global_route.tcl
-# Design repair keeps 40% of the slew limit in hand, because the long nets down the south
-# channels came out of routing with up to twice the slew that the global route estimated.
-# Global routing weighs each net's resistance, which lays the long channel nets on the upper
-# layers that the estimate assumes; a route that laid them on M3 gave 365 ps of slew where
-# M5 gave 106. The ECO stage trims the clock and hold on the extracted wires by threshold
-# flavour, between detailed routing and fill, and routes nothing again.
-export SLEW_MARGIN = 40
+# Design repair keeps half of the slew limit in hand. Global routing weighs each net's
+# resistance, yet it laid two 142 um nets from u_slice2 to its port registers on M3, where
+# the global route's parasitics read 186 ps of slew at SS and the extracted wires 339 ps,
+# against 320 (commit cd02738). The ECO stage trims the clock and hold on the extracted
+# wires by threshold flavour, between detailed routing and fill, and routes nothing again.
+export SLEW_MARGIN = 50
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_FILLCELL_TCL = $(MQE_ROOT)/flow/mqe_top/eco.tcl
 

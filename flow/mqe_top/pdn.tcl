@@ -69,9 +69,11 @@ add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $stack_pitch -max_column
 
 # Join the SRAMs
 # Their supply pins are M4 bars across the whole macro. M5 straps over each macro drop onto
-# every bar and reach the M6 straps of the cell grid.
+# every bar and reach the M6 straps of the cell grid. At a 2.7 um pitch the session limits
+# SRAM's VSS pin read 4 mV more drop than the cells around it, the worst node of the top;
+# at 1.35 um the worst VSS node moved to a slice (runs/top_grid.rst).
 define_pdn_grid -name sram -macro -cells [list $::mqe::class_master $::mqe::session_master] \
     -voltage_domains CORE -orient {R0 MY} -halo $grid_halo
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.675
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
