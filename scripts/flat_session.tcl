@@ -59,50 +59,92 @@ foreach slice $slices {
     }
 }
 
+# Join both levels' parasitics in one file
+# A net through a slice pin is one net to the timer, which keeps one network for it, so the
+# top's half and the slice's half must come in one D_NET. Read apart, one half is lost. The
+# file is named after the check, which carries the mode and corner, so parallel runs keep
+# apart.
+set flat_spef [file join $::check::directory $::check::name.spef]
+set joiner [list python3 [file join [file dirname [info script]] flat_spef.py] $top_spef $slice_spef \
+                -o $flat_spef --top-netlist $top_netlist]
+foreach slice $slices {
+    lappend joiner -i $slice
+}
+puts "joining the parasitics of both levels in $flat_spef"
+if {[catch {exec {*}$joiner >@stdout} message]} {
+    error "cannot join the parasitics of both levels: $message"
+}
+
 # Annotate both levels
 puts "reading parasitics"
-read_spef $top_spef
-foreach slice $slices {
-    read_spef -path $slice $slice_spef
-}
+read_spef $flat_spef
 
 # Check that every net with a load has parasitics
 # A driver that reaches nothing has no net in the SPEF: an unread input port, or a dummy
-# load of the clock tree builder. Those alone may stay out.
+# load of the clock tree builder. Those alone may stay out. Loads are counted through the
+# slice pins, since a driver's own net may end at one.
+proc leaf_loads {pin} {
+    set count 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {$other ne $pin && [$other is_load] && ![$other is_hierarchical]} {
+            incr count
+        }
+    }
+    $iterator finish
+    return $count
+}
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "cannot read the parasitic annotation report"
+set lines [split [string trim $annotation] \n]
+if {![regexp {^Found (\d+) unannotated drivers\.$} [lindex $lines 0] -> unannotated]} {
+    error "cannot read the parasitic annotation report: [lindex $lines 0]"
 }
+set partial_index [expr {$unannotated + 1}]
+if {![regexp {^Found (\d+) partially unannotated drivers\.$} [lindex $lines $partial_index] -> partial]} {
+    error "the parasitic annotation report lists no $unannotated drivers before its second count"
+}
+if {$partial} {
+    error "$partial nets have parasitics for part of their loads only"
+}
+if {[llength $lines] != $partial_index + 1} {
+    error "cannot read the parasitic annotation report after its second count: [lindex $lines $partial_index+1]"
+}
+
+# Resolve each unannotated driver
 set missing {}
-foreach line [lrange [split $annotation \n] 1 end] {
-    if {![regexp {^\s+(\S+)\s*$} $line -> name]} break
-    if {[get_ports -quiet $name] ne ""} {
-        set net [get_nets -quiet $name]
-    } else {
-        set net [get_nets -quiet -of_objects [get_pins $name]]
+foreach line [lrange $lines 1 $unannotated] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+        error "cannot read the line '$line' of the parasitic annotation report"
     }
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
-    lappend missing $name
-}
-if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial} {
-    error "some nets have parasitics for part of their loads only"
+    set ports [get_ports -quiet $name]
+    set pins [get_pins -quiet $name]
+    if {[llength $ports] + [llength $pins] != 1} {
+        error "the unannotated driver $name matches [llength $ports] ports and [llength $pins] pins, not one object"
+    }
+    set pin [expr {[llength $ports] ? [sta::get_port_pin $ports] : $pins}]
+    if {[leaf_loads $pin]} {
+        lappend missing $name
+    }
 }
 if {[llength $missing]} {
     error "[llength $missing] nets with loads have no parasitics, such as [lrange $missing 0 4]"
 }
-::check::say "parasitics on every net with a load ($unannotated drivers without one)"
+::check::say "parasitics on every net with a load ($unannotated drivers without one reach no load)"
 
 # Read the mode's constraints with the tree built
 # The top's SDC times the ports from the mean clock arrival, which needs the parasitics
-# first. Its set_load then needs the top's SPEF read again to take effect.
+# first. Its set_load then needs the flat SPEF read again to take effect.
 puts "reading $sdc"
 unset -nocomplain ::env(MQE_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $top_spef
+read_spef $flat_spef
+file delete $flat_spef
 sta::worst_slack_cmd max
 
 # Find each slice's core_clk pin
