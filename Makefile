@@ -122,7 +122,7 @@ test: test-model test-function test-flow
 	@echo "test: every step passed"
 
 test-model:
-	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py scripts/test_flat_spef.py
 	mkdir -p build
 	python3 model/gen_cases.py > build/gen_cases.log
 	git diff --exit-code --stat tests/cases
@@ -152,15 +152,29 @@ test-flow: slice-place
 # Sign-off of both levels, from a clean checkout to GDS
 # ---------------------------------------------------------------------------
 
-# Every check runs even after one fails, and the target fails at the end if any did.
+# Every check runs even after one fails, and the target fails at the end if any did. The
+# slice's sign-off run, the project's checks and the hand-off reports run beside the top's
+# sign-off run, which takes the most threads, with their logs in build/signoff.
 .PHONY: signoff
 signoff:
+	@date +"signoff: %F %T slice to its views"
 	$(MAKE) --no-print-directory slice-views
+	@date +"signoff: %F %T top to its final layout"
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory handoff
+	@date +"signoff: %F %T hand-off views"
+	$(MAKE) --no-print-directory handoff-files
+	mkdir -p build/signoff
+	@date +"signoff: %F %T sign-off runs, checks and hand-off reports"
 	status=0; \
-	signoff run signoff/mqe_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
+	echo "signoff: mqe_slice, make checks and the hand-off reports in the background, logs in build/signoff"; \
+	signoff run signoff/mqe_slice.toml -j 4 > build/signoff/mqe_slice.log 2>&1 & slice=$$!; \
+	( $(MAKE) --no-print-directory -k checks; checks=$$?; \
+	  $(MAKE) --no-print-directory handoff-reports handoff-list && exit $$checks ) > build/signoff/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/mqe_top.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/mqe_slice.log; \
+	wait $$checks || status=1; \
+	cat build/signoff/checks.log; \
+	date +"signoff: %F %T done"; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; fi; \
 	exit $$status

@@ -24,11 +24,13 @@ def say(message):
     print(f"flat_spef: {message}", flush=True)
 
 
+NUMBER = re.compile(r"[+-]?(\d+\.?\d*|\.\d+)([eE][+-]?\d+)?$")
+
+
 def number(text, where):
-    try:
-        return float(text)
-    except ValueError:
-        raise SpefError(f"{where}: '{text}' is no number") from None
+    if not NUMBER.match(text):
+        raise SpefError(f"{where}: '{text}' is no number")
+    return float(text)
 
 
 class Net:
@@ -437,17 +439,17 @@ def write_net(file, name, total, connections, parts):
         for line in net.caps:
             nodes = [rename(node) for node in line[1:-1]]
             if len(nodes) == 1:
-                value, text = grounded.get(nodes[0], (0.0, None))
-                grounded[nodes[0]] = (value + float(line[-1]), line[-1] if text is None else None)
+                value, text, entries = grounded.get(nodes[0], (0.0, None, 0))
+                grounded[nodes[0]] = (value + float(line[-1]), line[-1], entries + 1)
             else:
                 coupled.append(nodes + [line[-1]])
         for line in net.resistors:
             resistors.append([rename(line[1]), rename(line[2]), line[3]])
     file.write("*CAP\n")
     count = 0
-    for node, (value, text) in grounded.items():
+    for node, (value, text, entries) in grounded.items():
         count += 1
-        file.write(f"{count} {node} {text if text is not None else repr(value)}\n")
+        file.write(f"{count} {node} {text if entries == 1 else repr(value)}\n")
     for line in coupled:
         count += 1
         file.write(f"{count} {' '.join(line)}\n")

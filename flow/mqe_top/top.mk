@@ -89,7 +89,7 @@ HANDOFF_DIR = $(abspath $(HANDOFF))
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 
-.PHONY: handoff-slice-views handoff-reports handoff-list
+.PHONY: handoff-slice-views handoff-files handoff-reports handoff-list
 
 top-views: top-final
 	$(call restart,$(HANDOFF_DIR)/mqe_top_fast.lib,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
@@ -139,13 +139,15 @@ handoff-reports:
 handoff-list:
 	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" scripts/handoff_list.sh $(HANDOFF_DIR)
 
-handoff: top-views handoff-slice-views
+handoff-files: top-views handoff-slice-views
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/mqe_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/mqe_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/mqe_top.spef
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF_DIR)/mqe_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF_DIR)/mqe_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/mqe_slice.spef
+
+handoff: handoff-files
 	$(MAKE) --no-print-directory handoff-reports
 	$(MAKE) --no-print-directory handoff-list
 
