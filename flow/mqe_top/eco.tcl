@@ -167,7 +167,62 @@ foreach sram [$block getInsts] {
 
 # Repair hold on the extracted wires
 # Into a slice, flat timing reads hold up to 6 ps worse than the slice's view.
-::mqe::eco_flavour_hold 10.0 10.0
+set hold_margin 10.0
+set setup_keep 10.0
+set left [::mqe::eco_flavour_hold $hold_margin $setup_keep]
+
+# Speed up the capture clock of the endpoints left
+# Where every data cell of a hold path is already at its slowest flavour, the capture flop's
+# leaf and its delay cells take faster flavours, one swap at a time, as long as the leaf's
+# flops keep the setup and hold margins (or what they had) and stay within 15 ps of the flop
+# target. The tracker's ack_taken, behind the ack_ready port, was left at +4.5 ps after the
+# leaf trims.
+proc ::mqe::leaf_slack {kind pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set flop [get_full_name [get_cells -of_objects $pin]]
+        if {$kind eq "max"} {
+            set slack [::mqe::path_slack max -to [get_pins $flop/D]]
+        } else {
+            set slack [::mqe::path_slack min -from $pin]
+        }
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+foreach entry $left {
+    lassign $entry name slack
+    set endpoint [get_pins -quiet $name]
+    if {![llength $endpoint]} continue
+    set flop [[sta::sta_to_db_pin $endpoint] getInst]
+    set source [::mqe::driver [[::mqe::pin $flop CLK] getNet]]
+    if {$source eq "NULL" || [::mqe::is_bterm $source]} continue
+    set leaf [[$source getInst] getName]
+    if {![dict exists $leaves $leaf]} continue
+    set pins [dict get $leaves $leaf]
+    set base [string map {\\ {} . _ [ _ ] _} $leaf]
+    set cells [concat [list [$block findInst $leaf]] [::mqe::chain_stages ${base}_delay]]
+    set setup_floor [expr {min($setup_keep, [::mqe::leaf_slack max $pins])}]
+    set hold_floor [expr {min($hold_margin, [::mqe::leaf_slack min $pins])}]
+    foreach inst $cells {
+        set current [[$inst getMaster] getName]
+        set choices [::mqe::flavours $current]
+        for {set index [expr {[lsearch $choices $current] - 1}]} {$index >= 0 && $slack < $hold_margin} {incr index -1} {
+            ::mqe::swap_flavour $inst [lindex $choices $index]
+            sta::arrivals_invalid
+            set trial [::mqe::path_slack min -to $endpoint]
+            if {$trial <= $slack || [::mqe::leaf_slack max $pins] < $setup_floor || [::mqe::leaf_slack min $pins] < $hold_floor
+                    || [::mqe::mean_late $pins] < $flop_target - 15.0} {
+                ::mqe::swap_flavour $inst $current
+                sta::arrivals_invalid
+                break
+            }
+            set current [lindex $choices $index]
+            set slack $trial
+        }
+    }
+    ::mqe::log [format "hold: %s at %.1f ps with its leaf %s at %.1f ps" $name $slack $leaf [::mqe::mean_late $pins]]
+}
 
 # Speed up the drivers of slow edges
 # A flavour swap cannot add a repeater, so the driver of a pin over the slew limit takes its
