@@ -153,26 +153,25 @@ test-flow: slice-place
 # ---------------------------------------------------------------------------
 
 # Every check runs even after one fails, and the target fails at the end if any did. The
-# slice's sign-off run, the project's checks and the hand-off reports run beside the top's
-# sign-off run, which takes the most threads, with their logs in build/signoff.
+# slice's sign-off runs while the top is built, and must end before the top's starts, since
+# the top's power and drop take the slices' power from it (read as 0 W while it runs). The
+# project's checks and the hand-off reports run beside the top's sign-off. Their logs are in
+# build/signoff.
 .PHONY: signoff
 signoff:
 	@date +"signoff: %F %T slice to its views"
 	$(MAKE) --no-print-directory slice-views
-	@date +"signoff: %F %T top to its final layout"
-	$(MAKE) --no-print-directory top-final
-	@date +"signoff: %F %T hand-off views"
-	$(MAKE) --no-print-directory handoff-files
 	mkdir -p build/signoff
-	@date +"signoff: %F %T sign-off runs, checks and hand-off reports"
+	@date +"signoff: %F %T mqe_slice sign-off in the background, top to its final layout and hand-off views"
 	status=0; \
-	echo "signoff: mqe_slice, make checks and the hand-off reports in the background, logs in build/signoff"; \
 	signoff run signoff/mqe_slice.toml -j 4 > build/signoff/mqe_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory top-final && $(MAKE) --no-print-directory handoff-files || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/mqe_slice.log; \
+	date +"signoff: %F %T mqe_top sign-off, with make checks and the hand-off reports in the background"; \
 	( $(MAKE) --no-print-directory -k checks; checks=$$?; \
 	  $(MAKE) --no-print-directory handoff-reports handoff-list && exit $$checks ) > build/signoff/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/mqe_top.toml -j $(SIGNOFF_THREADS) || status=1; \
-	wait $$slice || status=1; \
-	cat build/signoff/mqe_slice.log; \
 	wait $$checks || status=1; \
 	cat build/signoff/checks.log; \
 	date +"signoff: %F %T done"; \

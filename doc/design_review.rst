@@ -162,6 +162,16 @@ These cases were found on the build signed off at 02a8e6f, whose sign-off runs p
      - high
      - Extraction runs in a session of its own, and the ECO changes cells only among their flavours, so the route stage's wires stand. M9 is drawn at 0.99 um by the grid script, and hold behind the slices' outputs is repaired before routing from their earliest delays. The final stage runs only when the routed database has changed.
      - ``make signoff`` (``runs/closure.rst``)
+   * - C4
+     - Flat timing and the clock check read the top's SPEF and the slice's apart, and a net through a slice pin kept one half of its parasitics. In flat timing ``u_slice0/output339`` drove 0.4 fF against 5.0 fF on the extracted wires, hold behind the slices' outputs read up to 13.6 ps worse than the top's view, and every slice clock pin read early. The annotation check skipped the names it could not resolve, so it passed.
+     - high
+     - ``scripts/flat_spef.py`` joins each slice port's net to its top net in one SPEF, and the annotation check fails on any unreadable line or unresolved name and on a net with loads and no parasitics.
+     - ``scripts/test_flat_spef.py`` (``make test``); ``make checks`` on the final layouts (``runs/closure.rst``)
+   * - C5
+     - The top's tree estimated its long clock wires with the platform's M2 and M3 figures, while they route on M5 to M7, so the rep3 port's gated branch came out of routing 50 ps early, beyond what its leaves' flavours can take. The tree step took 2 h, because it estimated the whole design after every trial.
+     - high
+     - The top estimates clock wires at the median of its routed clock nets, the tree step estimates only the nets it changes, and the ECO trims each gated branch's own buffers before its leaves.
+     - ``make check-clock`` and the top's sign-off on the final layouts of the second rebuild (``runs/closure.rst``)
 
 Review of the sizing change
 ---------------------------

@@ -39,7 +39,43 @@ The static drop inside the engine is held to 2% of the supply, with 3 mW for eve
 Clocks
 ------
 
-``core_clk`` must come from the port's 156.25 MHz Ethernet reference multiplied by seven (1.09375 GHz), and ``ring_clk`` at 100 MHz from any source, since the two are asynchronous. The block's own tree starts at the ``core_clk`` pin, so the chip's tree must deliver its edge there with the insertion delay of the chip's budget and no more skew than that budget allows against the MAC's registers.
+``core_clk`` must come from the port's 156.25 MHz Ethernet reference multiplied by seven (1.09375 GHz), and ``ring_clk`` at 100 MHz from any source, since the two are asynchronous. The block's own tree starts at the ``core_clk`` pin, so the chip's tree must deliver its edge there with the insertion delay of the chip's budget and no more skew than that budget allows against the MAC's registers. The engine's own insertion delay from its pin, per slice and per SRAM group at SS and FF in both modes, and its budget between the levels are in ``doc/clocking.rst``.
+
+Port budgets
+------------
+
+The engine was closed against the input and output delays below, so your paths to and from its ports must fit inside them. Each mode has a constraint file of its own, which holds ``scan_en`` at one value by case analysis:
+
+======= =================================== ============= ===================== ===================
+mode    constraints                         ``scan_en``   ``core_clk`` period   ``ring_clk`` period
+======= =================================== ============= ===================== ===================
+func    ``constraints/mqe_top_func.sdc``    0             914.286 ps            10 ns
+shift   ``constraints/mqe_top_shift.sdc``   1             10 ns                 10 ns
+======= =================================== ============= ===================== ===================
+
+Each budget counts from the clock edge at the reference register of its clock. That is the top's register whose clock arrival lies nearest, at its worst corner, to the mean arrival of that clock over all the top's registers. A register's arrival is taken midway between its early and late latency, and clock gates, the SRAMs and the slices are left out, so the mean covers the top's flops alone. Before the clock tree is built, the constraints count from the ideal edge at the clock port instead. The hand-off constraints name the reference register in each delay (``-reference_pin``). It differs between the modes, because in shift mode the timer reaches only the ungated flops (see "What was checked").
+
+For an input, the maximum and the minimum bound the time after the reference edge at which the data may change at the pin. They cover your launching register, its wire and the skew between its clock and the reference. For an output, the maximum is the time that your side needs before the next reference edge (wire, skew and the receiving register's setup), and the minimum is the least delay of your side, less the receiving register's hold, that the engine assumed.
+
+===================================================================== ===== ================================= =========== ============ ====
+ports                                                                 dir   counts from                       max, func   max, shift   min
+===================================================================== ===== ================================= =========== ============ ====
+``in_data``, ``in_first``, ``in_last``, ``in_valid``, ``ack_ready``   in    ``core_clk`` reference register   320 ps      320 ps       0 ps
+``in_ready``, ``ack_data``, ``ack_tag``, ``ack_valid``                out   ``core_clk`` reference register   320 ps      320 ps       0 ps
+``core_rst_n``                                                        in    ``core_clk`` reference register   320 ps      320 ps       0 ps
+``repN_ready``                                                        in    ``core_clk`` reference register   500 ps      500 ps       0 ps
+``repN_data``, ``repN_tag``, ``repN_valid``                           out   ``core_clk`` reference register   500 ps      500 ps       0 ps
+``ring_rx_data``, ``ring_rx_valid``, ``ring_rst_n``                   in    ``ring_clk`` reference register   5 ns        5 ns         0 ps
+``ring_tx_data``, ``ring_tx_valid``                                   out   ``ring_clk`` reference register   5 ns        5 ns         0 ps
+``scan_in[5L+k]``, k = 0 to 3                                         in    ``core_clk`` reference register   274.3 ps    3 ns         0 ps
+``scan_out[5L+k]``, k = 0 to 3                                        out   ``core_clk`` reference register   274.3 ps    3 ns         0 ps
+``scan_in[5L+4]``                                                     in    ``ring_clk`` reference register   3 ns        3 ns         0 ps
+``scan_out[5L+4]``                                                    out   ``ring_clk`` reference register   3 ns        3 ns         0 ps
+===================================================================== ===== ================================= =========== ============ ====
+
+The ingest, acknowledgement, replacement and ring budgets are those of the requirements (``signoff/mqe_top.limits.toml``). Each reset takes the budget of the port that it arrives with, and the tester's side of a scan port gets 30% of its clock's period (chain ``5L+k`` of level ``L`` is numbered as in ``doc/interface.rst``). ``scan_en`` has no budget, since each mode holds it constant. The engine's checks carry 27 ps of setup and 8 ps of hold uncertainty on its side of each path, so the budgets are left whole to you.
+
+The constraints assume that a ``BUFx4_ASAP7_75t_R`` drives ``core_clk`` and ``ring_clk``, that a ``BUFx2_ASAP7_75t_R`` drives each other input, ``scan_en`` included, and that each output drives 5 fF, the first buffer of the neighbouring block over a short wire. The hand-off timing views are written without these drivers, so in your timing your cells drive the pins.
 
 Resets and resynchronization
 ----------------------------
@@ -51,7 +87,54 @@ Configuration ring
 
 Each node delays every byte by 16 ``ring_clk`` cycles, so one engine delays a frame by 80 cycles and the ring of eight engines by 640. An engine has five nodes, so the top of engine ``e`` (counting from 0 along the ring) is hop ``5e`` and its slice ``N`` is hop ``5e + N + 1``. Quote words are undefined after power-up, so the host writes every quote word it uses before traffic starts. A ring write of quote state emits no replacement, so the host that writes one tells the book shard itself.
 
+Scan and test mode
+------------------
+
+Each flop of both levels is a scan flop (``SDFH``, swapped in for the plain flop of the same size and flavour), and ``scan_en`` selects its scan input. The engine has 25 chains, five to a level and numbered as in ``doc/interface.rst``. No chain crosses a level or a clock domain. The top's five chains are stitched by location after global placement. The slices' chains reach the top's ports with no flop of the top in between. Pins ``scan_in[k]`` and ``scan_out[k]`` of ``u_sliceN`` are wired to the top's ``scan_in[5N+5+k]`` and ``scan_out[5N+5+k]``.
+
+``make check-scan-chains`` traces the chains in the final layouts of both levels (``build/checks/scan_chains.rpt``). On the build of commit 9178b4b it lists these chains, with N from 0 to 3:
+
+================== ============== ============== ======= =====================
+chains             level          clock          flops   ``scan_out`` inverted
+================== ============== ============== ======= =====================
+0 to 3             top            ``core_clk``   1,149   yes
+4                  top            ``ring_clk``   365     yes
+5N+5               ``u_sliceN``   ``core_clk``   886     no
+5N+6               ``u_sliceN``   ``core_clk``   889     yes
+5N+7               ``u_sliceN``   ``core_clk``   887     yes
+5N+8               ``u_sliceN``   ``core_clk``   888     no
+5N+9               ``u_sliceN``   ``ring_clk``   365     yes
+================== ============== ============== ======= =====================
+
+They hold all 4,961 scan flops of the top and all 3,915 of each slice. Each stage inverts, since ``SDFH`` has only an inverted output, and the last column gives the polarity of the whole chain from ``scan_in`` to ``scan_out`` as traced. ``make check-scan-slice`` and ``make check-scan-top`` shift a pattern through each chain in a simulation of the final netlists, without back-annotated delays, with both clocks at 100 MHz, and compare 256 bits at each output. All 25 chains passed on that build (``build/checks/scan_top.rpt`` and ``build/checks/scan_slice.rpt``).
+
+``scan_en`` drives the ``SE`` pin of each scan flop and each clock gate at the top, and each slice's ``scan_en`` pin, which does the same inside the slice. The clock gates are ``ICGx1_ASAP7_75t_R`` cells inside the ``mqe_clock_gate`` wrapper (``rtl/mqe_clock_gate.v``), whose ``SE`` is ``scan_en``. The cell ORs ``SE`` with its enable ahead of its latch. With ``scan_en`` at 1, therefore, every gate is open and each flop takes its scan input at each rising edge of its clock. With ``scan_en`` at 0 the flops take their data inputs and the gates follow their enables.
+
+To drive the engine in test mode:
+
+- Hold ``scan_en`` at 0 in normal operation. The functional constraints assume it there.
+- To shift, set ``scan_en`` to 1 and run ``core_clk`` and ``ring_clk`` at 100 MHz, the rate that the shift constraints time. Chains 5L to 5L+3 shift on ``core_clk`` and chain 5L+4 on ``ring_clk``. No chain crosses between the clocks, so they need no phase relation. The flush simulation ran ``ring_clk`` 3 ns behind ``core_clk``, so that the two never shared an edge.
+- Drive ``scan_in`` and sample ``scan_out`` within the shift budgets under "Port budgets".
+- Change ``scan_en`` only while both clocks are stopped, or far from any of their edges. No sign-off mode times it, because each holds it constant.
+- The resets are synchronous, so with ``scan_en`` at 1 they reach no flop. The flush simulation held ``core_rst_n`` and ``ring_rst_n`` low and left the functional inputs undriven.
+
+The engine is constrained in the functional and shift modes only. No capture mode and no test patterns are part of the repository.
+
 What was checked
 ----------------
 
-The engine's sign-off runs time both modes. Note that in shift mode, with ``scan_en`` at 1, the timer passes no rising clock through the platform's clock gates (``ICGx1``), because their liberty switches the plain clock arc off when ``SE`` is high. Shift-mode timing, in the flow, in the flat reports and in the timing views, therefore covers only the ungated flops (119 in a slice and 579 at the top on the build of commit 02a8e6f), and the chip's shift-mode timing of the scan chains through gated flops must be judged with the gates' clock passed by hand. Figures that rest on the SRAMs' models are estimates, because the platform's fakeram views are typical-only abstracts.
+The views of the hand-off come from the layouts built from commit 9178b4b. On them:
+
+============================================== =============================================================================
+check                                          result
+============================================== =============================================================================
+``signoff run`` on the slice                   SIGNOFF PASS, 28 checks, setup +32.3 ps at SS, hold +8.5 ps at FF, 37.7 mW
+``signoff run`` on the top                     SIGNOFF PASS, 29 checks, setup +15.3 ps at SS, hold +10.0 ps at FF, drop 1.78% (VDD) and 1.96% (VSS), 173.5 mW
+``make check-clock``                           every window of the budget met, insertion 456.7 to 520.7 ps at SS (``doc/clocking.rst``)
+``make check-flat-timing``                     setup and hold met in both modes at SS and FF, except hold at ``u_tracker.ack_taken`` behind ``ack_ready``, -0.0 ps at FF in functional mode
+scan, four-state, SLVT, hold buffers, channels every check of ``make checks`` passed
+============================================== =============================================================================
+
+Flat timing counts each port's budget from the register nearest the mean clock arrival of all registers of both levels, while the top's own sign-off counts from the top's registers alone. At ``ack_ready`` the two references lie 5.6 ps apart, which makes the difference between the top's +10 ps and the flat -0.0 ps; give ``ack_ready`` a few picoseconds of hold margin on your side. The build did not come from one ``make signoff`` of a clean checkout, so the release is still to come.
+
+The engine's sign-off runs time both modes. Note that in shift mode, with ``scan_en`` at 1, the timer passes no rising clock through the platform's clock gates (``ICGx1``), because their liberty switches the plain clock arc off when ``SE`` is high. Shift-mode timing, in the flow, in the flat reports and in the timing views, therefore covers only the ungated flops (119 in a slice and 727 at the top on the build of commit 9178b4b), and the chip's shift-mode timing of the scan chains through gated flops must be judged with the gates' clock passed by hand. Figures that rest on the SRAMs' models are estimates, because the platform's fakeram views are typical-only abstracts.

@@ -111,7 +111,7 @@ The requirements estimate about 28,000 cells a slice and 18,000 at the top, abou
 8                    16,674              24,960
 ==================== =================== =================
 
-A slot costs about 1,670 synthesized cells at the top, its 32 status nibbles and block information with their clock gates and select. The slice changes only by a tag bit. At 8 the top placed at the slow corner with no failing path (worst +77 ps, ``make top-place`` in the same trial), so the catalogue takes 8. Built at commit a819ce2, the slice places 17,308 cells and the top 26,528 (worst path +87 ps), which is 95,760 placed cells for the engine, about 74% of the estimate.
+A slot costs about 1,670 synthesized cells at the top, its 32 status nibbles and block information with their clock gates and select. The slice changes only by a tag bit. At 8 the top placed at the slow corner with no failing path (worst +77 ps, ``make top-place`` in the same trial), so the catalogue takes 8. Built at commit a819ce2, the slice places 17,308 cells and the top 26,528 (worst path +87 ps), which is 95,760 placed cells for the engine, about 74% of the estimate. Rebuilt at commit 38a1e30, with half the slew limit kept in hand by design repair, the top places 27,062 cells (+85.6 ps), 96,294 for the engine.
 
 The slice comes out below its estimate because its tables live in macros (quote state and series definitions, 7,022 um2 of SRAM), its entry arrives with both price x quantity products formed once at the top for all four slices, and its checks are compares on narrow fields. The top comes out above its estimate at 8 slots, because the tracker grows with them.
 

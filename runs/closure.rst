@@ -33,7 +33,7 @@ Changes
 - Both ECOs change cells only among the platform's threshold flavours (SL, L, R), which share one footprint and pin layout, so no cell moves and no wire is rerouted, and every trim made on the extracted wires holds at sign-off. The slice's ECO brings every branch to 260 ps after its clock pin and each SRAM to 45 ps ahead of the flops. The top's brings the four trunks to one target, every leaf to the trunk's target and 260 ps, and each SRAM chain to 45 ps ahead. Both repair hold by making cells on the failing paths slower (``flow/common/eco.tcl``).
 - Extraction for the ECO runs in a session of its own (``flow/common/extract.tcl``), because extraction in the ECO's session drops the router's patches from the database that it writes.
 - The top's hold behind the slices' outputs is repaired before routing: the tree step and the global route take each output's earliest delay from ``slice_outputs.tcl`` (``flow/mqe_top/earliest.tcl``), which only the ECO did before (691 delay cells on the routed top of 4d7c62e).
-- ``flow/mqe_top/config.mk`` sets ``ENABLE_RESISTANCE_AWARE``, and the rebuild's global route ran with it: its log (``5_1_grt.log``) shows ``global_route ... -resistance_aware`` for the first route and each incremental one, since the flow's ``global_route.tcl`` reads the variable itself. Commit 6c6a579 said the opposite, from the list of variables that the flow keeps for a stage, without reading the log; that statement was wrong. Resistance-aware routing still laid two 142 um nets from ``u_slice2`` to its port registers on M3 (section on sign-off below).
+- ``flow/mqe_top/config.mk`` sets ``ENABLE_RESISTANCE_AWARE``, and the rebuild's global route ran with it: its log (``5_1_grt.log``) shows ``global_route ... -resistance_aware`` for the first route and each incremental one, since the flow's ``global_route.tcl`` reads the variable itself. Commit 6c6a579 said the opposite, from the list of variables that the flow keeps for a stage, without reading the log; that statement was wrong. Resistance-aware routing still laid two 142 um nets from ``u_slice2`` to its port registers on M3 (causes below).
 - The M9 straps are drawn 0.99 um wide by ``flow/mqe_top/pdn.tcl``, with the same centres and bump sites as the grid ECO gave, so the grid ECO is gone, and so is the ECO's second round.
 - The final stage runs only when the routed database has changed, since the flow's merge rule depends on a phony check and re-merged the slice's GDS on every ``make``, which made the slice's last sign-off run stale.
 
@@ -114,3 +114,117 @@ flat hold, func, FF             no negative slack      +6.4                   -3
 =============================== ====================== ====================== ======================
 
 The requirements' bounds are met. Each slice's flops now lie within 18.5 ps of each other (within 28.9 before). The hold miss runs from ``u_slice0/u_output.rep_data[38]`` to ``u_rep0_port.port_word[38]``, the endpoint that the ECO left at +9.7 ps in the top's own timing, so flat timing reads these paths 13.6 ps worse than the top's view of the slice does. The shift mode, the FF and shift clock reports and the rest of ``make checks`` were not run on the rebuild, and neither was the top's sign-off run before this record.
+
+Causes found on the final layouts of cd02738
+--------------------------------------------
+
+Probes on the final layouts of cd02738 and its earlier stages gave one cause for each miss
+left by the top's unrecorded sign-off run and by flat timing:
+
+- **Rep3 port clock early.** The tree estimated the long net from ``clkbuf_leaf_7_core_clk``
+  toward the rep3 port's clock gate at 120.8 ps, the route gave 56.5 ps. The platform's
+  clock wire figures (51.4 ohm and 0.145 fF a micron) fit M2 and M3, while the top's long
+  clock nets route on M5 to M7: the 127 routed clock nets over 20 um read a median of 21.0
+  ohm and 0.143 fF a micron. The rep3 branch's flops were 470.8 ps at the tree's estimate
+  and 457.8 ps routed.
+- **Slew on two port words.** Global routing, resistance-aware, laid the nets from
+  ``place7250`` and ``place7258`` (BUFx3 beside ``u_slice2``'s pins) to the rep2 port's
+  registers 142 um away on M3. Its parasitics read 22.1 fF and 186 ps of slew at SS, the
+  extracted wires 28.9 fF and 339 ps, so design repair with 40% of the limit in hand (192 ps)
+  left them alone.
+- **IR at the session limits SRAM.** See ``runs/top_grid.rst``: the drop sat in the SRAM's
+  own M5 straps.
+- **Flat hold.** The flat checks read the two SPEFs apart, and a net through a slice pin
+  kept only one half: ``u_slice0/output339`` drove 0.4 fF in flat timing against 5.0 fF on
+  the extracted wires, and every slice clock pin read a few picoseconds early. The
+  annotation check skipped the names whose net it could not find, so it did not fail.
+- **Tree runtime.** The tree step estimated the whole design after every chain try and
+  every size swap, about 7 s each; a single net's estimate gives the same arrival to the
+  picosecond in 2 ms.
+
+The changes are in commits 712fa0d (ECO), 38a1e30 (floorplan to global route) and de88877
+(flat checks), each with its figures.
+
+The second rebuild
+------------------
+
+The top was rebuilt from its floorplan with the files of 38a1e30 (the slice's stages reused,
+its results identical to the byte), 8 threads:
+
+=================== =============================================== ===========================================
+stage               figures                                         cd02738
+=================== =============================================== ===========================================
+placement           27,062 cells, +85.6 ps                          26,528 cells, +87.0 ps
+tree (estimate)     top flops 482.7 to 532.5 ps, slice pins 247.9   477.2 to 530.2 ps, 248.3 to 252.3 ps;
+                    to 252.2 ps, +83.8 / +5.5 ps; 8 min 24 s        2 h 2 min
+global route        0 overflow; 388 buffers on 246 nets for slew    0 overflow
+detailed route      0 violations, 1 h 15 min; -22.0 / +4.4 ps      0 violations, 1 h 35 min; -26.7 / -3.0 ps
+ECO (extracted)     slice pins 248.4 to 251.0 ps, top flops 498.8   250.4 to 253.8 ps, 457.9 to 537.2 ps,
+                    to 520.7 ps, SRAMs 47.3 to 48.6 ps ahead,       45.0 to 47.6 ps, hold +9.7 ps
+                    hold +4.5 ps, 5.9 min
+=================== =============================================== ===========================================
+
+Setup and hold are the top's own timing with the slices' views. The two nets that missed the
+slew limit now run through two repeaters each (48 ps of slew at the register at the global
+route's estimate). At the ECO the rep3 port's branch came from 456.2 ps to 506.6 ps by its
+own 21 buffers. The boundary branch of ``u_slice1`` stayed late (530.9 to 521.7 ps, its
+fastest flavours), and one hold endpoint (``u_tracker.ack_taken``) was left at +4.5 ps,
+under the ECO's 10 ps margin. The top's stages from the floorplan took about 1 h 55 min
+together, against about 4 h 20 min at cd02738.
+
+The rebuild ran in a second checkout of the same files, with a copy of the build folder, so
+that the routed top of cd02738 stayed available for the ECO's trials; its build folder then
+became this checkout's ``build/``. The first sign-off run of it (recorded, then repeated)
+failed DRC and LVS: 103,140 cells of the GDS were not where the database has them. The
+copied ``klayout.lyt`` names the LEF files by paths relative to the folder it was written
+in, and KLayout resolves them from the folder's real location, which lay one level deeper in
+the copy, so the merge read no standard cell LEF (175 "Macro not found" warnings in
+``6_1_merge.log``). With the folder moved to the depth it was written at, the merge read
+every LEF and the GDS was merged again; nothing else was rebuilt. A build folder that is a
+link to a folder at another depth than ``build/`` itself has the same weakness.
+
+The ECO of 9178b4b, which gives the capture leaf of an endpoint that hold repair left a
+faster flavour, then ran on the same route (``ack_taken`` +4.5 to +5.8 ps in the top's own
+timing, its leaf at 504.1 ps).
+
+Sign-off and checks of the second rebuild
+-----------------------------------------
+
+Both levels' sign-off runs and ``make checks`` ran on the final layouts with the ECO of
+9178b4b (slice run recorded while the checkout stood at 374df65, its layouts unchanged):
+
+=============================== ====================== ====================== ======================
+figure                          target                 cd02738 (first rebuild) 9178b4b
+=============================== ====================== ====================== ======================
+slice sign-off                  SIGNOFF PASS           PASS, 28 checks        PASS, 28 checks
+top sign-off                    SIGNOFF PASS           FAIL (unrecorded)      PASS, 29 checks
+top setup / hold (sign-off)     no negative slack      met                    +15.3 / +10.0 ps
+port skew, func at SS           at most 45.7 ps        47.3 ps                8.3 ps
+slew, worst pin at SS           at most 320 ps         339.4 ps               280.1 ps
+IR drop VDD / VSS               at most 2%             1.70% / 2.054%         1.78% / 1.96%
+largest insertion               at most 595 ps         537.2 ps               520.7 ps
+spread, both levels             at most 100 ps         88.5 ps                64.0 ps
+plan's clock windows            all                    four missed            all met
+flat setup, func, SS            no negative slack      +18.3 ps               +15.3 ps
+flat hold, func, FF             no negative slack      -3.9 ps (16 endpoints) -0.0 ps (1 endpoint)
+=============================== ====================== ====================== ======================
+
+The flat figures of cd02738 were read with the SPEFs apart (before de88877) and those of
+9178b4b with the joined SPEF; the IR figure of cd02738 came from its unrecorded run. In the
+first sign-off run of this build the top's power read 22.7 mW:
+the slice's own run was running beside it, and the top takes the slices' power from that
+run, so it counted them at 0 W (a run of the ir, clocks and electrical checks alone, started
+with the slice's, read the same 1.74% and 1.95%). The run above started after the slice's had ended, and
+``make signoff`` now waits for the slice's run before it starts the top's.
+
+The one flat miss is hold at ``u_tracker.ack_taken`` behind ``ack_ready`` at FF. Flat timing
+takes the port's reference register among all registers of both levels
+(``u_slice3/u_forward.m_word[21]``), 5.6 ps earlier than the top's own reference, and the
+ECO had trimmed the capture leaf about 14 ps later, of which its new step gave back 1.3 ps;
+every data cell of the path is at its slowest flavour. Raising the global route's hold
+margin above the ECO's trims would remove it at the next rebuild; it was not tried.
+
+``make handoff-files handoff-reports handoff-list`` wrote all 33 files of the hand-off,
+the clock tables among them. ``make signoff`` itself has not run end to end: the top was
+rebuilt from its floorplan (about 1 h 55 min of stages), the slice's stages were reused, and
+the sign-off runs and checks were started by hand as the target now starts them.

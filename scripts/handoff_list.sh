@@ -36,6 +36,7 @@ expect reports/clock_report.rpt "clock insertion and budget in func mode at slow
 for run in func_fast shift_slow shift_fast; do
     expect reports/clock_report_$run.rpt "clock insertion in ${run%_*} mode at ${run#*_}"
 done
+expect reports/clock_tables.rst "the clock budget and each group's insertion at SS and FF in both modes, as tables"
 
 # List every expected file, then the rest of the folder
 width=4

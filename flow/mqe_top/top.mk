@@ -135,6 +135,10 @@ handoff-slice-views: slice-final
 handoff-reports:
 	$(MAKE) --no-print-directory -k check-flat-timing check-clock CHECKS_DIR=$(HANDOFF_DIR)/reports || \
 		echo "handoff: a flat timing or clock report judged a miss or stopped, see $(HANDOFF)/reports"
+	python3 scripts/clock_tables.py $(addprefix $(HANDOFF_DIR)/reports/,clock_report.rpt clock_report_func_fast.rpt \
+		clock_report_shift_slow.rpt clock_report_shift_fast.rpt) --run "commit $$(git rev-parse --short HEAD)" \
+		-o $(HANDOFF_DIR)/reports/clock_tables.rst || \
+		echo "handoff: the clock tables were not written, see above"
 
 handoff-list:
 	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" scripts/handoff_list.sh $(HANDOFF_DIR)

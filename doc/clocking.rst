@@ -1,0 +1,66 @@
+Clocking
+========
+
+Cloquet-MQE runs on ``core_clk`` at 1.09375 GHz and ``ring_clk`` at 100 MHz. This guide gives the latency budget of ``core_clk`` through both levels and the insertion delays measured against it, for the chip team that builds the tree in front of the engine's ``core_clk`` pin.
+
+Clock distribution
+------------------
+
+``core_clk`` enters at the inner corner of the L, where one buffer takes the port's load. From that buffer the top builds:
+
+- one trunk to each slice's ``core_clk`` pin, a chain of buffers along the channels, tuned so that all four pins see the edge together;
+- the register trees of the top's own flops, each fed by a stem from the corner, and a chain of its own for the leaves at the far ends of the channels;
+- one chain to each of the top's three SRAMs, which are clocked ahead of the flops.
+
+Each slice builds its own tree from its pin. Its gated branches and the root of its ungated flops are delayed to one latency, and its six SRAMs are clocked ahead of its flops, as at the top. The SRAMs run early because their inputs need 50 ps of hold at every corner, which an early clock meets with few hold buffers while it gives their read paths the time back.
+
+After routing, an ECO trims each trunk, gated branch, leaf and SRAM chain toward its target by swapping cells among their threshold flavours, so no cell moves and no wire is routed again.
+
+Budget
+------
+
+All figures are late arrivals in ps from the engine's ``core_clk`` pin, at SS in functional mode, without the chip's source latency.
+
+============================================= ===============================================
+segment                                       target
+============================================= ===============================================
+``core_clk`` pin to each slice clock pin      250 ps, the four within 10 ps of each other
+slice clock pin to its flops                  260 ps plus or minus 15 ps
+``core_clk`` pin to the top's flops           510 ps plus or minus 20 ps
+SRAM clock pins, both levels                  40 to 50 ps ahead of the flops of their level, within 10 ps of each other
+any flop or SRAM clock pin                    at most 595 ps
+spread over every sink of both levels         at most 100 ps
+============================================= ===============================================
+
+The last two rows are the engine's requirements. The others are the plan's split of them between the levels, and the tree scripts and the ECO aim at them.
+
+Measured figures
+----------------
+
+``make check-clock`` times both levels flat on the final layouts, with one SPEF that joins each slice pin's two halves (``scripts/flat_spef.py``), at SS and FF in both modes. Its run in functional mode at SS judges the budget. ``make handoff`` writes the four reports and the same tables (``reports/clock_tables.rst``) into the hand-off folder. The tables below are generated from the reports by ``scripts/clock_tables.py``, in ``doc/clock_figures.rst``.
+
+On the final layouts of commit 9178b4b every window of the budget is met. Over all sinks of both levels:
+
+============== ======= ========= ======== ========
+run            sinks   least ps  most ps  spread ps
+============== ======= ========= ======== ========
+SS, func       18,823  456.7     520.7    64.0
+FF, func       18,823  248.3     338.2    89.9
+SS, shift      1,230   456.7     518.1    61.4
+FF, shift      1,230   248.3     338.2    89.9
+============== ======= ========= ======== ========
+
+The spread is wider at FF. The kit has one extraction corner, so wire delay is the same at FF as at SS, and the top's tree, with its long wires, keeps more of its delay than the slices' trees do: at FF the top's flops lie between 285.3 and 338.2 ps (312.4 ps on average), the slices' about 290 ps on average.
+
+For each slice the tables give the insertion of all its sinks, its flops, its quote macros and its series macros, and for the top its flops, its session macros and its class table. The skew of a group is its most minus its least.
+
+In shift mode, with ``scan_en`` high, the timer passes no clock edge through the platform's clock gates, so the shift-mode tables cover only the flops without a gate, and the SRAMs.
+
+The SRAM figures rest on the platform's fakeram views, which are typical-only abstracts, so they are estimates. The same holds for every path that starts or ends at an SRAM.
+
+What you must provide
+---------------------
+
+Deliver the ``core_clk`` edge at the pin with the insertion delay of the chip's own budget. The engine's insertion from its pin is in the tables, so the chip's latency to the engine's first flops is the chip's delay to the pin plus the engine's least insertion, and to its last flops the chip's delay plus the engine's most. The engine's ports are timed from the mean arrival of the registers behind them (the port budgets in ``doc/integration.rst``), so the skew between the MAC's registers and the engine's port registers is what the chip must hold.
+
+``ring_clk`` has its own small tree in each level and is asynchronous to ``core_clk``. Its figures are in the reports and have no budget beyond the ring's 30% of its period.
