@@ -60,6 +60,15 @@ proc ::mqe::swap_flavour {inst master_name} {
     $inst setDoNotTouch $kept
 }
 
+# Mean late arrival of a group of clock pins at the slow corner, in ps
+proc ::mqe::mean_late {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
 # Trim a group of cells towards a target by flavour
 # Each round tries every other flavour of every cell and keeps the single swap that brings
 # the measure nearest the target, until no swap helps or the measure is within 1 ps.

@@ -34,15 +34,6 @@ proc ::mqe::clock_cone {inst} {
     return [list $cells $flops]
 }
 
-# Mean late arrival of a branch's flops at the slow corner, in ps
-proc ::mqe::branch_mean {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
 # The clock cells within two stages of a branch's head
 proc ::mqe::branch_top {head cells} {
     set found [list $head]
@@ -107,8 +98,8 @@ foreach entry $order {
     set own_cells [lmap cell $cells {expr {$cell in $inner_cells ? [continue] : $cell}}]
     set own_flops [lmap pin $flops {expr {[get_full_name $pin] in $inner_flops ? [continue] : $pin}}]
     if {![llength $own_flops]} continue
-    set before [::mqe::branch_mean $own_flops]
-    set error [::mqe::eco_flavour_trim [::mqe::branch_top $head $own_cells] $branch_target [list ::mqe::branch_mean $own_flops]]
+    set before [::mqe::mean_late $own_flops]
+    set error [::mqe::eco_flavour_trim [::mqe::branch_top $head $own_cells] $branch_target [list ::mqe::mean_late $own_flops]]
     ::mqe::log [format "branch of %s: %d flops at %.1f ps after the pin, %.1f after trimming" \
         [$head getName] [llength $own_flops] [expr {$before - $pin_arrival}] [expr {$branch_target + $error - $pin_arrival}]]
 }
@@ -122,7 +113,7 @@ foreach flop [::mqe::flops] {
         lappend core_flops [get_pins [$flop getName]/CLK]
     }
 }
-set flop_mean [::mqe::branch_mean $core_flops]
+set flop_mean [::mqe::mean_late $core_flops]
 ::mqe::log [format "flops of core_clk at %.1f ps, %.1f ps after the slice clock pin" $flop_mean [expr {$flop_mean - $pin_arrival}]]
 set sram_lead 45.0
 foreach driver [$block getInsts] {

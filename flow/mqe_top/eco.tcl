@@ -16,14 +16,6 @@ proc ::mqe::late {pin_name} {
     return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
-proc ::mqe::mean_late {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
 # Measure a chain's reach by flavour
 # Returns the arrival with every stage at its fastest flavour and with every stage at its
 # slowest, and leaves the chain as it was.

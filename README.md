@@ -40,7 +40,7 @@ Open:
 - flat hold at `u_tracker.ack_taken` (-0.0 ps at FF), where flat timing takes its port reference among both levels' registers and the ECO can slow no data cell further;
 - shift mode: with `scan_en` at 1 the timer passes no rising clock through the platform's clock gates, so shift-mode timing, in the flow and in the flat reports, covers only the ungated flops (119 in a slice, 727 at the top);
 - the GDS merge reads its LEF files by paths relative to the build folder's real location, so a `build/` link to a folder at another depth merges a broken layout (`runs/closure.rst`);
-- duplicated code left in stage inputs, to be merged at the next rebuild: the mode constraints written by both levels' `views.tcl`, and the mean-arrival procs of both ECOs.
+- duplicated code left in a stage input, to be merged at the next rebuild: the corner check and library loading at the head of both levels' `views.tcl`.
 
 ## Build and test
 
