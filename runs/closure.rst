@@ -158,7 +158,7 @@ placement           27,062 cells, +85.6 ps                          26,528 cells
 tree (estimate)     top flops 482.7 to 532.5 ps, slice pins 247.9   477.2 to 530.2 ps, 248.3 to 252.3 ps;
                     to 252.2 ps, +83.8 / +5.5 ps; 8 min 24 s        2 h 2 min
 global route        0 overflow; 388 buffers on 246 nets for slew    0 overflow
-detailed route      0 violations, 1 h 15 min; -22.0 / +4.4 ps      0 violations, 1 h 35 min; -26.7 / -3.0 ps
+detailed route      0 violations, 1 h 15 min; -22.0 / +4.4 ps       0 violations, 1 h 35 min; -26.7 / -3.0 ps
 ECO (extracted)     slice pins 248.4 to 251.0 ps, top flops 498.8   250.4 to 253.8 ps, 457.9 to 537.2 ps,
                     to 520.7 ps, SRAMs 47.3 to 48.6 ps ahead,       45.0 to 47.6 ps, hold +9.7 ps
                     hold +4.5 ps, 5.9 min
@@ -193,21 +193,21 @@ Sign-off and checks of the second rebuild
 Both levels' sign-off runs and ``make checks`` ran on the final layouts with the ECO of
 9178b4b (slice run recorded while the checkout stood at 374df65, its layouts unchanged):
 
-=============================== ====================== ====================== ======================
-figure                          target                 cd02738 (first rebuild) 9178b4b
-=============================== ====================== ====================== ======================
-slice sign-off                  SIGNOFF PASS           PASS, 28 checks        PASS, 28 checks
-top sign-off                    SIGNOFF PASS           FAIL (unrecorded)      PASS, 29 checks
-top setup / hold (sign-off)     no negative slack      met                    +15.3 / +10.0 ps
-port skew, func at SS           at most 45.7 ps        47.3 ps                8.3 ps
-slew, worst pin at SS           at most 320 ps         339.4 ps               280.1 ps
-IR drop VDD / VSS               at most 2%             1.70% / 2.054%         1.78% / 1.96%
-largest insertion               at most 595 ps         537.2 ps               520.7 ps
-spread, both levels             at most 100 ps         88.5 ps                64.0 ps
-plan's clock windows            all                    four missed            all met
-flat setup, func, SS            no negative slack      +18.3 ps               +15.3 ps
-flat hold, func, FF             no negative slack      -3.9 ps (16 endpoints) -0.0 ps (1 endpoint)
-=============================== ====================== ====================== ======================
+=========================== ================= ======================= ====================
+figure                      target            cd02738 (first rebuild) 9178b4b
+=========================== ================= ======================= ====================
+slice sign-off              SIGNOFF PASS      PASS, 28 checks         PASS, 28 checks
+top sign-off                SIGNOFF PASS      FAIL (unrecorded)       PASS, 29 checks
+top setup / hold (sign-off) no negative slack met                     +15.3 / +10.0 ps
+port skew, func at SS       at most 45.7 ps   47.3 ps                 8.3 ps
+slew, worst pin at SS       at most 320 ps    339.4 ps                280.1 ps
+IR drop VDD / VSS           at most 2%        1.70% / 2.054%          1.78% / 1.96%
+largest insertion           at most 595 ps    537.2 ps                520.7 ps
+spread, both levels         at most 100 ps    88.5 ps                 64.0 ps
+plan's clock windows        all               four missed             all met
+flat setup, func, SS        no negative slack +18.3 ps                +15.3 ps
+flat hold, func, FF         no negative slack -3.9 ps (16 endpoints)  -0.0 ps (1 endpoint)
+=========================== ================= ======================= ====================
 
 The flat figures of cd02738 were read with the SPEFs apart (before de88877) and those of
 9178b4b with the joined SPEF; the IR figure of cd02738 came from its unrecorded run. In the

@@ -4,7 +4,7 @@ Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an 
 
 ![The final top level rebuilt at commit 38a1e30 with the ECO of 9178b4b: the L outline with the MAC's notch at the northeast, the four slices, the top logic with its three SRAMs between u_slice0 and the notch, and the channels between the slices](runs/mqe_top_final.png)
 
-Both levels pass the sign-off command on the layouts built from commit 9178b4b (the slice's stages reused from a819ce2, whose results the rebuild reproduced to the byte): the slice with SIGNOFF PASS in 28 checks and the top in 29. The requirements' clock bounds and every window of the plan's clock budget are met. One project check misses: flat timing reads hold -0.0 ps (under 0.05) at one top register behind an input port at FF. The build did not come from one `make signoff` of a clean checkout: the top was rebuilt from its floorplan in a second checkout of the same files with the slice's results copied in (`runs/closure.rst`), so the design is not yet released. `signoff/pending` lists what is open.
+Both levels pass the sign-off command on the layouts built from commit 9178b4b (the slice's stages reused from a819ce2, whose results the rebuild reproduced to the byte; commit 2783ee3 reran both ECO stages and reproduced every layout to the byte again): the slice with SIGNOFF PASS in 28 checks and the top in 29. The requirements' clock bounds and every window of the plan's clock budget are met. One project check misses: flat timing reads hold -0.0 ps (under 0.05) at one top register behind an input port at FF. The build did not come from one `make signoff` of a clean checkout: the top was rebuilt from its floorplan in a second checkout of the same files with the slice's results copied in (`runs/closure.rst`), so the design is not yet released. `signoff/pending` lists what is open.
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
