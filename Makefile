@@ -170,7 +170,7 @@ signoff:
 	cat build/signoff/mqe_slice.log; \
 	date +"signoff: %F %T mqe_top sign-off, with make checks and the hand-off reports in the background"; \
 	( $(MAKE) --no-print-directory -k checks; checks=$$?; \
-	  $(MAKE) --no-print-directory handoff-reports handoff-list && exit $$checks ) > build/signoff/checks.log 2>&1 & checks=$$!; \
+	  $(MAKE) --no-print-directory handoff-reports handoff-list HANDOFF_REPORTS_FROM=build/checks && exit $$checks ) > build/signoff/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/mqe_top.toml -j $(SIGNOFF_THREADS) || status=1; \
 	wait $$checks || status=1; \
 	cat build/signoff/checks.log; \

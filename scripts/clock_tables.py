@@ -101,14 +101,14 @@ def main():
 
     # Write the budget of the judged run
     corner = reports[0][1]["groups"][0]
-    header, rows = reports[0][1]["budget"]
+    rows = reports[0][1]["budget"][1]
     title = f"Budget at {CORNERS.get(corner, corner)}, functional mode"
     lines += [title, "-" * len(title), ""]
     lines += rst_table(["segment", "target", "measured", "result"], [row[:4] for row in rows]) + [""]
 
     # Write each run's slice and SRAM groups
     for path, report in reports:
-        corner, mode, (header, rows) = report["groups"]
+        corner, mode, (_, rows) = report["groups"]
         title = f"Insertion at {CORNERS.get(corner, corner)}, {'functional' if mode == 'func' else mode} mode"
         lines += [title, "-" * len(title), ""]
         lines += rst_table(["group", "clock pin ps", "sinks", "least ps", "most ps", "skew ps"], rows) + [""]

@@ -361,7 +361,7 @@ dict for {leaf pins} $leaves {
     set input [lindex [::mqe::signal_iterms $inst input] 0]
     set old_net [$input getNet]
     set box [$inst getBBox]
-    ::mqe::tune_chain [string map {\\ {} . _ [ _ ] _} $leaf]_feed $root_net [list $input] \
+    ::mqe::tune_chain [::mqe::leaf_base $leaf]_feed $root_net [list $input] \
         [list [list $corner_x $middle_y] [list [$box xMin] [$box yMin]]] $flop_latency [list ::mqe::group_mean $pins]
     incr moved
 
@@ -396,7 +396,7 @@ set delayed 0
 dict for {leaf pins} $drivers {
     set inst [$block findInst $leaf]
     if {$inst eq "NULL" || $leaf in $root_names} continue
-    if {[llength [::mqe::chain_stages [string map {\\ {} . _ [ _ ] _} $leaf]_feed]]} continue
+    if {[llength [::mqe::chain_stages [::mqe::leaf_base $leaf]_feed]]} continue
     set before [::mqe::group_mean $pins]
     set deficit [expr {$flop_latency - $before}]
     if {$deficit <= 6.0} continue
@@ -408,7 +408,7 @@ dict for {leaf pins} $drivers {
         set input [lindex [::mqe::signal_iterms $inst input] 0]
     }
     set feed [$input getNet]
-    set base [string map {\\ {} . _ [ _ ] _} $leaf]_delay
+    set base [::mqe::leaf_base $leaf]_delay
     set cells {}
     foreach index {0 1} {
         set cell [odb::dbInst_create $block [$db findMaster [lindex $delay_cells 0]] ${base}_$index]

@@ -91,7 +91,10 @@ export HOLD_SLACK_MARGIN = 15
 
 # Routing
 # Timing repair after the tree may join two channel feet again: global_route.tcl parts them.
+# Hold repair after global routing holds the inputs against the reference register of both
+# levels, which flat timing takes (port_reference.tcl); the post step restores the delays.
 export PRE_GLOBAL_ROUTE_TCL = $(MQE_ROOT)/flow/mqe_top/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MQE_ROOT)/flow/mqe_top/global_route_post.tcl
 # Design repair keeps half of the slew limit in hand. Global routing weighs each net's
 # resistance, yet it laid two 142 um nets from u_slice2 to its port registers on M3, where
 # the global route's parasitics read 186 ps of slew at SS and the extracted wires 339 ps,

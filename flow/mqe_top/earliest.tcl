@@ -54,6 +54,8 @@ proc ::mqe::assign_slice_outputs {} {
     set ::env(MQE_SLICE_SPEF) $slice_results/6_final.spef
     set ::env(MQE_SLICE_LIBS) $slice_libs
     set ::env(MQE_SLICE_OUTPUTS) $slice_outputs
+    set ::env(MQE_SLICE_MEANS) $::env(RESULTS_DIR)/slice_clock_means.txt
+    file delete $::env(MQE_SLICE_MEANS)
     exec [info nameofexecutable] -no_init -no_splash -threads 1 -exit \
         [file join $::mqe::root flow mqe_top slice_outputs.tcl] > $::env(LOG_DIR)/slice_outputs.log 2>@1
     set assigned 0

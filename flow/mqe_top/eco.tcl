@@ -127,8 +127,7 @@ dict for {gate branch_leaves} $branches {
 
 set trimmed 0
 dict for {leaf pins} $leaves {
-    set base [string map {\\ {} . _ [ _ ] _} $leaf]
-    set cells [concat [list [$block findInst $leaf]] [::mqe::chain_stages ${base}_delay] [::mqe::chain_stages ${base}_feed]]
+    set cells [::mqe::leaf_cells $leaf {delay feed}]
     set before [::mqe::mean_late $pins]
     set error [::mqe::eco_flavour_trim $cells $flop_target [list ::mqe::mean_late $pins]]
     if {abs($before - $flop_target) > 3.0} {
@@ -192,8 +191,7 @@ foreach entry $left {
     set leaf [[$source getInst] getName]
     if {![dict exists $leaves $leaf]} continue
     set pins [dict get $leaves $leaf]
-    set base [string map {\\ {} . _ [ _ ] _} $leaf]
-    set cells [concat [list [$block findInst $leaf]] [::mqe::chain_stages ${base}_delay]]
+    set cells [::mqe::leaf_cells $leaf delay]
     set setup_floor [expr {min($setup_keep, [::mqe::leaf_slack max $pins])}]
     set hold_floor [expr {min($hold_margin, [::mqe::leaf_slack min $pins])}]
     foreach inst $cells {

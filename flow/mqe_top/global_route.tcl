@@ -14,3 +14,8 @@ if {[llength [::mqe::split_feet "global route"]]} {
 # Repair after global routing then holds the paths behind them to the margin too.
 source [file join [file dirname [info script]] earliest.tcl]
 ::mqe::assign_slice_outputs
+
+# Hold the inputs against the reference register of both levels
+# global_route_post.tcl sets the input delays back before the stage writes its constraints.
+source [file join [file dirname [info script]] port_reference.tcl]
+::mqe::shift_input_holds

@@ -97,3 +97,17 @@ proc ::mqe::chain_stages {name} {
     }
     return [lmap entry [lsort -integer -index 0 $stages] {lindex $entry 1}]
 }
+
+# The prefix of a clock leaf's delay and feed chains: its name with no escapes, dots or brackets
+proc ::mqe::leaf_base {leaf} {
+    return [string map {\\ {} . _ [ _ ] _} $leaf]
+}
+
+# A clock leaf and the stages of its chains (delay, feed), in order
+proc ::mqe::leaf_cells {leaf chains} {
+    set cells [list [[::mqe::block] findInst $leaf]]
+    foreach chain $chains {
+        lappend cells {*}[::mqe::chain_stages [::mqe::leaf_base $leaf]_$chain]
+    }
+    return $cells
+}

@@ -9,8 +9,9 @@
 # Run by flow/mqe_top/eco.tcl in a session of its own:
 #   openroad -no_init -exit slice_outputs.tcl
 # with MQE_SLICE_DB, MQE_SLICE_SPEF, MQE_SLICE_LIBS (the corner's Liberty files) and
-# MQE_SLICE_OUTPUTS (the file to write). It fails where an input is missing or no output
-# has a clocked path.
+# MQE_SLICE_OUTPUTS (the file to write). With MQE_SLICE_MEANS it also writes, one line a
+# clock, the mean arrival of the slice's registers from its clock pin in ps and their count
+# (port_reference.tcl). It fails where an input is missing or no output has a clocked path.
 
 set here [file dirname [file normalize [info script]]]
 set root [file normalize [file join $here .. ..]]
@@ -40,3 +41,16 @@ unset_timing_derate
 # Write the earliest arrival at each output
 source [file join $here earliest.tcl]
 ::mqe::write_earliest_outputs $::env(MQE_SLICE_OUTPUTS)
+
+# Write the registers' mean arrival from each clock pin
+if {[info exists ::env(MQE_SLICE_MEANS)]} {
+    set out [open $::env(MQE_SLICE_MEANS) w]
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        set count [dict size [lindex [::clock_arrival::measure $clock] 1]]
+        if {!$count} {
+            error "slice_outputs: $clock reaches no register"
+        }
+        puts $out [format "%s %.2f %d" $clock [mean_clock_arrival $clock] $count]
+    }
+    close $out
+}

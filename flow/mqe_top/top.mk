@@ -53,8 +53,8 @@ top-cts: top-place
 		MQE_REPORT_DB=4_cts.odb MQE_REPORT=$(CURDIR)/build/mqe_top/cts_timing.rpt
 
 top-grt: top-cts
-	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/4_1_cts.odb flow/mqe_top/config.mk flow/mqe_top/feet.tcl flow/mqe_top/global_route.tcl flow/mqe_top/route_layers.tcl \
-		flow/mqe_top/earliest.tcl flow/mqe_top/slice_outputs.tcl)
+	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/4_1_cts.odb flow/mqe_top/config.mk $(TOP_SCRIPTS) flow/mqe_top/feet.tcl flow/mqe_top/global_route.tcl flow/mqe_top/route_layers.tcl \
+		flow/mqe_top/earliest.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/port_reference.tcl flow/mqe_top/global_route_post.tcl)
 	$(TOP_FLOW) grt
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=5_grt_image \
 		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_top/grt.png
@@ -66,7 +66,7 @@ top-grt: top-cts
 # detailed route, so only the scripts are inputs here.
 top-route: top-grt
 	$(call restart,$(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_1_grt.odb)
-	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/earliest.tcl flow/common/eco.tcl flow/common/extract.tcl)
+	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,$(TOP_SCRIPTS) flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/earliest.tcl flow/common/eco.tcl flow/common/extract.tcl)
 	$(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/5_2_route.odb
 	$(call extract,$(TOP_RESULTS),$(TOP_FLOW))
 	$(TOP_FLOW) route
@@ -131,10 +131,18 @@ handoff-slice-views: slice-final
 
 # Write the flat timing and clock reports
 # Their verdicts belong to make checks. A report that judges a miss is still handed off,
-# and a run that stops leaves its report missing, which handoff-list reports.
+# and a run that stops leaves its report missing, which handoff-list reports. Where make
+# checks has just timed the same layouts (make signoff), HANDOFF_REPORTS_FROM names its
+# folder and the reports are copied from there instead of timed again.
 handoff-reports:
+ifneq ($(HANDOFF_REPORTS_FROM),)
+	mkdir -p $(HANDOFF_DIR)/reports
+	cp $(addprefix $(HANDOFF_REPORTS_FROM)/,flat_timing_*.rpt flat_paths_*.rpt clock_report*.rpt) $(HANDOFF_DIR)/reports/ || \
+		echo "handoff: a flat timing or clock report is missing from $(HANDOFF_REPORTS_FROM)"
+else
 	$(MAKE) --no-print-directory -k check-flat-timing check-clock CHECKS_DIR=$(HANDOFF_DIR)/reports || \
 		echo "handoff: a flat timing or clock report judged a miss or stopped, see $(HANDOFF)/reports"
+endif
 	python3 scripts/clock_tables.py $(addprefix $(HANDOFF_DIR)/reports/,clock_report.rpt clock_report_func_fast.rpt \
 		clock_report_shift_slow.rpt clock_report_shift_fast.rpt) --run "commit $$(git rev-parse --short HEAD)" \
 		-o $(HANDOFF_DIR)/reports/clock_tables.rst || \
