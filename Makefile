@@ -103,6 +103,9 @@ slice-clean:
 # ---------------------------------------------------------------------------
 
 SIGNOFF_THREADS = 8
+# make signoff writes each level's figures to runs/signoff.csv (commit the file afterwards);
+# RELEASE=1 applies the release bars too, under which an open item fails.
+SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
 SLICE_PLACED = $(SLICE_RESULTS)/3_place.odb
 
 .PHONY: model cases test test-model test-function test-flow
@@ -164,14 +167,14 @@ signoff:
 	mkdir -p build/signoff
 	@date +"signoff: %F %T mqe_slice sign-off in the background, top to its final layout and hand-off views"
 	status=0; \
-	signoff run signoff/mqe_slice.toml -j 4 > build/signoff/mqe_slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/mqe_slice.toml -j 4 $(SIGNOFF_FLAGS) > build/signoff/mqe_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) --no-print-directory top-final && $(MAKE) --no-print-directory handoff-files || status=1; \
 	wait $$slice || status=1; \
 	cat build/signoff/mqe_slice.log; \
 	date +"signoff: %F %T mqe_top sign-off, with make checks and the hand-off reports in the background"; \
 	( $(MAKE) --no-print-directory -k checks; checks=$$?; \
 	  $(MAKE) --no-print-directory handoff-reports handoff-list HANDOFF_REPORTS_FROM=build/checks && exit $$checks ) > build/signoff/checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/mqe_top.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/mqe_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
 	cat build/signoff/checks.log; \
 	date +"signoff: %F %T done"; \
