@@ -103,9 +103,10 @@ slice-clean:
 # ---------------------------------------------------------------------------
 
 SIGNOFF_THREADS = 8
-# make signoff writes each level's figures to runs/signoff.csv (commit the file afterwards);
-# RELEASE=1 applies the release bars too, under which an open item fails.
-SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
+# The sign-off runs compare each level's figures with runs/signoff.csv, which only a run of
+# its own writes (signoff run ... --record, then commit the file). RELEASE=1 applies the
+# release bars, under which an open item fails.
+SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 SLICE_PLACED = $(SLICE_RESULTS)/3_place.odb
 
 .PHONY: model cases test test-model test-function test-flow
