@@ -172,6 +172,11 @@ These cases were found on the build signed off at 02a8e6f, whose sign-off runs p
      - high
      - The top estimates clock wires at the median of its routed clock nets, the tree step estimates only the nets it changes, and the ECO trims each gated branch's own buffers before its leaves.
      - ``make check-clock`` and the top's sign-off on the final layouts of the second rebuild (``runs/closure.rst``)
+   * - C6
+     - An input port's budget counts from the register nearest the mean clock arrival. The top's own timing takes it among the top's registers, flat timing among the registers of both levels, which sit earlier on the tree. At ``ack_ready`` the two references lay 11.9 ps apart at FF, and ``u_tracker.ack_taken``, repaired to its margin in the top's view, read hold -0.0 ps flat while the top's sign-off read +10.0 ps.
+     - medium
+     - Before the top's hold repair after global routing, the flow estimates the mean arrival of both levels (the top's registers, and each slice's clock pin plus its own registers' mean) and moves every minimum input delay earlier by the difference, then sets the delays back before the stage writes its constraints (``flow/mqe_top/port_reference.tcl``).
+     - ``make check-flat-timing`` in ``make signoff`` (``runs/closure.rst``)
 
 Review of the sizing change
 ---------------------------

@@ -228,3 +228,121 @@ margin above the ECO's trims would remove it at the next rebuild; it was not tri
 the clock tables among them. ``make signoff`` itself has not run end to end: the top was
 rebuilt from its floorplan (about 1 h 55 min of stages), the slice's stages were reused, and
 the sign-off runs and checks were started by hand as the target now starts them.
+
+Flat input hold
+---------------
+
+On the final layouts of 9178b4b, flat timing at FF takes the input ports' reference at
+``u_slice1/u_forward.m_word[12]`` (early arrival 260.2 ps, ``flat_paths_func_fast.rpt``), and
+the top's own sign-off at ``u_steer.g_slice[2].quote_q[10]`` (272.1 ps, the run's
+``timing/func/FF/hold.rpt``): the two references lie 11.9 ps apart, not 5.6 ps as written
+above, which these reports do not bear out. The reference is the register nearest the mean
+clock arrival. Flat timing counts the registers of both levels, the top's own session only
+the top's, and the slices' registers sit earlier on the tree (register means 292.1 ps at the
+top, 271.3 to 277.5 ps in the slices, in the same flat report). The top's hold repair
+therefore held ``ack_ready`` to ``u_tracker.ack_taken`` to its margin against the later
+reference, and the flat view lost the difference.
+
+Commit 8c9cae9 moves the reference into the repair. Before the top's hold repair after global
+routing, ``flow/mqe_top/port_reference.tcl`` estimates the mean arrival of both levels at FF
+from the top's registers and, for each slice, its clock pin plus the slice's own register
+mean from its pin (written by ``slice_outputs.tcl`` from the routed slice alone). Where that
+mean comes earlier than the top's, every minimum input delay on the clock moves earlier by
+the difference; ``global_route_post.tcl`` sets the delays back before the stage writes its
+constraints and fails if any then differs from the delays read. That check was seen to fail
+twice in a session on a copy of the tree (once because ``-add_delay`` keeps the earlier of two
+minimum delays, which the restore now leaves out, once on a line changed on purpose).
+
+The global-route stage on a copy of the 9178b4b tree read the means at 284.5 ps (top) and
+269.6 ps (both levels), moved 157 minimum delays 14.9 ps earlier, and inserted 258 hold
+buffers against 118, with the same setup figures, no overflow, and 10.2 um2 more cell area.
+The same commit gathers the leaf-name mapping of the tree and ECO scripts into
+``::mqe::leaf_base`` and ``::mqe::leaf_cells``; the top's ECO run again with them on the
+9178b4b route wrote a database identical to the byte, and so did the tree stage in the
+rebuild below.
+
+One make signoff from a clean checkout
+--------------------------------------
+
+The first try, at f466534, ran ``make signoff RELEASE=1`` with ``--record`` in both sign-off
+runs. The command refused the slice's run at once (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of its own``), so the run was stopped 52 minutes
+in, with the top in global routing, and be59ca0 took ``--record`` out of the target.
+
+``make signoff RELEASE=1`` then ran once, from a fresh clone of be59ca0 with an empty build
+folder (``build/`` a link to a new folder at the same depth), on 8 threads a level. Its own
+time stamps and the flow's stage logs give these wall times:
+
+============================================== ============ =========================================
+step                                           wall time    notes
+============================================== ============ =========================================
+slice, synthesis to GDS and views (18:08:21)   34 min 38 s  detailed route 15 min 45 s, tree 8 min 0 s
+slice sign-off with the release bars           12 min 25 s  beside the top's build, until 18:55:24
+top, synthesis to GDS (from 18:42:59)          83 min 50 s  detailed route 52 min 36 s, global route
+                                                            6 min 46 s, tree 5 min 6 s, ECO 4 min 11 s
+hand-off views of both levels                  5 min 44 s   until 20:12:33
+top sign-off with the release bars             28 min 6 s   until 20:40:39, beside make checks
+make checks and the hand-off reports           28 min       beside the top's sign-off
+whole target                                   2 h 32 min   18:08:21 to 20:40:39
+============================================== ============ =========================================
+
+The slice came out the same as the slice of 9178b4b: its final netlist, DEF and SPEF are
+identical (the synthesized netlist differs only in the source paths of its attributes), and
+its figures equal the recorded ones. The top's floorplan, placement and tree equal those of
+the 9178b4b build to the byte in the second checkout below, and the clean run's global-route
+figures equal that checkout's; its final netlist, DEF and SPEF are identical to the second
+checkout's.
+
+Both sign-off runs, with the release bars, end SIGNOFF PASS: the slice in 29 checks (setup
++32.3 ps, hold +8.5 ps, 37.7 mW), the top in 30 (setup +20.1 ps at SS, hold +10.3 ps at FF,
+IR 1.78% and 1.96%, 173.4 mW, port skew 7.6 ps at SS, worst slew 280.5 ps, DRC and LVS
+clean). Against the top's record of 9178b4b the figures moved within the record check's 2%.
+``make checks`` passes every check but one (``runs/excerpts_be59ca0.rst``):
+
+=========================== ================= ======================= ======================
+figure                      target            9178b4b                 be59ca0 (make signoff)
+=========================== ================= ======================= ======================
+top setup / hold (sign-off) no negative slack +15.3 / +10.0 ps        +20.1 / +10.3 ps
+flat hold, func, FF         no negative slack -0.0 ps (ack_taken)     +6.8 ps (ack_taken)
+flat setup, func, SS        no negative slack +15.3 ps                +20.1 ps
+flat hold, shift, FF        no negative slack met                     +8.9 ps
+largest insertion           at most 595 ps    520.7 ps                518.9 ps
+spread, both levels         at most 100 ps    64.0 ps                 61.8 ps
+all SRAMs, both levels      within 10 ps      within 7.9 ps           within 10.9 ps (miss)
+top SRAM leads              40 to 50 ps       47.3 to 48.6 ps         42.1 to 45.2 ps
+top hold buffers            at most 10%       4.31%                   4.52%
+=========================== ================= ======================= ======================
+
+``make signoff`` exits with an error for the clock check alone. Its hand-off listing found all
+33 files.
+
+The plan's SRAM window
+----------------------
+
+The top's ECO trims each of its three SRAM chains to 45 ps ahead of the top's mean flop
+arrival, and the greedy flavour trim lands within about 3 ps. On the route of be59ca0 the
+top's flops average 510.0 ps, so the aim is 465.0 ps, and ``u_session_limits`` landed at
+467.9 ps (42.1 ps ahead), while the slices' SRAMs, fixed by the slice's own ECO, lie at 457.1
+to 465.6 ps. On the route of 9178b4b the same aim landed the top's SRAMs at 461.7 to 463.0 ps.
+The aim takes no account of the slices' SRAMs, which already spread over 8.5 ps of the 10.
+
+One attempt was tried on a copy of the second checkout's routed top (ECO stage again, not
+committed): the ECO timed the routed slice alone at SS for each SRAM's arrival from its clock
+pin, added the slice pins' arrivals in the top's view, and aimed the top's SRAMs at the middle
+of the window that both rules leave. The slice-alone figures read 453.0 to 460.7 ps against
+457.1 to 465.6 ps in the flat clock check (the slice alone is timed from an ideal edge at its
+pin), so the window came out at 460.1 to 463.0 ps, and the greedy trim stopped 4.7 ps short at
+the class table: leads of 48.1 to 53.2 ps against at most 50. It was stopped after the ECO
+and not taken. A next attempt should take the slices' SRAM arrivals from a flat timing of
+the clock network, as the clock check does, and let the trim search both directions. The miss
+stays in ``signoff/pending``.
+
+A second checkout ahead of the clean run
+----------------------------------------
+
+While the clean run went on, a second clone of f466534 (the same stage inputs) with the slice
+of 9178b4b copied in rebuilt the top from its floorplan at low priority (the top's setup
+script had changed, so its floorplan's inputs had), ran its ECO and final stages and ``make
+checks``. Its figures are the ones above, an hour earlier: flat hold +6.8 ps at FF and the
+same SRAM miss. The global route, route and ECO stage times of the second checkout were
+6 min 58 s, 53 min 40 s and 4 min 26 s.
