@@ -281,8 +281,8 @@ slice sign-off with the release bars           12 min 25 s  beside the top's bui
 top, synthesis to GDS (from 18:42:59)          83 min 50 s  detailed route 52 min 36 s, global route
                                                             6 min 46 s, tree 5 min 6 s, ECO 4 min 11 s
 hand-off views of both levels                  5 min 44 s   until 20:12:33
-top sign-off with the release bars             28 min 6 s   until 20:40:39, beside make checks
-make checks and the hand-off reports           28 min       beside the top's sign-off
+top sign-off with the release bars             28 min 6 s   at most: both ended by 20:40:39
+make checks and the hand-off reports           28 min 6 s   at most, beside the top's sign-off
 whole target                                   2 h 32 min   18:08:21 to 20:40:39
 ============================================== ============ =========================================
 
@@ -321,7 +321,7 @@ The plan's SRAM window
 
 The top's ECO trims each of its three SRAM chains to 45 ps ahead of the top's mean flop
 arrival, and the greedy flavour trim lands within about 3 ps. On the route of be59ca0 the
-top's flops average 510.0 ps, so the aim is 465.0 ps, and ``u_session_limits`` landed at
+top's flops average 510.1 ps in the ECO's view, so the aim is 465.1 ps, and ``u_session_limits`` landed at
 467.9 ps (42.1 ps ahead), while the slices' SRAMs, fixed by the slice's own ECO, lie at 457.1
 to 465.6 ps. On the route of 9178b4b the same aim landed the top's SRAMs at 461.7 to 463.0 ps.
 The aim takes no account of the slices' SRAMs, which already spread over 8.5 ps of the 10.
@@ -330,8 +330,8 @@ One attempt was tried on a copy of the second checkout's routed top (ECO stage a
 committed): the ECO timed the routed slice alone at SS for each SRAM's arrival from its clock
 pin, added the slice pins' arrivals in the top's view, and aimed the top's SRAMs at the middle
 of the window that both rules leave. The slice-alone figures read 453.0 to 460.7 ps against
-457.1 to 465.6 ps in the flat clock check (the slice alone is timed from an ideal edge at its
-pin), so the window came out at 460.1 to 463.0 ps, and the greedy trim stopped 4.7 ps short at
+457.1 to 465.6 ps in the flat clock check (likely because the slice alone is timed from an
+ideal edge at its pin; the cause was not confirmed), so the window came out at 460.1 to 463.0 ps, and the greedy trim stopped 4.7 ps short at
 the class table: leads of 48.1 to 53.2 ps against at most 50. It was stopped after the ECO
 and not taken. A next attempt should take the slices' SRAM arrivals from a flat timing of
 the clock network, as the clock check does, and let the trim search both directions. The miss
