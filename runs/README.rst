@@ -101,6 +101,7 @@ clean clone f466534      stopped           --           --          --          
 slice, signoff be59ca0   sign-off, release +32.3        0           +8.5 ps      0          0       3,056 um2     ``excerpts_be59ca0.rst``
 top, signoff be59ca0     sign-off, release +20.1        0           +10.3 ps     0          0       4,631 um2     ``excerpts_be59ca0.rst``
 top, be59ca0, flat       own checks        +20.1        --          +6.8 ps      --         --      --            ``excerpts_be59ca0.rst``
+top, record be59ca0      sign-off          +20.1        0           +10.3 ps     0          0       4,631 um2     ``closure.rst``
 ======================== ================= ============ =========== ============ ========== ======= ============= =========================
 
 The first three rows come from each level's placement report (``build/LEVEL/place_timing.rpt``, written by ``make slice-place`` and ``make top-place``). The routed slice's figures come from OpenRCX extraction in the ECO stage: global routing ended with no overflow on any layer (M3 the fullest at 32.3%), detailed routing with 0 violations, and the one setup endpoint left is ``u_output.u_gate_rep`` (the clock gate enable that ``rep_ready`` reaches). The top's clock tree, with placement parasitics, left three setup endpoints, all on the replacement ready inputs (rep2_ready -84.5 ps, rep3_ready -61.4 ps, rep1_ready -0.0 ps), met hold at the fast corner with 1,682 hold buffers (3.9% of cell area), and was in global routing when these figures were taken. The slice passes its whole sign-off run (``slice_signoff.rst``). The top's global route ended without overflow once no net reached the feet of both south channels and the layers were derated by 15% (``top_channel_feet.rst``). Its global-route setup figure is the flow's own view with ``scan_en`` free, where 88 scan-enable pins were left up to 9.2 ps short, and its routed figures come from the ECO stage's OpenRCX extraction. The top's sign-off row counts one routing violation and 412 DRC markers of one rule in the windows that the deck sampled. Global-route overflow is counted after 20 extra iterations, or 15 where the run was stopped there. The round 2 dry run is the second round's plan on the first round's extracted wires, with design repair, before any route (its -8.5 ps is the flow's own view with ``scan_en`` free); design repair was then dropped for the halfway buffers. The run with slices at 0 W was a recorded run of the 744244d top started after ``make handoff`` had re-merged the slice's GDS; it was stopped in DRC. The three IR trials are ``--only ir`` runs on copies of the 744244d top's final database with wider M9 straps (VDD/VSS 1.844/2.003%, 1.717/2.012% and 1.715/1.959%); the centred one was taken into the flow.

@@ -296,7 +296,10 @@ checkout's.
 Both sign-off runs, with the release bars, end SIGNOFF PASS: the slice in 29 checks (setup
 +32.3 ps, hold +8.5 ps, 37.7 mW), the top in 30 (setup +20.1 ps at SS, hold +10.3 ps at FF,
 IR 1.78% and 1.96%, 173.4 mW, port skew 7.6 ps at SS, worst slew 280.5 ps, DRC and LVS
-clean). Against the top's record of 9178b4b the figures moved within the record check's 2%.
+clean). Against the top's record of 9178b4b the figures moved within the record check's 2%;
+a run of its own on the same layouts (``signoff run signoff/mqe_top.toml --record -j 8`` in the
+same clone, with its own output folder, after ``make signoff``) ended SIGNOFF PASS in 29 checks
+and wrote the moved figures to ``runs/signoff.csv``. The slice's figures had not moved.
 ``make checks`` passes every check but one (``runs/excerpts_be59ca0.rst``):
 
 =========================== ================= ======================= ======================

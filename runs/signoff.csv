@@ -18,16 +18,16 @@ mqe_slice,wire_length_um,177916
 mqe_top,bench_ack_latency_cycles,14
 mqe_top,bench_entry_latency_cycles,14
 mqe_top,bench_ingest_gbps,140.123
-mqe_top,cell_area_um2,4620.8
+mqe_top,cell_area_um2,4631
 mqe_top,core_area_um2,131794
 mqe_top,die_area_um2,131794
 mqe_top,excepted_endpoints,2368
 mqe_top,exceptions,5
-mqe_top,hold_slack_ns,0.010016
+mqe_top,hold_slack_ns,0.010251
 mqe_top,max_delays_ns,10.9143
 mqe_top,period_ns,0.914286
-mqe_top,power_mw,173.471
-mqe_top,setup_slack_ns,0.015266
+mqe_top,power_mw,173.44
+mqe_top,setup_slack_ns,0.020078
 mqe_top,synth_cells,24953
 mqe_top,timed_endpoints,24100
-mqe_top,wire_length_um,386467
+mqe_top,wire_length_um,386972
