@@ -4,8 +4,8 @@
 # arrival (at_mean_arrival). The top's own session counts only its own registers, since each
 # slice is a block there; flat timing counts every register of both levels, and the slices'
 # registers sit earlier on the tree. On the final layouts of commit 9178b4b flat timing took
-# its reference 5.6 ps earlier than the top's own, and ack_ready to u_tracker.ack_taken,
-# repaired to the margin in the top's view, read hold -0.0 ps flat.
+# its reference 11.9 ps earlier at FF than the top's own sign-off, and ack_ready to
+# u_tracker.ack_taken, repaired to the margin in the top's view, read hold -0.0 ps flat.
 #
 # ::mqe::shift_input_holds estimates the flat mean of each clock from the top's own
 # registers and, for each slice, its clock pin's arrival plus the slice's own register mean
