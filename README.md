@@ -26,7 +26,7 @@ Release 1.0 is commit be59ca0. One `make signoff RELEASE=1` from a clean checkou
 
 ## Release 1.0
 
-Commit be59ca0. Signed off: both levels, by the sign-off command with the release bars, on the layouts that one `make signoff RELEASE=1` built from a clean checkout; the hand-off folder of that run holds every view of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, earliest clock-to-output tables), the flat timing and clock reports, and the clock tables. Figures: 140.12 Gb/s sustained, 14 cycles entry to replacement, top setup +20.1 ps and hold +10.3 ps, flat hold +6.8 ps, clock insertion at most 518.9 ps with a spread of 61.8 ps, IR drop 1.96%, 173.4 mW. Open: the plan's window for all SRAMs of both levels (10.9 ps against 10), shift-mode timing through the clock gates, and the items below. Integration notes are in `doc/integration.rst` and `doc/clocking.rst`.
+Commit be59ca0. Signed off: both levels, by the sign-off command with the release bars, on the layouts that one `make signoff RELEASE=1` built from a clean checkout; the hand-off folder of that run holds every view of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, earliest clock-to-output tables), the flat timing and clock reports, and the clock tables. Figures: 140.12 Gb/s sustained, 14 cycles entry to replacement, top setup +20.1 ps and hold +10.3 ps, flat hold +6.8 ps, clock insertion at most 518.9 ps with a spread of 61.8 ps, IR drop 1.96%, 173.4 mW. Open: the plan's window for all SRAMs of both levels (10.9 ps against 10), shift-mode timing through the clock gates, and the items below. Integration notes are in `doc/integration.rst` and `doc/clocking.rst`. The commits after be59ca0 change records, documents and one comment in `flow/mqe_top/port_reference.tcl`, no design or flow step.
 
 ## Closed and open
 
