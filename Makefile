@@ -127,6 +127,7 @@ test: test-model test-function test-flow
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py scripts/test_flat_spef.py
+	openroad -no_init -no_splash -exit scripts/test_slice_srams.tcl
 	mkdir -p build
 	python3 model/gen_cases.py > build/gen_cases.log
 	git diff --exit-code --stat tests/cases

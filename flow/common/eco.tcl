@@ -96,6 +96,68 @@ proc ::mqe::eco_flavour_trim {cells target measure} {
     return $error
 }
 
+# Fit a chain to a target by flavour
+# The single swaps of eco_flavour_trim can stop short where no one swap brings the measure
+# nearer but two would. A chain's delay is close to the sum of its stages' delays, so each
+# round measures what every other flavour of each stage adds on its own, takes the
+# combination of flavours whose summed change lands nearest the target (the fewest swaps
+# among equals), applies it and measures again. It keeps the best combination measured and
+# stops when a round brings nothing better or the measure is within 0.5 ps. The search is
+# over every combination, so it suits short chains. Returns the error.
+proc ::mqe::eco_flavour_fit {cells target measure} {
+    set best_masters [lmap inst $cells {[$inst getMaster] getName}]
+    set best_error [expr {[{*}$measure] - $target}]
+    for {set round 0} {$round < 4 && abs($best_error) > 0.5} {incr round} {
+        # Each reachable change, to 0.1 ps, with its swaps: {change swaps masters}
+        set reach [dict create 0 [list 0.0 0 {}]]
+        foreach inst $cells current $best_masters {
+            set options [list [list 0.0 $current]]
+            foreach master [::mqe::flavours $current] {
+                if {$master eq $current} continue
+                ::mqe::swap_flavour $inst $master
+                lappend options [list [expr {[{*}$measure] - $target - $best_error}] $master]
+                ::mqe::swap_flavour $inst $current
+            }
+            set next [dict create]
+            dict for {key entry} $reach {
+                lassign $entry change swaps masters
+                foreach option $options {
+                    lassign $option step master
+                    set total [expr {$change + $step}]
+                    set count [expr {$swaps + ($master ne $current)}]
+                    set slot [expr {round($total * 10)}]
+                    if {![dict exists $next $slot] || [lindex [dict get $next $slot] 1] > $count} {
+                        dict set next $slot [list $total $count [concat $masters [list $master]]]
+                    }
+                }
+            }
+            set reach $next
+        }
+        set chosen {}
+        dict for {key entry} $reach {
+            set miss [expr {abs($best_error + [lindex $entry 0])}]
+            if {![llength $chosen] || $miss < [lindex $chosen 0] - 1e-9 ||
+                ($miss < [lindex $chosen 0] + 1e-9 && [lindex $entry 1] < [lindex $chosen 1 1])} {
+                set chosen [list $miss $entry]
+            }
+        }
+        set masters [lindex $chosen 1 2]
+        foreach inst $cells master $masters {
+            ::mqe::swap_flavour $inst $master
+        }
+        set error [expr {[{*}$measure] - $target}]
+        if {abs($error) >= abs($best_error)} {
+            foreach inst $cells master $best_masters {
+                ::mqe::swap_flavour $inst $master
+            }
+            break
+        }
+        set best_masters $masters
+        set best_error $error
+    }
+    return $best_error
+}
+
 # Repair hold by flavour
 # The cells of each failing endpoint's worst hold path are made one flavour slower at a
 # time, from the endpoint back, where the setup slack through the cell stays above

@@ -78,3 +78,45 @@ proc ::mqe::assign_slice_outputs {} {
     ::mqe::log "$assigned slice arcs take their earliest delays at the fast corner"
     return $assigned
 }
+
+# The slices' SRAM clock arrivals at the slow corner, as flat timing has them
+# Each slice's clock pin arrives in this session; slice_outputs.tcl times the routed slice
+# alone from its clock pin with the pin's slew from this session and the derate of the
+# slice's constraints. The slew matters: the SRAMs' arrivals move by 0.16 to 0.33 ps a ps
+# of slew at the pin, and with none the slice alone read them about 4.5 ps earlier than flat
+# timing. On the routes of be59ca0 these estimates lay 0.3 to 1.2 ps after flat timing's.
+# Returns {instance/sram ps ...}.
+proc ::mqe::slice_sram_arrivals {} {
+    set slice_results [file dirname $::env(SLICE_GDS)]
+    set slice_libs [lsearch -all -inline -not -regexp $::env(SLOW_LIB_FILES) {mqe_slice|fakeram}]
+    lappend slice_libs {*}$::env(SLICE_SRAM_LIBS)
+    set srams $::env(RESULTS_DIR)/slice_srams.txt
+    file delete $srams
+    set pins [dict create]
+    set slews {}
+    foreach slice [::mqe::instances_of $::mqe::slice_master] {
+        set name [$slice getName]
+        set pin [get_pins $name/core_clk]
+        dict set pins $name [get_property $pin arrival_max_rise]
+        lappend slews $name [format %.2f [get_property $pin slew_max_rise]]
+    }
+    exec env -u MQE_SLICE_OUTPUTS -u MQE_SLICE_MEANS MQE_SLICE_DB=$slice_results/6_final.odb \
+        MQE_SLICE_SPEF=$slice_results/6_final.spef MQE_SLICE_LIBS=$slice_libs MQE_SLICE_SRAMS=$srams \
+        MQE_SLICE_CLOCK_SLEWS=$slews [info nameofexecutable] -no_init -no_splash -threads 1 -exit \
+        [file join $::mqe::root flow mqe_top slice_outputs.tcl] > $::env(LOG_DIR)/slice_srams.log 2>@1
+    set arrivals [dict create]
+    set stream [open $srams]
+    foreach line [split [string trim [read $stream]] \n] {
+        if {[llength $line] != 3 || ![dict exists $pins [lindex $line 0]] || ![string is double -strict [lindex $line 2]]} {
+            error "unparsed line in $srams: $line"
+        }
+        lassign $line name sram time
+        dict set arrivals $name/$sram [expr {[dict get $pins $name] + $time}]
+    }
+    close $stream
+    set counts [lsort -unique [lmap name [dict keys $pins] {dict size [dict filter $arrivals key $name/*]}]]
+    if {[llength $counts] != 1 || !$counts} {
+        error "the slices have [join $counts { and }] SRAM arrivals each in $srams, not one count above zero"
+    }
+    return $arrivals
+}

@@ -142,8 +142,24 @@ set arrivals [lmap pin $flop_pins {get_property $pin arrival_max_rise}]
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $flop_mean $flop_target]
 
 # Trim the SRAM clocks on the extracted wires
-# Each SRAM's chain takes the flavours that bring its pin nearest 45 ps ahead of the flops.
-set sram_lead 45.0
+# The plan holds every SRAM 40 to 50 ps ahead of its level's flops and within 10 ps of every
+# other SRAM of both levels. The slices' SRAMs are fixed by now, so each chain of the top's
+# takes the flavours that bring its pin nearest the middle of the window that both rules
+# leave, or midway between the two rules where they leave none. Aimed 45 ps ahead of the
+# top's flops alone, the rebuild of be59ca0 put u_session_limits 10.9 ps after the earliest
+# slice SRAM. Where the single swaps stop more than 1 ps off, the chain's combinations are
+# searched.
+set slice_srams [dict values [::mqe::slice_sram_arrivals]]
+set slice_low [tcl::mathfunc::min {*}$slice_srams]
+set slice_high [tcl::mathfunc::max {*}$slice_srams]
+set window_low [expr {max($flop_mean - 50.0, $slice_high - 10.0)}]
+set window_high [expr {min($flop_mean - 40.0, $slice_low + 10.0)}]
+if {$window_low > $window_high} {
+    ::mqe::log "no SRAM arrival meets both rules; the top's SRAMs are aimed between them"
+}
+set sram_target [expr {($window_low + $window_high) / 2}]
+::mqe::log [format "slice SRAMs %.1f to %.1f ps, window %.1f to %.1f ps: the top's SRAMs aimed at %.1f ps, %.1f ps ahead of its flops" \
+    $slice_low $slice_high $window_low $window_high $sram_target [expr {$flop_mean - $sram_target}]]
 foreach sram [$block getInsts] {
     if {[[$sram getMaster] getName] ni [list $::mqe::class_master $::mqe::session_master]} continue
     set stages [::mqe::chain_stages [string map {. _} [$sram getName]]_clock]
@@ -151,9 +167,15 @@ foreach sram [$block getInsts] {
         error "no clock chain found for [$sram getName]"
     }
     set pin_name [$sram getName]/clk
-    set before [expr {$flop_mean - [::mqe::late $pin_name]}]
-    set error [::mqe::eco_flavour_trim $stages [expr {$flop_mean - $sram_lead}] [list ::mqe::late $pin_name]]
-    ::mqe::log [format "%s was %.1f ps ahead of the flops, %.1f ps after trimming" [$sram getName] $before [expr {$sram_lead - $error}]]
+    set before [::mqe::late $pin_name]
+    set error [::mqe::eco_flavour_trim $stages $sram_target [list ::mqe::late $pin_name]]
+    if {abs($error) > 1.0} {
+        set stopped $error
+        set error [::mqe::eco_flavour_fit $stages $sram_target [list ::mqe::late $pin_name]]
+        ::mqe::log [format "%s: single swaps stopped %.1f ps off, the combinations %.1f ps" [$sram getName] $stopped $error]
+    }
+    ::mqe::log [format "%s from %.1f to %.1f ps, %.1f ps ahead of the flops" [$sram getName] $before \
+        [expr {$sram_target + $error}] [expr {$flop_mean - $sram_target - $error}]]
 }
 
 # Repair hold on the extracted wires
