@@ -39,7 +39,11 @@ extract = @if [ ! -e $(1)/5_eco.spef ] || [ $(1)/5_2_route.odb -nt $(1)/5_eco.sp
 
 # $(call finish,RESULTS,FLOW) runs the final stage unless its layout stands. The flow's merge
 # rule depends on a phony check, so every finish merges the GDS again with new time stamps
-# in it, which makes the level's last sign-off run stale.
+# in it, which makes the level's last sign-off run stale. The merge's KLayout technology
+# file names the LEF files by paths relative to the real folder that it was written for, and
+# KLayout resolves them from the real folder of the layout, so a build folder moved or copied
+# to another depth would merge with no cell LEF. The file is written again for every finish.
 finish = @if [ ! -e $(1)/6_1_fill.odb ] || [ ! -e $(1)/6_final.gds ] || [ $(1)/5_route.odb -nt $(1)/6_final.gds ]; then \
+		rm -f $(subst /results/,/objects/,$(1))/klayout.lyt; \
 		$(2) finish || exit 1; \
 	fi
