@@ -1,16 +1,8 @@
 # Cloquet-MQE slice views for the top level and the chip
 
-# Load the slice at one corner
-# With several corners loaded, write_timing_model gives every view the slow corner's
-# clock-to-output, which hides hold at the top. A run for one mode's constraints
-# (MQE_VIEW_MODE) loads the flow's corners instead.
-set mode [expr {[info exists ::env(MQE_VIEW_MODE)] ? $::env(MQE_VIEW_MODE) : ""}]
-if {$mode eq "" && [llength $::env(CORNERS)] != 1} {
-    error "write one corner a session, not $::env(CORNERS)"
-}
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# Load the slice at one corner, or at the flow's corners for one mode
+source [file join [file dirname [info script]] .. common views.tcl]
+set mode [::mqe::view_session]
 set stage $::env(MQE_VIEW_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 
@@ -60,7 +52,6 @@ if {$mode ne ""} {
     unset_timing_derate
 
     # Write the views
-    source [file join [file dirname [info script]] .. common views.tcl]
     ::mqe::write_views $::env(MQE_VIEWS) $view_corner
 
     # Write the earliest clock-to-output at the fast corner for the chip

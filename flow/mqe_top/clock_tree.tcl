@@ -65,14 +65,9 @@ proc ::mqe::estimate_nets {nets} {
     }
 }
 
+# The nets of a tree cell's signal pins (its cells have inputs and outputs only)
 proc ::mqe::inst_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ni {POWER GROUND}} {
-            lappend nets [$iterm getNet]
-        }
-    }
-    return $nets
+    return [lmap iterm [concat [::mqe::signal_iterms $inst input] [::mqe::signal_iterms $inst output]] {$iterm getNet}]
 }
 
 # Lay a chain of buffers from a net to its sinks

@@ -5,16 +5,9 @@
 # free would match neither signed-off mode, so it is dropped here.
 unset -nocomplain ::env(MQE_SCAN_FREE)
 
-# Load the routed top
-# A timing view takes one corner a session. With several corners loaded, write_timing_model
-# gives every view the slow corner's delays, which hides hold misses at the chip.
-set mode [expr {[info exists ::env(MQE_VIEW_MODE)] ? $::env(MQE_VIEW_MODE) : ""}]
-if {$mode eq "" && [llength $::env(CORNERS)] != 1} {
-    error "write one corner a session, not $::env(CORNERS)"
-}
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# Load the routed top at one corner, or at the flow's corners for one mode
+source [file join [file dirname [info script]] .. common views.tcl]
+set mode [::mqe::view_session]
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
@@ -45,7 +38,6 @@ if {$mode ne ""} {
     unset_timing_derate
 
     # Write the views
-    source [file join [file dirname [info script]] .. common views.tcl]
     set abstract [::mqe::write_views $::env(MQE_VIEWS) $view_corner]
 
     # Write the earliest clock-to-output at the fast corner
