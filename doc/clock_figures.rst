@@ -1,10 +1,10 @@
-.. Written by scripts/clock_tables.py from the reports of make check-clock (make check-clock in make signoff on the final layouts of commit be59ca0).
+.. Written by scripts/clock_tables.py from the reports of make check-clock (make check-clock in make signoff on the final layouts of commit 6bd88c8).
 .. Edit the generator or run it again, not this file.
 
 Clock figures
 =============
 
-Late arrivals in ps from the engine's ``core_clk`` pin, from make check-clock in make signoff on the final layouts of commit be59ca0.
+Late arrivals in ps from the engine's ``core_clk`` pin, from make check-clock in make signoff on the final layouts of commit 6bd88c8.
 
 Budget at SS, functional mode
 -----------------------------
@@ -18,8 +18,8 @@ u_slice1 clock pin to its flops   260 +/- 15 ps             247.6 to 265.5      
 u_slice2 clock pin to its flops   260 +/- 15 ps             247.0 to 265.0                     met
 u_slice3 clock pin to its flops   260 +/- 15 ps             247.8 to 265.7                     met
 port to top flops                 510 +/- 20 ps             499.2 to 518.6                     met
-mqe_top SRAMs before its flops    40 to 50 ps               42.1 to 45.2                       met
-mqe_top SRAMs among themselves    within 10 ps              within 3.1                         met
+mqe_top SRAMs before its flops    40 to 50 ps               45.7 to 46.1                       met
+mqe_top SRAMs among themselves    within 10 ps              within 0.4                         met
 u_slice0 SRAMs before its flops   40 to 50 ps               42.9 to 47.0                       met
 u_slice0 SRAMs among themselves   within 10 ps              within 4.0                         met
 u_slice1 SRAMs before its flops   40 to 50 ps               42.2 to 47.0                       met
@@ -28,7 +28,7 @@ u_slice2 SRAMs before its flops   40 to 50 ps               42.1 to 47.0        
 u_slice2 SRAMs among themselves   within 10 ps              within 4.9                         met
 u_slice3 SRAMs before its flops   40 to 50 ps               42.2 to 47.0                       met
 u_slice3 SRAMs among themselves   within 10 ps              within 4.8                         met
-all SRAMs, both levels            within 10 ps              within 10.9                        MISS
+all SRAMs, both levels            within 10 ps              within 8.6                         met
 largest insertion delay, any sink at most 595.0 ps          518.9 ps                           met
 spread of all sinks, both levels  at most 100.0 ps          61.8 ps                            met
 ================================= ========================= ================================== ======
@@ -56,8 +56,8 @@ u_slice3 flops                      3550  499.0    517.0   18.0
 u_slice3 quote macros               4     459.7    464.5   4.8
 u_slice3 series macros              2     463.6    463.8   0.2
 mqe_top flops                       4596  499.2    518.6   19.4
-mqe_top session macros              2     464.8    467.9   3.1
-mqe_top class table                 1     466.2    466.2   0.0
+mqe_top session macros              2     463.9    464.1   0.1
+mqe_top class table                 1     464.3    464.3   0.0
 ====================== ============ ===== ======== ======= =======
 
 Insertion at FF, functional mode
@@ -83,8 +83,8 @@ u_slice3 flops                      3550  290.4    307.2   16.8
 u_slice3 quote macros               4     258.9    268.5   9.5
 u_slice3 series macros              2     263.3    273.0   9.7
 mqe_top flops                       4596  285.5    338.5   52.9
-mqe_top session macros              2     249.6    257.3   7.7
-mqe_top class table                 1     259.0    259.0   0.0
+mqe_top session macros              2     248.5    257.0   8.5
+mqe_top class table                 1     258.0    258.0   0.0
 ====================== ============ ===== ======== ======= =======
 
 Insertion at SS, shift mode
@@ -110,8 +110,8 @@ u_slice3 flops                      119   504.2    514.2   10.0
 u_slice3 quote macros               4     459.7    464.5   4.8
 u_slice3 series macros              2     463.6    463.8   0.2
 mqe_top flops                       727   499.2    518.4   19.2
-mqe_top session macros              2     464.8    467.9   3.1
-mqe_top class table                 1     466.2    466.2   0.0
+mqe_top session macros              2     463.9    464.1   0.1
+mqe_top class table                 1     464.3    464.3   0.0
 ====================== ============ ===== ======== ======= =======
 
 Insertion at FF, shift mode
@@ -137,6 +137,6 @@ u_slice3 flops                      119   299.5    307.2   7.7
 u_slice3 quote macros               4     258.9    268.5   9.5
 u_slice3 series macros              2     263.3    273.0   9.7
 mqe_top flops                       727   287.0    338.5   51.5
-mqe_top session macros              2     249.6    257.3   7.7
-mqe_top class table                 1     259.0    259.0   0.0
+mqe_top session macros              2     248.5    257.0   8.5
+mqe_top class table                 1     258.0    258.0   0.0
 ====================== ============ ===== ======== ======= =======

@@ -39,15 +39,15 @@ Measured figures
 
 ``make check-clock`` times both levels flat on the final layouts, with one SPEF that joins each slice pin's two halves (``scripts/flat_spef.py``), at SS and FF in both modes. Its run in functional mode at SS judges the budget. ``make handoff`` writes the four reports and the same tables (``reports/clock_tables.rst``) into the hand-off folder. The tables below are generated from the reports by ``scripts/clock_tables.py``, in ``doc/clock_figures.rst``.
 
-On the final layouts built by ``make signoff`` at commit be59ca0 every window of the budget is met but one: the SRAMs of both levels lie within 10.9 ps of each other against 10 (``u_slice2/u_quote1`` at 457.1 ps, the top's ``u_session_check.u_session_limits`` at 467.9 ps). The top's ECO aims its own SRAMs 45 ps ahead of the top's flops, which puts them at the late end of the slices' SRAMs. Over all sinks of both levels:
+On the final layouts built by ``make signoff`` at commit 6bd88c8 every window of the budget is met. The SRAMs of both levels lie within 8.6 ps of each other (``u_slice2/u_quote1`` at 457.1 ps, ``u_slice0/u_def0`` at 465.6 ps). The slices' SRAMs are fixed by the slice's own tree and ECO, so the top's ECO aims its three SRAMs at the middle of the window that both SRAM rules leave, with the slices' SRAMs timed from each slice's clock pin: 463.9 to 464.3 ps, 45.7 to 46.1 ps ahead of the top's flops. At commit be59ca0 it aimed them 45 ps ahead of the top's flops alone, and all SRAMs lay within 10.9 ps. Over all sinks of both levels:
 
 ============== ======= ========= ======== ========
 run            sinks   least ps  most ps  spread ps
 ============== ======= ========= ======== ========
 SS, func       18,823  457.1     518.9    61.8
-FF, func       18,823  249.6     338.5    88.8
+FF, func       18,823  248.5     338.5    90.0
 SS, shift      1,230   457.1     518.4    61.3
-FF, shift      1,230   249.6     338.5    88.8
+FF, shift      1,230   248.5     338.5    90.0
 ============== ======= ========= ======== ========
 
 The spread is wider at FF. The kit has one extraction corner, so wire delay is the same at FF as at SS, and the top's tree, with its long wires, keeps more of its delay than the slices' trees do: at FF the top's flops lie between 285.5 and 338.5 ps (312.1 ps on average), the slices' sinks 292.8 ps on average.

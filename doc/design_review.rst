@@ -177,6 +177,11 @@ These cases were found on the build signed off at 02a8e6f, whose sign-off runs p
      - medium
      - Before the top's hold repair after global routing, the flow estimates the mean arrival of both levels (the top's registers, and each slice's clock pin plus its own registers' mean) and moves every minimum input delay earlier by the difference, then sets the delays back before the stage writes its constraints (``flow/mqe_top/port_reference.tcl``).
      - ``make check-flat-timing`` in ``make signoff`` (``runs/closure.rst``)
+   * - C7
+     - The plan holds every SRAM 40 to 50 ps ahead of its level's flops and all SRAMs of both levels within 10 ps of each other. The top's ECO aimed its SRAMs 45 ps ahead of the top's flops alone, at the late end of the slices' SRAMs, and on the release build of be59ca0 all SRAMs lay within 10.9 ps. Timed in the routed slice alone with no slew at its clock pin, the slices' SRAMs read about 4.5 ps earlier than flat timing.
+     - low
+     - The top's ECO times each slice's SRAMs in the routed slice alone with the slew that the top has at that slice's clock pin, aims its own SRAMs at the middle of the window that both rules leave, and searches a chain's flavour combinations where single swaps stop short (``flow/mqe_top/eco.tcl``, ``flow/common/eco.tcl``); ``scripts/test_slice_srams.tcl`` tests the reader of the slice session's file.
+     - ``make check-clock`` in ``make signoff`` at 6bd88c8, all SRAMs within 8.6 ps (``runs/closure.rst``)
 
 Review of the sizing change
 ---------------------------

@@ -92,7 +92,7 @@ Scan and test mode
 
 Each flop of both levels is a scan flop (``SDFH``, swapped in for the plain flop of the same size and flavour), and ``scan_en`` selects its scan input. The engine has 25 chains, five to a level and numbered as in ``doc/interface.rst``. No chain crosses a level or a clock domain. The top's five chains are stitched by location after global placement. The slices' chains reach the top's ports with no flop of the top in between. Pins ``scan_in[k]`` and ``scan_out[k]`` of ``u_sliceN`` are wired to the top's ``scan_in[5N+5+k]`` and ``scan_out[5N+5+k]``.
 
-``make check-scan-chains`` traces the chains in the final layouts of both levels (``build/checks/scan_chains.rpt``). On the build of ``make signoff`` at commit be59ca0 it lists these chains (the same as on the earlier build of 9178b4b), with N from 0 to 3:
+``make check-scan-chains`` traces the chains in the final layouts of both levels (``build/checks/scan_chains.rpt``). On the build of ``make signoff`` at commit 6bd88c8 it lists these chains (the same as on the earlier builds of be59ca0 and 9178b4b), with N from 0 to 3:
 
 ================== ============== ============== ======= =====================
 chains             level          clock          flops   ``scan_out`` inverted
@@ -123,18 +123,18 @@ The engine is constrained in the functional and shift modes only. No capture mod
 What was checked
 ----------------
 
-The views of the hand-off come from the layouts that one ``make signoff RELEASE=1`` built from a clean checkout of commit be59ca0 (release 1.0). On them:
+The views of the hand-off come from the layouts that one ``make signoff RELEASE=1`` built from a clean checkout of commit 6bd88c8 (release 1.1). On them:
 
 ============================================== =============================================================================
 check                                          result
 ============================================== =============================================================================
 ``signoff run --release`` on the slice         SIGNOFF PASS, 29 checks, setup +32.3 ps at SS, hold +8.5 ps at FF, 37.7 mW
 ``signoff run --release`` on the top           SIGNOFF PASS, 30 checks, setup +20.1 ps at SS, hold +10.3 ps at FF, drop 1.78% (VDD) and 1.96% (VSS), 173.4 mW
-``make check-clock``                           insertion 457.1 to 518.9 ps at SS, spread 61.8 ps; every window of the budget met except the SRAMs of both levels, within 10.9 ps against 10 (``doc/clocking.rst``)
+``make check-clock``                           insertion 457.1 to 518.9 ps at SS, spread 61.8 ps; every window of the budget met, all SRAMs of both levels within 8.6 ps (``doc/clocking.rst``)
 ``make check-flat-timing``                     setup and hold met in both modes at SS and FF: worst hold +6.8 ps (functional, FF), worst setup +20.1 ps (functional, SS)
 scan, four-state, SLVT, hold buffers, channels every one of these checks of ``make checks`` passed
 ============================================== =============================================================================
 
 Flat timing counts each port's budget from the register nearest the mean clock arrival of all registers of both levels, while the top's own sign-off counts from the top's registers alone; the two references lie about 12 ps apart at FF. The top's hold repair after global routing moves the input ports' minimum delays earlier by that difference (``flow/mqe_top/port_reference.tcl``), so the input paths hold in both views: ``ack_ready`` to ``u_tracker.ack_taken``, which read -0.0 ps flat on the build of 9178b4b, reads +6.8 ps.
 
-The engine's sign-off runs time both modes. Note that in shift mode, with ``scan_en`` at 1, the timer passes no rising clock through the platform's clock gates (``ICGx1``), because their liberty switches the plain clock arc off when ``SE`` is high. Shift-mode timing, in the flow, in the flat reports and in the timing views, therefore covers only the ungated flops (119 in a slice and 727 at the top on the build of commit be59ca0), and the chip's shift-mode timing of the scan chains through gated flops must be judged with the gates' clock passed by hand. Figures that rest on the SRAMs' models are estimates, because the platform's fakeram views are typical-only abstracts.
+The engine's sign-off runs time both modes. Note that in shift mode, with ``scan_en`` at 1, the timer passes no rising clock through the platform's clock gates (``ICGx1``), because their liberty switches the plain clock arc off when ``SE`` is high. Shift-mode timing, in the flow, in the flat reports and in the timing views, therefore covers only the ungated flops (119 in a slice and 727 at the top on the builds of commits be59ca0 and 6bd88c8), and the chip's shift-mode timing of the scan chains through gated flops must be judged with the gates' clock passed by hand. Figures that rest on the SRAMs' models are estimates, because the platform's fakeram views are typical-only abstracts.

@@ -181,7 +181,9 @@ in, and KLayout resolves them from the folder's real location, which lay one lev
 the copy, so the merge read no standard cell LEF (175 "Macro not found" warnings in
 ``6_1_merge.log``). With the folder moved to the depth it was written at, the merge read
 every LEF and the GDS was merged again; nothing else was rebuilt. A build folder that is a
-link to a folder at another depth than ``build/`` itself has the same weakness.
+link to a folder at another depth than ``build/`` itself was thought to have the same
+weakness; the probes of 0ad409a (below, "The merge's technology file") found it does not,
+and the final stage now writes the file again.
 
 The ECO of 9178b4b, which gives the capture leaf of an endpoint that hold repair left a
 faster flavour, then ran on the same route (``ack_taken`` +4.5 to +5.8 ps in the top's own
@@ -336,9 +338,8 @@ of the window that both rules leave. The slice-alone figures read 453.0 to 460.7
 457.1 to 465.6 ps in the flat clock check (likely because the slice alone is timed from an
 ideal edge at its pin; the cause was not confirmed), so the window came out at 460.1 to 463.0 ps, and the greedy trim stopped 4.7 ps short at
 the class table: leads of 48.1 to 53.2 ps against at most 50. It was stopped after the ECO
-and not taken. A next attempt should take the slices' SRAM arrivals from a flat timing of
-the clock network, as the clock check does, and let the trim search both directions. The miss
-stays in ``signoff/pending``.
+and not taken. The second attempt, below, found the cause of the early reading and closed the
+window at 6bd88c8.
 
 A second checkout ahead of the clean run
 ----------------------------------------
@@ -349,3 +350,151 @@ script had changed, so its floorplan's inputs had), ran its ECO and final stages
 checks``. Its figures are the ones above, an hour earlier: flat hold +6.8 ps at FF and the
 same SRAM miss. The global route, route and ECO stage times of the second checkout were
 6 min 58 s, 53 min 40 s and 4 min 26 s.
+
+The SRAM window, second attempt
+-------------------------------
+
+The first attempt read the slices' SRAMs about 4.5 ps early. Its cause was found with two
+probes on the release build of be59ca0, neither committed:
+
+- the routed slice timed alone at SS (``openroad``, ``constraints/mqe_slice_views.sdc``, the
+  slice's SPEF) with the input slew of its ``core_clk`` port set from 0 to 60 ps. The six
+  SRAMs' arrivals move by 0.16 to 0.33 ps a ps of slew (``u_def0`` 207.9 to 224.4 ps,
+  ``u_def1`` 208.6 to 218.4 ps), and the first attempt had timed them with no slew;
+- the flat clock session of ``make check-clock`` (``scripts/flat_session.tcl``) with each
+  slice's first clock loads printed: slews of 17.5 to 31.0 ps there (``u_slice0`` the
+  slowest), and SRAM arrivals from those loads of 207.7 to 216.0 ps. With the slew matched,
+  the slice alone gives the same arrivals within about 0.5 ps.
+
+6bd88c8 puts that into the top's ECO. ``slice_outputs.tcl`` times the routed slice alone at
+SS with the slew that the top's session has at each slice's clock pin and writes each SRAM's
+arrival from the pin; ``::mqe::slice_sram_arrivals`` adds the pin's arrival. The ECO then
+aims the top's three SRAMs at the middle of the window that the plan's two rules leave: 40 to
+50 ps ahead of the top's flop mean, and within 10 ps of every slice SRAM. Where the single
+flavour swaps of ``::mqe::eco_flavour_trim`` stop more than 1 ps off, the new
+``::mqe::eco_flavour_fit`` measures what each flavour of each chain stage adds alone, applies
+the combination whose sum lands nearest the target, measures again, and keeps the best.
+
+Both were run on the routed top of be59ca0 before the commit (ORFS ``do-5_3_fillcell``, then
+``do-5_route`` and ``do-finish``, in a work folder of links to that build's stages; then
+``scripts/clock_report.tcl`` on the new final netlist and SPEF):
+
+=============================== ================= ============================ ============================
+figure                          target            be59ca0 (45 ps aim)          ECO of 6bd88c8 on that route
+=============================== ================= ============================ ============================
+slice SRAMs, ECO's estimate     --                --                           458.1 to 466.7 ps
+slice SRAMs, flat               --                457.1 to 465.6 ps            457.1 to 465.6 ps
+top SRAMs' aim                  --                465.1 ps (45 ps ahead)       464.1 ps (46.0 ps ahead)
+top SRAMs, flat                 --                464.8 to 467.9 ps            463.9 to 464.3 ps
+top SRAM leads                  40 to 50 ps       42.1 to 45.2 ps              45.7 to 46.1 ps
+all SRAMs, both levels          within 10 ps      within 10.9 ps (miss)        within 8.6 ps
+top setup / hold (ECO's view)   no negative slack +20.1 / +10.3 ps             +20.1 / +10.3 ps
+=============================== ================= ============================ ============================
+
+The estimate lay 0.3 to 1.2 ps after flat timing's for each of the 24 slice SRAMs. Every
+other window of the clock report was unchanged. The ECO of the clean run below, on the same
+route, logs what that trial did not: the single swaps stopped 2.2 ps off at the class table
+and 2.8 ps off at ``u_session_limits``, and the combination search brought them to within 0.2
+ps (``u_session_state`` landed within 1 ps by single swaps). A second ECO run with the single
+swaps skipped on purpose (a copy of ``eco.tcl`` outside the repository) brought the three
+chains from 27.8, 31.0 and 11.4 ps off to within 0.6 ps by the search alone, with setup
++20.2 ps and hold +10.3 ps. ``scripts/test_slice_srams.tcl`` (in ``make test``) runs the reader
+of the slice session's file on six files of ``tests/cases/slice_srams``; with the number check
+taken out of the reader it failed.
+
+The merge's technology file
+---------------------------
+
+ORFS writes the KLayout technology file of the GDS merge once, with each LEF named by a path
+relative to the real results folder that it was written for (``generate_klayout_tech.py``).
+Four probes, none committed:
+
+- a LEF and a DEF in a folder reached through a link at another depth, read with the
+  ``klayout`` Python module: the LEF named relative to the real folder was found through the
+  link, and one named relative to the link's path was not;
+- the slice's merge (ORFS ``do-gds-merged``) with a technology file written for its real
+  folder, run through a link three levels deeper than that folder: no warning. A ``build/``
+  link to a new folder at any depth therefore merges correctly;
+- the release top's ``6_final.def`` and technology file copied three levels deeper, merged by
+  ORFS ``do-gds-merged``: 175 "Macro not found" warnings (every standard cell, the SRAMs and
+  the slice), the failure of the second rebuild above;
+- the same copy with the file written again there (the ORFS rule for ``klayout.lyt``): no
+  warning, and the merged layout has the release GDS's 244 cells, 559,137 instances and
+  674,726 shapes.
+
+0ad409a removes the file before every final stage, so that it is written for the folder's
+current place. ``make slice-final`` on a copy of the release slice at another depth, through
+that rule, wrote it anew and merged with no warning; the slice's ECO ran again there first,
+since ``flow/common/eco.tcl`` had changed, and its final DEF, netlist and SPEF equal the
+release's.
+
+Two duplicates taken out
+------------------------
+
+614409b moves the one-corner check and library loading at the head of both levels'
+``views.tcl`` into ``::mqe::view_session``, and lists the tree cells' nets in
+``::mqe::inst_nets`` through ``::mqe::signal_iterms``. On the release build of be59ca0, before
+the commit: the top's tree stage (ORFS ``do-4_1_cts`` on its placement) wrote a ``4_1_cts.odb``
+identical to the byte; the top's views of both modes and three corners are identical to the
+hand-off's; the slice's views for the top, and its hand-off Liberty, LEF and earliest tables,
+are identical. The slice's two mode constraints list the SRAMs' two derate lines in another
+order than the hand-off's, and the previous ``views.tcl``, run again in the same session, gave
+the same order as the new one, so that order changes from run to run. The capture-leaf step
+of the top's ECO stays in ``flow/mqe_top/eco.tcl``: it works on the top's leaf chains, which
+the slice does not have.
+
+A second make signoff from a clean checkout
+-------------------------------------------
+
+``make signoff RELEASE=1`` ran once more, from a fresh clone of 6bd88c8 with an empty build
+folder (``build/`` a link to a new folder at the same depth), on 8 threads a level. During the
+slice's stages and the top's first stages the trials above (the tree stage, the views and the
+merges) ran beside it at lower priority, so its times are not a measure of the flow alone. Its
+own time stamps and the stage logs give:
+
+============================================== ============ =========================================
+step                                           wall time    notes
+============================================== ============ =========================================
+slice, synthesis to GDS and views (22:10:17)   38 min 53 s  detailed route 16 min 24 s, tree 9 min 24 s
+slice sign-off with the release bars           16 min 12 s  beside the top's build, until 23:05:22
+top, synthesis to GDS (from 22:49:10)          97 min 2 s   detailed route 59 min 33 s, global route
+                                                            7 min 52 s, tree 6 min 11 s, ECO 5 min 15 s
+hand-off views of both levels                  6 min 58 s   until 00:33:10
+top sign-off with the release bars             27 min 18 s  until 01:00:28
+make checks and the hand-off reports           36 min 31 s  beside the top's sign-off, until 01:09:41
+whole target                                   2 h 59 min   22:10:17 to 01:09:41
+============================================== ============ =========================================
+
+The slice's final netlist and DEF are identical to those of be59ca0, and its SPEF differs
+only in its date line. The top's final netlist and DEF are identical to those of the ECO
+trial above, and its SPEF differs only in its date line. The ECO logged the slices' SRAMs at
+458.1 to 466.7 ps, the aim at 464.1 ps (46.0 ps ahead of the top's flops), and the three top
+SRAMs at 463.9 to 464.3 ps, with setup +20.1 ps and hold +10.3 ps.
+
+Both sign-off runs, with the release bars, end SIGNOFF PASS: the slice in 29 checks (setup
++32.3 ps, hold +8.5 ps, 37.7 mW), the top in 30 (setup +20.1 ps at SS, hold +10.3 ps at FF,
+IR 1.78% and 1.96%, 173.4 mW, port skew 7.6 ps at SS, worst slew 280.5 ps, DRC and LVS
+clean). Their figures equal those in
+``runs/signoff.csv`` (the record check passed, 18 of 18 items, at both levels), so no new
+record was written. ``make checks`` passes every check (``checks: every own check passed``), and
+``make signoff`` ended without an error; its hand-off listing found all 33 files
+(``runs/excerpts_6bd88c8.rst``).
+
+=========================== ================= ======================= ======================
+figure                      target            be59ca0 (make signoff)  6bd88c8 (make signoff)
+=========================== ================= ======================= ======================
+top setup / hold (sign-off) no negative slack +20.1 / +10.3 ps        +20.1 / +10.3 ps
+flat hold, func, FF         no negative slack +6.8 ps                 +6.8 ps
+flat setup, func, SS        no negative slack +20.1 ps                +20.1 ps
+flat hold, shift, FF        no negative slack +8.9 ps                 +8.9 ps
+largest insertion           at most 595 ps    518.9 ps                518.9 ps
+spread, both levels         at most 100 ps    61.8 ps                 61.8 ps
+all SRAMs, both levels      within 10 ps      within 10.9 ps (miss)   within 8.6 ps
+top SRAMs                   --                464.8 to 467.9 ps       463.9 to 464.3 ps
+top SRAM leads              40 to 50 ps       42.1 to 45.2 ps         45.7 to 46.1 ps
+top SLVT share              at most 32%       3.86%                   3.88%
+top hold buffers            at most 10%       4.52%                   4.52%
+=========================== ================= ======================= ======================
+
+Failing items by class after this run: none at either level (setup, hold, slew and
+capacitance, clock, IR, routing, DRC and LVS, and the project's own checks).
