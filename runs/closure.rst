@@ -475,8 +475,8 @@ Both sign-off runs, with the release bars, end SIGNOFF PASS: the slice in 29 che
 +32.3 ps, hold +8.5 ps, 37.7 mW), the top in 30 (setup +20.1 ps at SS, hold +10.3 ps at FF,
 IR 1.78% and 1.96%, 173.4 mW, port skew 7.6 ps at SS, worst slew 280.5 ps, DRC and LVS
 clean). Their figures equal those in
-``runs/signoff.csv`` (the record check passed, 18 of 18 items, at both levels), so no new
-record was written. ``make checks`` passes every check (``checks: every own check passed``), and
+``runs/signoff.csv`` to the digits that the runs print (the record check passed, 18 of 18
+items, at both levels), so no new record was written. ``make checks`` passes every check (``checks: every own check passed``), and
 ``make signoff`` ended without an error; its hand-off listing found all 33 files
 (``runs/excerpts_6bd88c8.rst``).
 
