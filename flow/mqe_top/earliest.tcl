@@ -38,6 +38,20 @@ proc ::mqe::write_earliest_outputs {file} {
     return $written
 }
 
+# Time the routed slice alone in a session of its own (slice_outputs.tcl)
+# The session reads the corner's Liberty files of the flow, with the slice's own SRAM views
+# in place of the slice view and the top's SRAM views, and the slice's final database and
+# wires. options go to env before the session (variables to set or unset). Writes the
+# session's log as log in the flow's log folder.
+proc ::mqe::run_slice_session {corner_libs log {options {}}} {
+    set slice_results [file dirname $::env(SLICE_GDS)]
+    set slice_libs [lsearch -all -inline -not -regexp $corner_libs {mqe_slice|fakeram}]
+    lappend slice_libs {*}$::env(SLICE_SRAM_LIBS)
+    exec env {*}$options MQE_SLICE_DB=$slice_results/6_final.odb MQE_SLICE_SPEF=$slice_results/6_final.spef \
+        MQE_SLICE_LIBS=$slice_libs [info nameofexecutable] -no_init -no_splash -threads 1 -exit \
+        [file join $::mqe::root flow mqe_top slice_outputs.tcl] > $::env(LOG_DIR)/$log 2>@1
+}
+
 # Give the slices' outputs their earliest delays
 # slice_outputs.tcl times the routed slice alone at the fast corner in a session of its own
 # and writes each output's earliest arrival, which becomes the slice arcs' early delay at
@@ -45,19 +59,12 @@ proc ::mqe::write_earliest_outputs {file} {
 # 259 ps after its clock pin in the fast view and 190 ps after it in flat timing. Returns
 # the number of arcs assigned.
 proc ::mqe::assign_slice_outputs {} {
-    set slice_results [file dirname $::env(SLICE_GDS)]
     set slice_outputs $::env(RESULTS_DIR)/slice_outputs.txt
-    set slice_libs [lsearch -all -inline -not -regexp $::env(FAST_LIB_FILES) {mqe_slice|fakeram}]
-    lappend slice_libs {*}$::env(SLICE_SRAM_LIBS)
     file delete $slice_outputs
-    set ::env(MQE_SLICE_DB) $slice_results/6_final.odb
-    set ::env(MQE_SLICE_SPEF) $slice_results/6_final.spef
-    set ::env(MQE_SLICE_LIBS) $slice_libs
     set ::env(MQE_SLICE_OUTPUTS) $slice_outputs
     set ::env(MQE_SLICE_MEANS) $::env(RESULTS_DIR)/slice_clock_means.txt
     file delete $::env(MQE_SLICE_MEANS)
-    exec [info nameofexecutable] -no_init -no_splash -threads 1 -exit \
-        [file join $::mqe::root flow mqe_top slice_outputs.tcl] > $::env(LOG_DIR)/slice_outputs.log 2>@1
+    ::mqe::run_slice_session $::env(FAST_LIB_FILES) slice_outputs.log
     set assigned 0
     set stream [open $slice_outputs]
     foreach line [split [string trim [read $stream]] \n] {
@@ -87,9 +94,6 @@ proc ::mqe::assign_slice_outputs {} {
 # timing. On the routes of be59ca0 these estimates lay 0.3 to 1.2 ps after flat timing's.
 # Returns {instance/sram ps ...}.
 proc ::mqe::slice_sram_arrivals {} {
-    set slice_results [file dirname $::env(SLICE_GDS)]
-    set slice_libs [lsearch -all -inline -not -regexp $::env(SLOW_LIB_FILES) {mqe_slice|fakeram}]
-    lappend slice_libs {*}$::env(SLICE_SRAM_LIBS)
     set srams $::env(RESULTS_DIR)/slice_srams.txt
     file delete $srams
     set pins [dict create]
@@ -100,10 +104,8 @@ proc ::mqe::slice_sram_arrivals {} {
         dict set pins $name [get_property $pin arrival_max_rise]
         lappend slews $name [format %.2f [get_property $pin slew_max_rise]]
     }
-    exec env -u MQE_SLICE_OUTPUTS -u MQE_SLICE_MEANS MQE_SLICE_DB=$slice_results/6_final.odb \
-        MQE_SLICE_SPEF=$slice_results/6_final.spef MQE_SLICE_LIBS=$slice_libs MQE_SLICE_SRAMS=$srams \
-        MQE_SLICE_CLOCK_SLEWS=$slews [info nameofexecutable] -no_init -no_splash -threads 1 -exit \
-        [file join $::mqe::root flow mqe_top slice_outputs.tcl] > $::env(LOG_DIR)/slice_srams.log 2>@1
+    ::mqe::run_slice_session $::env(SLOW_LIB_FILES) slice_srams.log \
+        [list -u MQE_SLICE_OUTPUTS -u MQE_SLICE_MEANS MQE_SLICE_SRAMS=$srams MQE_SLICE_CLOCK_SLEWS=$slews]
     set arrivals [dict create]
     set stream [open $srams]
     foreach line [split [string trim [read $stream]] \n] {
