@@ -443,6 +443,17 @@ the same order as the new one, so that order changes from run to run. The captur
 of the top's ECO stays in ``flow/mqe_top/eco.tcl``: it works on the top's leaf chains, which
 the slice does not have.
 
+89ec2e2 gives the two readers of the slice-alone session (``::mqe::assign_slice_outputs`` and
+``::mqe::slice_sram_arrivals``) one launcher, ``::mqe::run_slice_session``, in place of the
+copy that 6bd88c8 had made. It ran on the stages of the 6bd88c8 release build before the
+commit (ORFS ``do-4_1_cts``, ``do-5_1_grt`` and ``do-5_3_fillcell`` in work folders of links):
+the tree's and the ECO's databases and the session's three files are identical to the byte,
+and the global route's guide and log figures are identical. Its global-route database and
+SDC differ from the release's; a run of the previous ``earliest.tcl`` on the same inputs
+differed from both at the same byte, and its SDC, like the slice's mode constraints above,
+lists the SRAMs' derate lines in another order, so the global-route stage does not repeat
+to the byte, while the stages after it did.
+
 A second make signoff from a clean checkout
 -------------------------------------------
 

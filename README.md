@@ -28,7 +28,7 @@ Release 1.1 is commit 6bd88c8. One `make signoff RELEASE=1` from a clean checkou
 
 Commit 6bd88c8. Signed off: both levels, by the sign-off command with the release bars, on the layouts that one `make signoff RELEASE=1` built from a clean checkout, with every own check of `make checks` passing; the hand-off folder of that run holds every view of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, earliest clock-to-output tables), the flat timing and clock reports, and the clock tables. Figures: 140.12 Gb/s sustained, 14 cycles entry to replacement, top setup +20.1 ps and hold +10.3 ps, flat hold +6.8 ps, clock insertion at most 518.9 ps with a spread of 61.8 ps, all SRAMs of both levels within 8.6 ps, IR drop 1.96%, 173.4 mW. Open: shift-mode timing through the clock gates, and the items below. Integration notes are in `doc/integration.rst` and `doc/clocking.rst`.
 
-The commits after 6bd88c8 change records and documents, the final stage's KLayout technology file (written again before each final stage, 0ad409a) and two duplicated pieces of the views and tree scripts (614409b). Those were run against the release build of be59ca0 before they were committed: the tree stage and every view came out identical to the byte but the slice's two mode constraints, whose two SRAM derate lines came in another order (as they did from the previous script run again), and the merges gave the release layouts' cell, instance and shape counts (`runs/closure.rst`); `make signoff` has not run end to end at them. A checkout of HEAD over the build of 6bd88c8 reruns the top from its tree stage, and both levels' views, since their inputs changed.
+The commits after 6bd88c8 change records and documents, the final stage's KLayout technology file (written again before each final stage, 0ad409a), two duplicated pieces of the views and tree scripts (614409b), and the launch of the slice-alone timing session (one launcher for its two readers, 89ec2e2, run on the stages of the 6bd88c8 build: tree and ECO identical to the byte). Those were run against the release build of be59ca0 before they were committed: the tree stage and every view came out identical to the byte but the slice's two mode constraints, whose two SRAM derate lines came in another order (as they did from the previous script run again), and the merges gave the release layouts' cell, instance and shape counts (`runs/closure.rst`); `make signoff` has not run end to end at them. A checkout of HEAD over the build of 6bd88c8 reruns the top from its tree stage, and both levels' views, since their inputs changed.
 
 ## Closed and open
 
@@ -44,7 +44,7 @@ Open:
 
 - shift mode: with `scan_en` at 1 the timer passes no rising clock through the platform's clock gates, so shift-mode timing, in the flow and in the flat reports, covers only the ungated flops (119 in a slice, 727 at the top);
 - the capture-leaf step of the top's ECO stands beside the shared hold repair in `flow/common/eco.tcl`, since it works on the top's leaf chains;
-- the slice's hand-off mode constraints list the SRAMs' two derate lines in an order that changes from run to run (the content is the same);
+- the slice's hand-off mode constraints, and the top's global-route SDC and database, list the SRAMs' derate lines in an order that changes from run to run (the content is the same; the stages after global routing repeated to the byte);
 - `make signoff` has not run end to end at the commits after 6bd88c8 (see above).
 
 ## Build and test
