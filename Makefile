@@ -79,7 +79,7 @@ SLICE_VIEW_CORNERS = slow typical fast
 SLICE_VIEW_STAGE ?= 6_final
 
 slice-views: $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),slice-final,slice-place)
-	$(call restart,$(SLICE_VIEWS)/mqe_slice_fast.lib,$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/mqe_slice/views.tcl flow/common/views.tcl \
+	$(call restart,$(SLICE_VIEWS)/mqe_slice_fast.lib,$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/mqe_slice/views.tcl flow/common/views.tcl flow/common/helpers.tcl \
 		constraints/mqe_common.sdc constraints/mqe_slice.sdc constraints/mqe_slice_views.sdc)
 	@if [ ! -e $(SLICE_VIEWS)/mqe_slice_fast.lib ]; then \
 		rm -f $(SLICE_VIEWS)/mqe_slice*.lib $(SLICE_VIEWS)/mqe_slice.lef; \

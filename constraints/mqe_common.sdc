@@ -18,10 +18,27 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Hold the scan enable
-# scan_en is held at 0 in functional mode and at 1 in shift mode. A flow run that sets
-# MQE_SCAN_FREE leaves it free instead, so that the shift paths get hold repair too.
+# Functional mode holds scan_en at 0 at its port. Shift mode holds it at 1 at the select
+# pin (SE) of every scan flop of the level and of the slices below it, so that each takes
+# SI, and leaves the clock gates' test pins free. The platform's gate (ICGx*) passes the
+# rising clock only in a CLK to GCLK arc without a condition. A constant that makes its
+# falling-only arc's condition (ENA + !ENA*SE) true disables that default arc too, so that
+# scan_en held at the port left every gated register unclocked. Free, the gate passes
+# both edges, as it does with SE at 1. A flow run that sets MQE_SCAN_FREE leaves scan_en
+# free in both modes, so that the shift paths get hold repair too.
 if {![info exists ::env(MQE_SCAN_FREE)]} {
-    set_case_analysis $scan_mode [get_ports scan_en]
+    if {$scan_mode} {
+        # A synthesized netlist has no scan flop yet: the flow swaps them in after the
+        # floorplan, and scan_en reaches only the clock gates before that.
+        set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]
+        if {[llength $scan_flops]} {
+            # Shift: every scan flop's SE pin held at 1, scan_en left free for the gates.
+            set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+        }
+    } else {
+        # Functional: scan_en held at 0 at its port.
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # Drive the inputs

@@ -59,3 +59,11 @@ set_input_delay {*}[at_mean_arrival ring_clk] -max $ring_budget [get_ports {scan
 set_input_delay {*}[at_mean_arrival ring_clk] -min -40 [get_ports {scan_in[4]}]
 set_output_delay {*}[at_mean_arrival ring_clk] -max $ring_budget [get_ports {scan_out[4]}]
 set_output_delay {*}[at_mean_arrival ring_clk] -min -40 [get_ports {scan_out[4]}]
+
+# Time the scan enable in shift mode
+# Shift mode holds the scan flops' select pins and leaves scan_en free at the clock gates'
+# test pins (common constraints), so it is timed there, with the core inputs' budget.
+if {$scan_mode && ![info exists ::env(MQE_SCAN_FREE)]} {
+    set_input_delay {*}[at_mean_arrival core_clk] -max $core_budget [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min $input_min [get_ports scan_en]
+}

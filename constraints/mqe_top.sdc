@@ -73,6 +73,15 @@ set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports $ring_scan_in]
 set_output_delay {*}[at_mean_arrival ring_clk] -max $ring_scan_budget [get_ports $ring_scan_out]
 set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports $ring_scan_out]
 
+# Time the scan enable in shift mode
+# Shift mode holds the scan flops' select pins and leaves scan_en free at the clock gates'
+# test pins (common constraints), so it is timed there. The tester sets it ahead of the
+# first shift edge and holds it through the shift, within the scan ports' share.
+if {$scan_mode && ![info exists ::env(MQE_SCAN_FREE)]} {
+    set_input_delay {*}[at_mean_arrival core_clk] -max $core_scan_budget [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+}
+
 # Time the scan enable in the flow
 # A flow run leaves scan_en free (MQE_SCAN_FREE in the common constraints). Without a delay
 # every SE pin is an unconstrained endpoint and its buffer tree goes untimed. The tester

@@ -38,17 +38,68 @@ foreach check {max min} {
 ::check::table $rows
 ::check::table $totals
 
-# Count the registers that no clock reaches
-set unclocked 0
-foreach pin [all_registers -clock_pins] {
-    set vertex [lindex [$pin vertices] 0]
+# Count the clocked registers of each level
+# A register is a leaf cell of the netlist with a register clock pin in its Liberty: the
+# flops and the SRAMs. It is clocked where some clock reaches that pin on the edge that
+# its clock-to-output arc starts from. The timer's own register list must hold the same
+# number, and every register of each level must be clocked in this mode and corner.
+set register_pins {}
+set counted {}
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+        continue
+    }
+    set master [get_property $cell ref_name]
+    if {![dict exists $register_pins $master]} {
+        set found {}
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_register_clock]} {
+                lappend found [get_property $pin lib_pin_name]
+            }
+        }
+        if {[llength $found] > 1} {
+            error "$master has [llength $found] register clock pins ([join $found {, }]), not one"
+        }
+        dict set register_pins $master $found
+    }
+    set clock_pin [dict get $register_pins $master]
+    if {$clock_pin eq ""} {
+        continue
+    }
+    set name [get_full_name $cell]
+    set level mqe_top
+    foreach slice $slices {
+        if {[string first $slice/ $name] == 0} {
+            set level $slice
+        }
+    }
+    dict incr counted $level,registers
+    set vertex [lindex [[get_pins $name/$clock_pin] vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
-    if {$edge ne "" && ![dict size [::clock_arrival::edges $vertex $edge max]]} {
-        incr unclocked
+    if {$edge ne "" && [dict size [::clock_arrival::edges $vertex $edge max]]} {
+        dict incr counted $level,clocked
     }
 }
-if {$unclocked} {
-    ::check::say "note: no clock reaches $unclocked register clock pins in $mode mode, so no path is timed to or from them"
+set timer_registers [llength [all_registers -clock_pins]]
+set rows [list {level "registers in the netlist" clocked unclocked}]
+set netlist_registers 0
+foreach level [concat mqe_top $slices] {
+    set registers [expr {[dict exists $counted $level,registers] ? [dict get $counted $level,registers] : 0}]
+    set clocked [expr {[dict exists $counted $level,clocked] ? [dict get $counted $level,clocked] : 0}]
+    if {!$registers} {
+        error "found no register in $level"
+    }
+    lappend rows [list $level $registers $clocked [expr {$registers - $clocked}]]
+    incr netlist_registers $registers
+    dict set clocked_by_level $level [list $registers $clocked]
+}
+::check::say "registers clocked in $mode mode at $corner, by level"
+::check::table $rows
+::check::expect [expr {$timer_registers == $netlist_registers}] \
+    "the timer's register list holds $timer_registers clock pins, the netlist $netlist_registers registers"
+dict for {level figures} $clocked_by_level {
+    lassign $figures registers clocked
+    ::check::expect [expr {$clocked == $registers}] "$level: $clocked of its $registers registers clocked"
 }
 
 # Write the worst paths of each path group in full

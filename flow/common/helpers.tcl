@@ -21,6 +21,26 @@ proc ::mqe::param {name} {
     return $value
 }
 
+# Write the session's constraints in a fixed order
+# write_sdc lists derates on library cells and instances in the order of the objects in
+# memory, which changes from run to run; with two corners loaded, each SRAM master comes
+# once a library. Those lines are sorted in their places, so that the same session writes
+# the same file. Derates on different objects are independent, so the order has no meaning.
+proc ::mqe::write_constraints {path} {
+    write_sdc -no_timestamp $path
+    set stream [open $path]
+    set lines [split [read -nonewline $stream] \n]
+    close $stream
+    set places [lsearch -all -regexp $lines {^set_timing_derate .*\[get_(lib_cells|cells) }]
+    set sorted [lsort [lmap place $places {lindex $lines $place}]]
+    foreach place $places line $sorted {
+        lset lines $place $line
+    }
+    set stream [open $path w]
+    puts $stream [join $lines \n]
+    close $stream
+}
+
 proc ::mqe::block {} {
     return [ord::get_db_block]
 }

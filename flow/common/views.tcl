@@ -1,6 +1,7 @@
 # Cloquet-MQE views of a level
 
 namespace eval ::mqe {}
+source [file join [file dirname [info script]] helpers.tcl]
 
 # Open a view session
 # A timing view takes one corner a session: with several corners loaded, write_timing_model

@@ -41,7 +41,7 @@ if {$mode ne ""} {
     puts "mqe: $mode constraints of the final slice at the [join $::env(CORNERS) { and }] corners"
     file mkdir $::env(MQE_VIEWS)
     set constraints $::env(MQE_VIEWS)/$::env(DESIGN_NAME)_$mode.sdc
-    write_sdc -no_timestamp $constraints
+    ::mqe::write_constraints $constraints
     puts "mqe: wrote $constraints"
 } else {
     set view_corner $::env(CORNERS)

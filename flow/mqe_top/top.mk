@@ -93,7 +93,7 @@ HANDOFF_MODES = func shift
 
 top-views: top-final
 	$(call restart,$(HANDOFF_DIR)/mqe_top_fast.lib,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
-		flow/mqe_top/views.tcl flow/mqe_top/earliest.tcl flow/common/views.tcl flow/mqe_top/config.mk $(filter %.sdc,$(TOP_RTL)) \
+		flow/mqe_top/views.tcl flow/mqe_top/earliest.tcl flow/common/views.tcl flow/common/helpers.tcl flow/mqe_top/config.mk $(filter %.sdc,$(TOP_RTL)) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/mqe_slice_$(corner).lib))
 	@if [ ! -e $(HANDOFF_DIR)/mqe_top_fast.lib ]; then \
 		rm -f $(HANDOFF_DIR)/mqe_top.lef $(HANDOFF_DIR)/mqe_top_*.lib $(HANDOFF_DIR)/mqe_top_*.sdc $(HANDOFF_DIR)/mqe_top_*.txt; \
@@ -113,7 +113,7 @@ top-views: top-final
 # needs. These hold it as sign-off does, like the top's own.
 handoff-slice-views: slice-final
 	$(call restart,$(HANDOFF_DIR)/mqe_slice_fast.lib,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
-		flow/mqe_slice/views.tcl flow/mqe_top/earliest.tcl flow/common/views.tcl flow/mqe_slice/config.mk \
+		flow/mqe_slice/views.tcl flow/mqe_top/earliest.tcl flow/common/views.tcl flow/common/helpers.tcl flow/mqe_slice/config.mk \
 		constraints/mqe_common.sdc $(wildcard constraints/mqe_slice*.sdc))
 	@if [ ! -e $(HANDOFF_DIR)/mqe_slice_fast.lib ]; then \
 		rm -f $(HANDOFF_DIR)/mqe_slice.lef $(HANDOFF_DIR)/mqe_slice_*.lib $(HANDOFF_DIR)/mqe_slice_*.sdc $(HANDOFF_DIR)/mqe_slice_*.txt; \

@@ -23,7 +23,7 @@ if {$mode ne ""} {
     # write_sdc resolves every sourced file and helper, so the result stands alone.
     puts "mqe: $mode constraints of the final top at the [join $::env(CORNERS) { and }] corners"
     set constraints $::env(MQE_VIEWS)/$::env(DESIGN_NAME)_$mode.sdc
-    write_sdc -no_timestamp $constraints
+    ::mqe::write_constraints $constraints
     puts "mqe: wrote $constraints"
 } else {
     set view_corner $::env(CORNERS)
