@@ -57,6 +57,7 @@ module mqe_top_ingest (
 localparam integer LOW_BITS = HDR_COUNT_LSB + COUNT_BITS;
 localparam integer STAGE_LOW_BITS = HDR_COUNT_LSB;
 localparam [COUNT_BITS-1:0] ENTRY_LIMIT = MAX_ENTRIES[COUNT_BITS-1:0];
+localparam integer PARK_BITS = 4 + 2 * COUNT_BITS + TRACKER_INDEX_BITS + STAGE_LOW_BITS + QUOTE_BITS;
 
 input clk;
 input rst_n;
@@ -94,7 +95,7 @@ output [PRICE_BITS-1:0] c1_ask_price;
 output [QUANTITY_BITS-1:0] c1_ask_quantity;
 
 output reg c2_ring;
-output reg c2_header;
+output c2_header;
 output c2_header_access;
 output reg c2_last;
 output [SESSION_BITS-1:0] c2_session;
@@ -136,6 +137,7 @@ reg [TRACKER_INDEX_BITS-1:0] block_slot;
 // Cycle 1 stage
 reg c1_header;
 reg c1_entry;
+reg c1_replay;
 reg c1_access;
 reg c1_credit;
 reg c1_last;
@@ -146,7 +148,11 @@ reg [STAGE_LOW_BITS-1:0] c1_low;
 reg [QUOTE_BITS-1:0] c1_quote;
 
 // Cycle 2 stage
+reg c2_header_q;
 reg c2_entry;
+reg c2_replay;
+reg [COUNT_BITS-1:0] c2_full_position;
+reg [COUNT_BITS-1:0] c2_count;
 reg c2_access;
 reg c2_credit;
 reg c2_numbered;
@@ -154,6 +160,24 @@ reg c2_within_count;
 reg c2_missing;
 reg [MAX_ENTRIES-1:0] c2_missing_range;
 reg [STAGE_LOW_BITS-1:0] c2_low;
+
+// Parked beats, the head first
+reg park_valid;
+reg park_second;
+reg [PARK_BITS-1:0] park_head;
+reg [PARK_BITS-1:0] park_next;
+wire park_in;
+wire head_header;
+wire head_last;
+wire head_access;
+wire head_need;
+wire [COUNT_BITS-1:0] head_position;
+wire [COUNT_BITS-1:0] head_count;
+wire [TRACKER_INDEX_BITS-1:0] head_slot;
+wire [STAGE_LOW_BITS-1:0] head_low;
+wire [QUOTE_BITS-1:0] head_quote;
+assign {head_header, head_last, head_access, head_need, head_position, head_count, head_slot, head_low, head_quote} = park_head;
+wire [SLICE_SELECT_BITS-1:0] head_slice = head_low[SLICE_SELECT_BITS-1:0];
 
 // Classify the beat in the ingest register
 wire [COUNT_BITS-1:0] beat_count = ingest_low[HDR_COUNT_LSB +: COUNT_BITS];
@@ -165,22 +189,26 @@ wire is_entry = ingest_valid & in_block;
 
 // Find entries that are drained whatever their fate
 wire past_count = position >= block_count;
-wire fate_known = ~c1_header & ~c2_header;
+wire fate_known = ~c1_header & ~c2_header_q;
 wire fate_rejected = fate_status != BS_ACCEPTED;
 wire entry_drained = block_bad | past_count | (fate_known & fate_rejected);
 wire [SLICE_SELECT_BITS-1:0] entry_slice = ingest_low[SLICE_SELECT_BITS-1:0];
+wire entry_credited = ~entry_drained & credit_available[entry_slice];
 
 // Choose what enters cycle 1
 // A ring access never enters behind a header that checks its session, because that header writes the state back in the next cycle.
+// An entry whose block's fate is not yet known enters without a credit when its slice has none, so that a drained entry never waits on a slice. If its block is accepted, cycle 2 parks it and the beat behind it, and they enter cycle 1 again, in order and ahead of the ingest register, once the slice has room.
 assign ring_take = ring_pending & ~c1_header_access;
-wire header_go = is_header & ~ring_take & slot_free;
-wire entry_go = is_entry & ~ring_take & (entry_drained | credit_available[entry_slice]);
+wire park_hold = park_valid | park_in;
+wire header_go = is_header & ~ring_take & ~park_hold & slot_free;
+wire entry_go = is_entry & ~ring_take & ~park_hold & (entry_drained | ~fate_known | credit_available[entry_slice]);
+wire replay_go = park_valid & ~ring_take & (~head_need | credit_available[head_slice]);
 wire ingest_done = header_go | entry_go | is_stray;
-wire c1_load = header_go | entry_go;
+wire c1_load = header_go | entry_go | replay_go;
 
 assign reserve = header_go;
-assign credit_take = entry_go & ~entry_drained;
-assign credit_slice = entry_slice;
+assign credit_take = (entry_go & entry_credited) | (replay_go & head_need);
+assign credit_slice = park_valid ? head_slice : entry_slice;
 
 // Move beats through the skid pair
 assign in_ready = ready_q & rst_n;
@@ -275,10 +303,12 @@ always @(posedge clk) begin
         c1_ring_taken <= 1'b0;
         c1_header <= 1'b0;
         c1_entry <= 1'b0;
+        c1_replay <= 1'b0;
     end else begin
         c1_ring_taken <= ring_take;
-        c1_header <= header_go;
-        c1_entry <= entry_go;
+        c1_header <= header_go | (replay_go & head_header);
+        c1_entry <= entry_go | (replay_go & ~head_header);
+        c1_replay <= replay_go;
     end
 end
 
@@ -291,14 +321,25 @@ mqe_clock_gate u_c1_gate (
 );
 
 always @(posedge c1_clock) begin
-    c1_access <= header_access;
-    c1_credit <= ~entry_drained;
-    c1_last <= ingest_last;
-    c1_slot <= is_header ? alloc_slot : block_slot;
-    c1_position <= position;
-    c1_count <= block_count;
-    c1_low <= ingest_low[STAGE_LOW_BITS-1:0];
-    c1_quote <= ingest_quote;
+    if (park_valid) begin
+        c1_access <= head_access;
+        c1_credit <= head_need;
+        c1_last <= head_last;
+        c1_slot <= head_slot;
+        c1_position <= head_position;
+        c1_count <= head_count;
+        c1_low <= head_low;
+        c1_quote <= head_quote;
+    end else begin
+        c1_access <= header_access;
+        c1_credit <= entry_credited;
+        c1_last <= ingest_last;
+        c1_slot <= is_header ? alloc_slot : block_slot;
+        c1_position <= position;
+        c1_count <= block_count;
+        c1_low <= ingest_low[STAGE_LOW_BITS-1:0];
+        c1_quote <= ingest_quote;
+    end
 end
 
 assign c1_header_access = c1_header & c1_access;
@@ -324,12 +365,14 @@ end
 always @(posedge clk) begin
     if (!rst_n) begin
         c2_ring <= 1'b0;
-        c2_header <= 1'b0;
+        c2_header_q <= 1'b0;
         c2_entry <= 1'b0;
+        c2_replay <= 1'b0;
     end else begin
         c2_ring <= c1_ring;
-        c2_header <= c1_header;
+        c2_header_q <= c1_header;
         c2_entry <= c1_entry;
+        c2_replay <= c1_replay;
     end
 end
 
@@ -347,6 +390,8 @@ always @(posedge c2_clock) begin
     c2_last <= c1_last;
     c2_slot <= c1_slot;
     c2_position <= c1_position[ENTRY_INDEX_BITS-1:0];
+    c2_full_position <= c1_position;
+    c2_count <= c1_count;
     c2_numbered <= c1_position < ENTRY_LIMIT;
     c2_within_count <= c1_position < c1_count;
     c2_missing <= c1_received < c1_count;
@@ -355,6 +400,49 @@ always @(posedge c2_clock) begin
     c2_quote <= c1_quote;
 end
 
+// Park an accepted entry that has no credit, and every beat behind it
+wire fate_accepted = fate_status == BS_ACCEPTED;
+wire steer_due = c2_entry & fate_accepted & c2_within_count;
+assign park_in = (c2_header_q | c2_entry) & ~c2_replay & (park_valid | (steer_due & ~c2_credit));
+wire [PARK_BITS-1:0] park_beat = {c2_header_q, c2_last, c2_access, steer_due, c2_full_position, c2_count, c2_slot, c2_low, c2_quote};
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        park_valid <= 1'b0;
+        park_second <= 1'b0;
+    end else begin
+        park_valid <= park_in | park_second | (park_valid & ~replay_go);
+        park_second <= park_valid & ~replay_go & (park_second | park_in);
+    end
+end
+
+wire head_load = (park_in & (~park_valid | replay_go)) | (replay_go & park_second);
+wire head_clock;
+mqe_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clock)
+);
+
+always @(posedge head_clock) begin
+    park_head <= park_second ? park_next : park_beat;
+end
+
+wire next_load = park_in & park_valid & ~replay_go;
+wire next_clock;
+mqe_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(next_load),
+    .scan_en(scan_en),
+    .gated_clk(next_clock)
+);
+
+always @(posedge next_clock) begin
+    park_next <= park_beat;
+end
+
+assign c2_header = c2_header_q & ~park_in;
 assign c2_header_access = c2_header & c2_access;
 assign c2_session = c2_low[HDR_SESSION_LSB +: SESSION_BITS];
 assign c2_sequence = c2_low[HDR_SEQUENCE_LSB +: SEQUENCE_BITS];
@@ -362,17 +450,16 @@ assign c2_series = c2_low[SERIES_INDEX_BITS-1:0];
 assign c2_class = c2_low[CLASS_LSB +: CLASS_BITS];
 
 // Steer or drain the entry in cycle 2
-wire fate_accepted = fate_status == BS_ACCEPTED;
-wire short_block = c2_entry & c2_last & fate_accepted & c2_missing;
-wire long_block = c2_entry & fate_accepted & ~c2_within_count;
+wire short_block = c2_entry & c2_last & fate_accepted & c2_missing & ~park_in;
+wire long_block = c2_entry & fate_accepted & ~c2_within_count & ~park_in;
 
-assign c2_steer = c2_entry & fate_accepted & c2_within_count;
+assign c2_steer = steer_due & ~park_in;
 assign c2_refund = c2_entry & c2_credit & ~c2_steer;
-assign c2_nibble_write = c2_entry & ~c2_steer & c2_numbered;
+assign c2_nibble_write = c2_entry & ~steer_due & c2_numbered & ~park_in;
 assign c2_nibble_code = fate_accepted ? ST_LENGTH : ST_BLOCK;
 assign c2_absent = {MAX_ENTRIES{short_block}} & c2_missing_range;
 assign c2_length_write = short_block | long_block;
 assign c2_length_status = short_block ? BS_SHORT : BS_LONG;
-assign c2_close = (c2_header | c2_entry) & c2_last;
+assign c2_close = (c2_header_q | c2_entry) & c2_last & ~park_in;
 
 endmodule

@@ -1092,6 +1092,7 @@ module tb_mqe;
       mqe_case item = new;
       int first_id;
       int last_id;
+      int cycles;
       real gigabits;
       load_case(item, case_name);
       note_case_tables(item);
@@ -1108,8 +1109,12 @@ module tb_mqe;
       expect_quiet(300);
       print_counts("case complete");
       $display("%s: %0d stall cycles after the first beat", phase, in_stall_cycles);
-      if (item.beats.size() < 2) fail("workload needs at least two beats");
-      gigabits = real'(BEAT_BITS) * item.beats.size() / (in_taken_time[last_id] - in_taken_time[first_id]);
+      if (item.beats.size() == 0) fail("the workload has no beats");
+
+      // count the cycles of the first and the last transfer and every one between them
+      cycles = in_taken_edge[last_id] - in_taken_edge[first_id] + 1;
+      gigabits = real'(BEAT_BITS) * item.beats.size() / (cycles * core_period_ns);
+      $display("%s: %0d beats in %0d cycles", phase, item.beats.size(), cycles);
       $display("FIGURE ingest_gbps %0.3f", gigabits);
       if (in_stall_cycles != 0) fail($sformatf("in_ready low for %0d cycles with in_valid high", in_stall_cycles));
     endtask
@@ -2169,6 +2174,94 @@ module tb_mqe;
       wait_streams();
       expect_quiet(300);
       print_counts("held ready checked");
+      drain_at_full_rate();
+    endtask
+
+    // Rejected blocks of MAX_ENTRIES entries behind a block that fills slice 0 with rep0_ready low. Each must pass
+    // the pins at one beat a cycle, whatever slice its entries name, and the accepted block after it must wait for
+    // room in slice 0. All four blocks run before the verdict, so that a failure shows which of them lose cycles.
+    task drain_at_full_rate();
+      localparam integer FILL = 9;
+      bit missed;
+      int misses = 0;
+      phase = "drain at full rate";
+      extend_watchdog(100000.0);
+      drain_behind_full_slice(FILL, 0, BS_GAP, missed);
+      misses += int'(missed);
+      drain_behind_full_slice(FILL + 1, 0, BS_GAP, missed);
+      misses += int'(missed);
+      drain_behind_full_slice(FILL, 1, BS_GAP, missed);
+      misses += int'(missed);
+      drain_behind_full_slice(FILL, 0, BS_BAD_COUNT, missed);
+      misses += int'(missed);
+      if (misses > 0) fail($sformatf("%0d of 4 rejected blocks were not taken at one beat a cycle", misses));
+    endtask
+
+    // Block A of fill_entries entries fills slice 0, block B with the given status names drained_slice, and the
+    // accepted block C for slice 0 follows B at once.
+    task drain_behind_full_slice(int fill_entries, int drained_slice, logic [3:0] status, output bit missed);
+      localparam integer WAITING = 8;
+      localparam integer SETTLE_CYCLES = 100;
+      localparam integer WAIT_CYCLES = 500;
+      logic [31:0] sequence_number = status == BS_GAP ? own_sequence + 32'd6 : own_sequence;
+      int count = status == BS_BAD_COUNT ? MAX_ENTRIES + 1 : MAX_ENTRIES;
+      int series[$];
+      int header_id;
+      int last_id = 0;
+      int waiting_first;
+      int waiting_taken = 0;
+      int start;
+      int cycles;
+      int stalls;
+
+      // fill slice 0 with block A, rep0_ready low
+      ready_held[0] = 1'b1;
+      for (int e = 0; e < fill_entries; e++) series.push_back(own_series[0] + (e % 2) * SLICES);
+      void'(own_block(series));
+      start = core_cycle;
+      while (!ingest_idle()) begin
+        @(negedge core_clk);
+        if (core_cycle > start + STALL_LIMIT) fail($sformatf("the pins did not take the %0d entries that fill slice 0", fill_entries));
+      end
+      repeat (SETTLE_CYCLES) @(negedge core_clk);
+
+      // offer block B and then block C back to back
+      // The count starts after A's last beat, so that a header that waits is counted as well.
+      in_stall_from_id = in_next_id - 1;
+      in_stall_cycles = 0;
+      header_id = push_beat(header_beat(own_session, sequence_number, count, 1'b0));
+      for (int e = 0; e < MAX_ENTRIES; e++)
+        last_id = push_beat(entry_beat(own_series[drained_slice] + (e % 2) * SLICES, own_class, fresh_quote(), 1'b0, e == MAX_ENTRIES - 1));
+      expect_ack(acknowledgement(own_session, sequence_number, status, ST_BLOCK, MAX_ENTRIES));
+      series.delete();
+      for (int e = 0; e < WAITING; e++) series.push_back(own_series[0] + (e % 2) * SLICES);
+      waiting_first = in_next_id + 1;
+      void'(own_block(series));
+
+      // time block B from its header to its last entry
+      start = core_cycle;
+      while (!in_taken_edge.exists(last_id)) begin
+        @(negedge core_clk);
+        if (core_cycle > start + STALL_LIMIT) fail("the pins did not take the rejected block");
+      end
+      cycles = in_taken_edge[last_id] - in_taken_edge[header_id];
+      stalls = in_stall_cycles;
+      in_stall_from_id = -1;
+      missed = cycles != MAX_ENTRIES || stalls != 0;
+      $display("[%0.3f ns] %s: block status %0d, %0d entries for slice %0d behind %0d held for slice 0, header at edge %0d, last entry %0d edges later, in_ready low on %0d cycles%s",
+               $realtime, phase, status, MAX_ENTRIES, drained_slice, fill_entries, in_taken_edge[header_id], cycles, stalls,
+               missed ? $sformatf(", expected %0d edges and no low cycle", MAX_ENTRIES) : "");
+
+      // check that block C waits for room in slice 0, then release it
+      repeat (WAIT_CYCLES) @(negedge core_clk);
+      for (int id = waiting_first; id < waiting_first + WAITING; id++) waiting_taken += int'(in_taken_edge.exists(id));
+      $display("[%0.3f ns] %s: the pins took %0d of the %0d entries of the accepted block behind it before rep0_ready rose",
+               $realtime, phase, waiting_taken, WAITING);
+      if (waiting_taken == WAITING) fail("the pins took every entry for slice 0 while it had no room");
+      ready_held[0] = 1'b0;
+      wait_streams();
+      expect_quiet(300);
+      print_counts("slice 0 released");
     endtask
 
     // A core reset after a block's header and two of its six entries, with the third entry held at the pins
