@@ -18,15 +18,19 @@ set_load 3 [all_outputs]
 # Split the boundary budgets
 # Every port meets one register of the other level, or of the next slice on the ring. That
 # register and its wire get 45% of the period (411 ps in functional mode, 4500 ps at
-# 10 ns), and the slice keeps the rest. The trees of the two levels may differ by 40 ps at
-# the registers. A top register's fastest clock-to-output at FF is 23 ps (SDFHx1, SLVT,
-# 5 ps slew, 0.72 fF), so inputs may change 23 - 40 = -17 ps after the mean clock. Its
-# largest hold at FF is 11 ps (SDFH, slews up to 40 ps), so outputs hold for 11 + 40 = 51 ps.
+# 10 ns), and the slice keeps the rest. A register of the other level is clocked from
+# 40 ps before to 60 ps after the slice's mean clock. The late side is set by FF, where
+# the top's flops of release 1.1 were clocked up to 55 ps after u_slice0's earliest flop.
+# A top register's fastest clock-to-output at FF is 23 ps (SDFHx1, SLVT, 5 ps slew,
+# 0.72 fF), so inputs may change 23 - 40 = -17 ps after the mean clock. Its largest hold at
+# FF is 11 ps (SDFH, slews up to 40 ps), so outputs hold for 11 + 60 = 71 ps.
 set boundary_share 0.45
 set core_budget [expr {$boundary_share * $core_period}]
 set ring_budget [expr {$boundary_share * $ring_period}]
+set window_early 40
+set window_late 60
 set input_min -17
-set output_min -51
+set output_min -71
 
 # Time entries, statuses and replacements
 # The replacement ports meet the top's port register at its rep pins.

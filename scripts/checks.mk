@@ -95,9 +95,9 @@ $(CHECK_FLAT): check-flat-%: $(CHECK_VIEWS)
 		$(CHECK_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_DIR)/flat_timing_$(subst -,_,$*).log
 
 # Measure the clock
-# The functional run at the slow corner judges the budget and gives the target its status.
-# The runs at the fast corner and in shift mode report the same figures and fail only when
-# they cannot finish.
+# Every run judges the window around each slice's flops that the slice's hold budgets
+# assume (CHECK_SLICE_SDC). The functional run at the slow corner also judges the budget,
+# whose figures the other runs report without a verdict.
 check-clock: $(CHECK_CLOCK_OTHERS) $(CHECK_VIEWS)
 	mkdir -p $(CHECKS_DIR)
 	CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=constraints/mqe_top_func.sdc \

@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] check_common.tcl]
 
 # Judge the budget in the functional mode at the slow corner only
-# The other corners and modes give the same figures without a verdict.
+# The other corners and modes give the same figures without a budget verdict. Every run
+# judges the window between the levels' registers.
 set judged [expr {$::env(CHECK_MODE) eq "func" && $::env(CHECK_CORNER) eq "slow"}]
 ::check::start [expr {$judged ? "clock_report" : "clock_report_$::env(CHECK_MODE)_$::env(CHECK_CORNER)"}]
 source [file join [file dirname [info script]] flat_session.tcl]
@@ -27,10 +28,14 @@ proc level_of {name slices} {
 
 # Collect the flop clock pins
 # Clock gates are no sinks, so a pin counts only where its edge launches data, as in the
-# port budgets. Flops of ring_clk alone are left out. The SRAMs' clock pins are registers to
-# the timer too; they form their own group below and are left out here.
-puts "collecting the sinks of $clock"
+# port budgets. The sink groups take the flops of core_clk and the ring table those of
+# ring_clk, by late arrival. The window takes every flop midway between its early and late
+# arrival, as the port budgets' mean does. The SRAMs' clock pins are registers to the timer
+# too; they form their own group below and are left out here.
+puts "collecting the sinks of $clock and ring_clk"
 set sinks [dict create]
+set ring_sinks [dict create]
+set midway [dict create]
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
@@ -42,15 +47,23 @@ foreach pin [all_registers -clock_pins] {
         incr unclocked
         continue
     }
-    set late {}
+    set name [get_full_name $pin]
+    set level [level_of $name $slices]
+    set late [dict create]
     dict for {key time} $arrivals {
-        if {[lindex $key 0] eq $clock} {
-            lappend late [sta::time_sta_ui $time]
+        dict lappend late [lindex $key 0] [sta::time_sta_ui $time]
+    }
+    if {[dict exists $late $clock]} {
+        dict lappend sinks "$level flops" [tcl::mathfunc::max {*}[dict get $late $clock]]
+    }
+    if {[dict exists $late ring_clk]} {
+        dict lappend ring_sinks $level [tcl::mathfunc::max {*}[dict get $late ring_clk]]
+    }
+    dict for {register_clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+        foreach time [dict values $corners] {
+            dict lappend midway "$register_clock $level" [list [sta::time_sta_ui $time] $name]
         }
     }
-    if {![llength $late]} continue
-    set name [get_full_name $pin]
-    dict lappend sinks "[level_of $name $slices] flops" [tcl::mathfunc::max {*}$late]
 }
 if {$unclocked} {
     ::check::say "note: no clock reaches $unclocked register clock pins in $mode mode, which are left out"
@@ -172,14 +185,95 @@ foreach entry $srams {
 }
 ::check::table $rows
 
-# Close a run that judges nothing
+# Report ring_clk at each level
+set rows [list {group flops "min ps" "mean ps" "max ps" "spread ps"}]
+set slice_ring {}
+foreach level [concat mqe_top $slices] {
+    if {![dict exists $ring_sinks $level]} {
+        error "no flops of $level on ring_clk"
+    }
+    lappend rows [list "$level flops" {*}[summary [dict get $ring_sinks $level]]]
+    if {$level ne "mqe_top"} {
+        lappend slice_ring {*}[dict get $ring_sinks $level]
+    }
+}
+lappend rows [list "slices all" {*}[summary $slice_ring]]
+lappend rows [list "both levels" {*}[summary [concat {*}[dict values $ring_sinks]]]]
+::check::say "ring_clk insertion delay at $corner in $mode mode, late arrival at each flop"
+::check::table $rows
+
+# Read the window of the slice's hold budgets
+set file [open [::check::input CHECK_SLICE_SDC]]
+set slice_constraints [read $file]
+close $file
+foreach {name pattern} {
+    window_early {set window_early (-?[0-9.]+)}
+    window_late {set window_late (-?[0-9.]+)}
+} {
+    if {![regexp $pattern $slice_constraints -> value]} {
+        error "cannot read $name from the slice constraints"
+    }
+    set $name $value
+}
+::check::say "slice window: a register of the other level is clocked from $window_early ps before to $window_late ps after the slice's register mean"
+
+# Judge the window at each slice
+# The slice's hold budgets assume that every register across its boundary is clocked within
+# the window around the mean arrival at its own registers. Both sides count flops only: the
+# mean of at_mean_arrival leaves the SRAMs out in openroad, where the slice's constraints are
+# timed, and the budgets assume a flop across the boundary. The ring runs from slice to
+# slice, so for ring_clk the other slices' flops count as well.
+proc window_row {slice own others early late} {
+    set values [lmap entry $own {lindex $entry 0}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set sorted [lsort -real -index 0 $others]
+    lassign [lindex $sorted 0] earliest earliest_name
+    lassign [lindex $sorted end] latest latest_name
+    set early_margin [expr {$earliest - ($mean - $early)}]
+    set late_margin [expr {$mean + $late - $latest}]
+    set ok [expr {$early_margin >= 0 && $late_margin >= 0}]
+    set row [list $slice [llength $own] [ps $mean] [llength $others] [ps $earliest] [ps $latest] \
+        [ps $early_margin] [ps $late_margin] [expr {$ok ? "met" : "MISS"}]]
+    set message "$slice, other flops [format %+.1f [expr {$earliest - $mean}]] to [format %+.1f [expr {$latest - $mean}]] ps from its mean [ps $mean] ps"
+    if {!$ok} {
+        append message " (earliest $earliest_name, latest $latest_name)"
+    }
+    return [list $row $ok $message]
+}
+
+set window_verdicts {}
+foreach window_clock [list $clock ring_clk] {
+    set rows [list {instance flops "mean ps" "other flops" "earliest ps" "latest ps" "early margin ps" "late margin ps" result}]
+    foreach slice $slices {
+        if {$window_clock eq "ring_clk"} {
+            set neighbours [lsearch -all -inline -not -exact [concat mqe_top $slices] $slice]
+        } else {
+            set neighbours mqe_top
+        }
+        set others {}
+        foreach level $neighbours {
+            if {[dict exists $midway "$window_clock $level"]} {
+                lappend others {*}[dict get $midway "$window_clock $level"]
+            }
+        }
+        if {![dict exists $midway "$window_clock $slice"] || ![llength $others]} {
+            error "no flops of $window_clock in $slice or across its boundary"
+        }
+        lassign [window_row $slice [dict get $midway "$window_clock $slice"] $others $window_early $window_late] row ok message
+        lappend rows $row
+        lappend window_verdicts [list $ok "$window_clock window, $message, against -$window_early to +$window_late"]
+    }
+    ::check::say "$window_clock window at $corner in $mode mode, each slice's flops against the other flops, midway arrivals"
+    ::check::table $rows
+}
+foreach verdict $window_verdicts {
+    ::check::expect {*}$verdict
+}
+
+# Close a run without the budget
 if {!$judged} {
-    ::check::say "no verdict, the budget is judged in func mode at slow"
-    set file [open [::check::report_path] w]
-    puts $file [join $::check::lines \n]
-    close $file
-    puts "report written to [::check::report_path]"
-    exit 0
+    ::check::say "no budget verdict, the budget is judged in func mode at slow"
+    ::check::finish
 }
 
 # Compare the budget with the measured values

@@ -7,6 +7,8 @@ import sys
 
 GROUP_TITLE = re.compile(r"^core_clk insertion by slice and SRAM group at (\w+) in (\w+) mode, from the core_clk port$")
 BUDGET_TITLE = re.compile(r"^clock latency budget at (\w+) against the measured values$")
+WINDOW_TITLE = re.compile(r"^(core_clk|ring_clk) window at (\w+) in (\w+) mode, each slice's flops against the other flops, midway arrivals$")
+WINDOW_LINE = re.compile(r"^slice window: a register of the other level is clocked from (\S+) ps before to (\S+) ps after the slice's register mean$")
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 
@@ -51,18 +53,25 @@ def read_table(lines, start, name):
 def read_report(path):
     with open(path) as stream:
         lines = stream.read().splitlines()
-    found = {}
+    found = {"windows": {}}
     for index, line in enumerate(lines):
         group = GROUP_TITLE.match(line)
         budget = BUDGET_TITLE.match(line)
+        window = WINDOW_TITLE.match(line)
+        limits = WINDOW_LINE.match(line)
         if group:
             found["groups"] = (group.group(1), group.group(2), read_table(lines, index, path))
         elif budget:
             found["budget"] = read_table(lines, index, path)
+        elif window:
+            found["windows"][window.group(1)] = read_table(lines, index, path)
+        elif limits:
+            found["window"] = (limits.group(1), limits.group(2))
     if "groups" not in found:
         raise ReportError(f"{path}: no table of slice and SRAM groups")
-    ends = [line for line in lines if line in ("PASS", "no verdict, the budget is judged in func mode at slow")
-            or re.match(r"^FAIL: \d+ miss(es)?$", line)]
+    if "window" not in found or sorted(found["windows"]) != ["core_clk", "ring_clk"]:
+        raise ReportError(f"{path}: no window or no window table of each clock")
+    ends = [line for line in lines if line == "PASS" or re.match(r"^FAIL: \d+ miss(es)?$", line)]
     if len(ends) != 1:
         raise ReportError(f"{path}: no closing line, the run did not finish")
     return found
@@ -105,6 +114,25 @@ def main():
     title = f"Budget at {CORNERS.get(corner, corner)}, functional mode"
     lines += [title, "-" * len(title), ""]
     lines += rst_table(["segment", "target", "measured", "result"], [row[:4] for row in rows]) + [""]
+
+    # Write every run's window between the levels
+    early, late = reports[0][1]["window"]
+    title = "Window between the levels"
+    lines += [title, "-" * len(title), "",
+              f"The top's flops, and on ``ring_clk`` the other slices' flops as well, must be clocked from {early} ps "
+              f"before to {late} ps after the mean of each slice's own flops. Arrivals are taken midway between early "
+              f"and late, in ps.", ""]
+    rows = []
+    for path, report in reports:
+        corner, mode = report["groups"][:2]
+        run = f"{CORNERS.get(corner, corner)}, {'functional' if mode == 'func' else mode}"
+        if report["window"] != (early, late):
+            print(f"clock_tables: {path} has another window than {reports[0][0]}", file=sys.stderr)
+            return 1
+        for clock in ("core_clk", "ring_clk"):
+            rows += [[run, clock] + row for row in report["windows"][clock][1]]
+    lines += rst_table(["run", "clock", "instance", "flops", "mean ps", "other flops", "earliest ps", "latest ps",
+                        "early margin ps", "late margin ps", "result"], rows) + [""]
 
     # Write each run's slice and SRAM groups
     for path, report in reports:

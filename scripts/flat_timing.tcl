@@ -131,8 +131,11 @@ if {!$written_paths} {
 # Find the mean clock arrival at each level's registers
 # This is the reference of every port budget in the slice's constraints, taken here from
 # the flat tree. The value of a register is midway between its early and late arrival.
+# at_mean_arrival leaves the macros out in openroad, where the slice's constraints are
+# timed, but sta has no database to find them by, so the SRAM masters are named here.
+set sram_masters [lsort -unique [lmap cell [get_cells -hierarchical -filter {ref_name =~ fakeram*} *] {get_property $cell ref_name}]]
 set means [dict create]
-dict for {clock pins} [::clock_arrival::latencies] {
+dict for {clock pins} [::clock_arrival::latencies $sram_masters] {
     dict for {pin corners} $pins {
         set name [get_full_name $pin]
         set level mqe_top
@@ -192,7 +195,8 @@ foreach level [concat mqe_top $slices] {
 # The slice's constraints give the side outside its pins a share of the period from the
 # mean clock arrival at its registers, and keep the rest. The crossing is read at the first
 # cell inside the slice on the way in and the last one on the way out, which are its port
-# buffers next to the pins. The capturing side carries setup time and uncertainty. For
+# buffers next to the pins. The pins are taken by direction, because ent_* also matches
+# the output ent_credit. The capturing side carries setup time and uncertainty. For
 # hold, the inputs may change input_min after that mean, and the outputs must hold for
 # -output_min after it.
 if {$mode eq "func"} {
@@ -206,13 +210,14 @@ if {$mode eq "func"} {
     set slice_percent [expr {100 - $outside_percent}]
     set setup_rows [list [list slice dir clock "slack ps" "outside ps" "outside % ($outside_percent)" "slice ps" "slice % ($slice_percent)" result]]
     set hold_rows [list {slice dir clock "slack ps" "outside margin ps" "slice margin ps" result}]
-    set over 0
+    set over {}
     set listed {}
     foreach slice $slices {
         foreach {direction clock patterns} $crossings {
             set period [get_property [get_clocks $clock] period]
             set reference [mean_of [dict get $means $clock,$slice]]
-            set pins [get_pins [lmap pattern $patterns {string cat $slice/ $pattern}]]
+            set pins [get_pins -filter "direction == [dict get {in input out output} $direction]" \
+                          [lmap pattern $patterns {string cat $slice/ $pattern}]]
             foreach check {max min} {
                 set found {}
                 foreach path [find_timing_paths -through $pins -path_delay $check -group_path_count 1 -endpoint_path_count 1] {
@@ -248,6 +253,11 @@ if {$mode eq "func"} {
                         set outside [expr {$period - $inside - $slack}]
                     }
                     set fits [expr {$outside <= $outside_budget && $inside <= $slice_budget}]
+                    foreach {side used budget} [list outside $outside $outside_budget slice $inside $slice_budget] {
+                        if {$used > $budget} {
+                            lappend over "setup $slice $direction $clock: the $side side takes [ps $used] ps of its [ps $budget] ps"
+                        }
+                    }
                     lappend setup_rows [list $slice $direction $clock [ps $slack] [ps $outside] [format %.1f [expr {100.0 * $outside / $period}]] \
                         [ps $inside] [format %.1f [expr {100.0 * $inside / $period}]] [expr {$fits ? "within" : "over"}]]
                 } else {
@@ -259,10 +269,12 @@ if {$mode eq "func"} {
                         set outside [expr {$slack - $inside}]
                     }
                     set fits [expr {$outside >= 0 && $inside >= 0}]
+                    foreach {side margin} [list outside $outside slice $inside] {
+                        if {$margin < 0} {
+                            lappend over "hold $slice $direction $clock: the $side side leaves [ps $margin] ps against its budget"
+                        }
+                    }
                     lappend hold_rows [list $slice $direction $clock [ps $slack] [ps $outside] [ps $inside] [expr {$fits ? "within" : "over"}]]
-                }
-                if {!$fits} {
-                    incr over
                 }
                 lappend listed "[expr {$check eq "max" ? "setup" : "hold"}] $slice $direction $clock: [get_full_name [get_property $found startpoint]] -> [get_full_name [get_property $found endpoint]]"
             }
@@ -275,8 +287,11 @@ if {$mode eq "func"} {
     foreach line $listed {
         ::check::say "  $line"
     }
-    if {$over} {
-        ::check::say "note: $over boundary sides use more than their budget"
+    foreach line $over {
+        ::check::expect 0 "boundary $line"
+    }
+    if {![llength $over]} {
+        ::check::expect 1 "every side of every boundary path within its budget, [llength $listed] paths"
     }
 } else {
     ::check::say "note: no boundary share tables in shift mode, where the chains run from port to port"
@@ -385,8 +400,9 @@ proc crossing {path slice direction pin_names} {
 # instance's pins, the one with the least margin.
 puts "comparing the slice port budgets with flat timing"
 set rows [list {ports dir clock check "budget ps" instance pin "flat time" "flat ps" "limit ps" "margin ps"}]
-set short 0
-set untimed 0
+set short {}
+set untimed {}
+set least ""
 dict for {key sides} $port_groups {
     lassign $key direction clock ports
     set filter [lrange $ports 0 end-1]
@@ -448,13 +464,18 @@ dict for {key sides} $port_groups {
                 }
             }
             set name [expr {$check eq "max" ? "setup" : "hold"}]
+            set row "{$patterns} $direction, $clock $name at $slice"
             if {$worst eq ""} {
-                lappend rows [list $patterns $direction $clock $name [ps $budget] $slice - none - - -]
-                incr untimed
+                lappend rows [list $patterns $direction $clock $name [ps $budget] $slice - untimed - - -]
+                lappend untimed $row
                 continue
             }
-            if {[lindex $worst end] < 0} {
-                incr short
+            set margin [lindex $worst end]
+            if {$margin < 0} {
+                lappend short "$row: margin [ps $margin] ps at pin [lindex $worst 0]"
+            }
+            if {$least eq "" || $margin < [lindex $least 0]} {
+                set least [list $margin $row]
             }
             lappend rows [list $patterns $direction $clock $name [ps $budget] $slice {*}[lrange $worst 0 end-1] [ps [lindex $worst end]]]
         }
@@ -462,11 +483,21 @@ dict for {key sides} $port_groups {
 }
 ::check::say "slice port budgets against flat timing, from the mean clock arrival at each instance's registers"
 ::check::table $rows
-if {$short} {
-    ::check::say "note: [expr {$short == 1 ? "1 row leaves" : "$short rows leave"}] a negative margin, where the flat path takes part of the other side's budget"
+
+# Judge every timed row
+# A row without a path of its own clock through the instance's pins has nothing to compare,
+# which shift mode leaves on some ports, so it is listed and not judged.
+foreach row $untimed {
+    ::check::say "untimed: $row, no path of its clock through these pins in $mode mode, so its budget is not compared"
 }
-if {$untimed} {
-    ::check::say "note: [expr {$untimed == 1 ? "1 row has" : "$untimed rows have"}] no timed path of their clock in $mode mode"
+if {$least eq ""} {
+    error "no row of the port budget table has a timed path in $mode mode"
+}
+foreach row $short {
+    ::check::expect 0 "port budget $row, the flat path takes part of the other side's budget"
+}
+if {![llength $short]} {
+    ::check::expect 1 "every timed port budget row leaves a margin of 0 ps or more, the least [ps [lindex $least 0]] ps ([lindex $least 1])"
 }
 
 # Judge the slack
