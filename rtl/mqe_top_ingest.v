@@ -453,7 +453,8 @@ assign c2_class = c2_low[CLASS_LSB +: CLASS_BITS];
 wire short_block = c2_entry & c2_last & fate_accepted & c2_missing & ~park_in;
 wire long_block = c2_entry & fate_accepted & ~c2_within_count & ~park_in;
 
-assign c2_steer = steer_due & ~park_in;
+// An entry steers only with a credit taken as it entered cycle 1, since only then were its products loaded.
+assign c2_steer = steer_due & c2_credit & ~park_in;
 assign c2_refund = c2_entry & c2_credit & ~c2_steer;
 assign c2_nibble_write = c2_entry & ~steer_due & c2_numbered & ~park_in;
 assign c2_nibble_code = fate_accepted ? ST_LENGTH : ST_BLOCK;
