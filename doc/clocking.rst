@@ -37,7 +37,7 @@ The last two rows are the engine's requirements. The others are the plan's split
 Measured figures
 ----------------
 
-``make check-clock`` times both levels flat on the final layouts, with one SPEF that joins each slice pin's two halves (``scripts/flat_spef.py``), at SS and FF in both modes. Its run in functional mode at SS judges the budget. ``make handoff`` writes the four reports and the same tables (``reports/clock_tables.rst``) into the hand-off folder. The tables below are generated from the reports by ``scripts/clock_tables.py``, in ``doc/clock_figures.rst``.
+``make check-clock`` times both levels flat on the final layouts, with one SPEF that joins each slice pin's two halves (``scripts/flat_spef.py``), at SS and FF in both modes. Its run in functional mode at SS judges the budget, and every run judges the window between the levels below. ``make handoff`` writes the four reports and the same tables (``reports/clock_tables.rst``) into the hand-off folder. The tables below are generated from the reports by ``scripts/clock_tables.py``, in ``doc/clock_figures.rst``.
 
 On the final layouts built by ``make signoff`` at commit 6bd88c8 every window of the budget is met. The SRAMs of both levels lie within 8.6 ps of each other (``u_slice2/u_quote1`` at 457.1 ps, ``u_slice0/u_def0`` at 465.6 ps). The slices' SRAMs are fixed by the slice's own tree and ECO, so the top's ECO aims its three SRAMs at the middle of the window that both SRAM rules leave, with the slices' SRAMs timed from each slice's clock pin: 463.9 to 464.3 ps, 45.7 to 46.1 ps ahead of the top's flops. At commit be59ca0 it aimed them 45 ps ahead of the top's flops alone, and all SRAMs lay within 10.9 ps. Over all sinks of both levels:
 
@@ -54,7 +54,9 @@ The spread is wider at FF. The kit has one extraction corner, so wire delay is t
 
 For each slice the tables give the insertion of all its sinks, its flops, its quote macros and its series macros, and for the top its flops, its session macros and its class table. The skew of a group is its most minus its least.
 
-In shift mode, with ``scan_en`` high, the timer passes no clock edge through the platform's clock gates, so the shift-mode tables cover only the flops without a gate, and the SRAMs.
+The slice's hold budgets assume that every flop across a slice's boundary, of the top or of the next slice on the ring, is clocked from 40 ps before to 60 ps after the mean arrival at the slice's own flops, for ``core_clk`` and ``ring_clk`` alike. The late side is set by FF, where the top's tree is slowest against the slices'. Every run of ``make check-clock`` judges this window, and the window table in ``doc/clock_figures.rst`` gives each slice's margins.
+
+Shift mode holds the scan flops' select pins at 1 and leaves ``scan_en`` free at the clock gates, so the timer passes the clock through every gate and the shift-mode tables count every sink, as the functional ones do.
 
 The SRAM figures rest on the platform's fakeram views, which are typical-only abstracts, so they are estimates. The same holds for every path that starts or ends at an SRAM.
 
@@ -63,4 +65,4 @@ What you must provide
 
 Deliver the ``core_clk`` edge at the pin with the insertion delay of the chip's own budget. The engine's insertion from its pin is in the tables, so the chip's latency to the engine's first flops is the chip's delay to the pin plus the engine's least insertion, and to its last flops the chip's delay plus the engine's most. The engine's ports are timed from the mean arrival of the registers behind them (the port budgets in ``doc/integration.rst``), so the skew between the MAC's registers and the engine's port registers is what the chip must hold.
 
-``ring_clk`` has its own small tree in each level and is asynchronous to ``core_clk``. Its figures are in the reports and have no budget beyond the ring's 30% of its period.
+``ring_clk`` has its own small tree in each level and is asynchronous to ``core_clk``. Its figures are in the reports. It has no latency budget of its own, only that of the ring ports, 5 ns of its 10 ns period on your side of each port, counted from the ``ring_clk`` reference register (``doc/integration.rst``).

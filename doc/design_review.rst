@@ -80,8 +80,8 @@ The plan was reviewed against the statement of work by working concrete cases th
    * - S1
      - Entries that the top drains take slice credits that never come back. A block of a disabled session with eight entries for slice 0 takes all of its credits, none return, and ingest hangs.
      - high
-     - An entry already known to be drained enters cycle 1 with no credit. The first entry of a block, whose fate is not yet known, takes a credit, which returns in its cycle 2 if it is drained.
-     - ``malformed`` (8 drained entries for slice 0, then 20 good ones; then every way of draining, each in eight blocks, twice slice 0's credits, then 20 good ones); ``held_ready`` (drained entries for a slice with its ready held low and no credit left)
+     - An entry already known to be drained enters cycle 1 with no credit. The first two entries of a block, whose fate is not yet known, take a credit where their slice has one and enter without one otherwise. A credit taken returns in cycle 2 if the entry is drained, and an accepted entry that has no credit is parked in cycle 2 with the beat behind it and enters cycle 1 again once its slice has room. A drained entry never waits on a slice.
+     - ``malformed`` (8 drained entries for slice 0, then 20 good ones; then every way of draining, each in eight blocks, twice slice 0's credits, then 20 good ones); ``held_ready`` (drained entries for a slice with its ready held low and no credit left; GAP and BAD_COUNT blocks of 32 entries behind 9 or 10 held entries take 32 cycles from header to last entry, and an accepted block behind them waits for room)
    * - S2
      - A ring access to quote state can wait without limit behind a stalled replacement stream, but its frame cannot be held, so the host is told it failed while the write still takes place later.
      - high
@@ -182,6 +182,11 @@ These cases were found on the build signed off at 02a8e6f, whose sign-off runs p
      - low
      - The top's ECO times each slice's SRAMs in the routed slice alone with the slew that the top has at that slice's clock pin, aims its own SRAMs at the middle of the window that both rules leave, and searches a chain's flavour combinations where single swaps stop short (``flow/mqe_top/eco.tcl``, ``flow/common/eco.tcl``); ``scripts/test_slice_srams.tcl`` tests the reader of the slice session's file.
      - ``make check-clock`` in ``make signoff`` at 6bd88c8, all SRAMs within 8.6 ps (``runs/closure.rst``)
+   * - C8
+     - Shift mode held ``scan_en`` at 1 at its port. The platform's clock gate passes the rising clock only in an arc without a condition, and a constant that makes its falling-only arc's condition (``ENA + !ENA*SE``) true makes the timer drop that arc as well, so behind every gate the flow's timer saw no rising clock: 3,431 of the 3,921 registers of each slice and 3,869 of the 4,964 at the top, in the flat shift reports, the shift clock tables and the hand-off's shift constraints. The flat check passed with a note.
+     - high
+     - Shift mode holds ``SE`` at 1 on every scan flop's pin and leaves ``scan_en`` free at the gates' test pins, timed with the scan ports' budget (``constraints/mqe_common.sdc``). ``make check-flat-timing`` counts each level's clocked registers against the netlist's and misses on any unclocked one; it failed with five misses on the 1.1 shift constraints.
+     - ``make check-flat-timing`` in ``make signoff`` at ed657e1, every register of both levels clocked in both modes at SS and FF (``runs/shift_gates.rst``, ``runs/closure.rst``)
 
 Review of the sizing change
 ---------------------------

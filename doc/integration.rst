@@ -22,7 +22,7 @@ file                                                   contents
 ``reports/clock_report*``                              clock insertion and skew per slice and per macro group, at SS and FF in both modes
 ====================================================== ===================================================================
 
-The kit has one set of extraction rules, so one SPEF serves every corner. The SRAM macros are the platform's fakeram models, whose GDS cells are empty, so the chip merges the SRAM layouts of its own library in their place. The timing views leave derating to the chip. Their clock-to-output arcs differ from a timing run on the extracted block by 14 ps early to 5 ps late at SS, as written by ``write_timing_model``, so the chip's setup margin on the engine's outputs must cover 14 ps. ``write_timing_model`` gives each output one clock-to-output arc, from its slowest path, and a timer reads hold against the same arc. Most outputs leave from a register, but ``in_ready`` and ``ack_valid`` also have shorter paths: on the top built at commit 4d7c62e they left at least 118 and 87 ps earlier at FF than their fast arcs say (the arcs at their lowest load). ``mqe_top_fast_earliest.txt`` lists each output with the clock pin that launches it and its earliest arrival in ps from that pin's edge, without derate; the chip's hold checks on the outputs should use it, for instance as early delays of the view's arcs (``set_assigned_delay -cell -min``). The engine treats its own slices' views the same way (``flow/mqe_top/eco.tcl``).
+The timing views are written with the functional constraints, ``scan_en`` at 0, so they hold no scan path; shift-mode timing at the chip reads the netlists, the SPEF and the shift constraints, as the flat reports here do. The kit has one set of extraction rules, so one SPEF serves every corner. The SRAM macros are the platform's fakeram models, whose GDS cells are empty, so the chip merges the SRAM layouts of its own library in their place. The timing views leave derating to the chip. Their clock-to-output arcs differ from a timing run on the extracted block by 14 ps early to 5 ps late at SS, as written by ``write_timing_model``, so the chip's setup margin on the engine's outputs must cover 14 ps. ``write_timing_model`` gives each output one clock-to-output arc, from its slowest path, and a timer reads hold against the same arc. Most outputs leave from a register, but ``in_ready`` and ``ack_valid`` also have shorter paths: on the top built at commit 4d7c62e they left at least 118 and 87 ps earlier at FF than their fast arcs say (the arcs at their lowest load). ``mqe_top_fast_earliest.txt`` lists each output with the clock pin that launches it and its earliest arrival in ps from that pin's edge, without derate; the chip's hold checks on the outputs should use it, for instance as early delays of the view's arcs (``set_assigned_delay -cell -min``). The engine treats its own slices' views the same way (``flow/mqe_top/eco.tcl``).
 
 Placement and pins
 ------------------
@@ -44,16 +44,16 @@ Clocks
 Port budgets
 ------------
 
-The engine was closed against the input and output delays below, so your paths to and from its ports must fit inside them. Each mode has a constraint file of its own, which holds ``scan_en`` at one value by case analysis:
+The engine was closed against the input and output delays below, so your paths to and from its ports must fit inside them. Each mode has a constraint file of its own. Functional mode holds ``scan_en`` at 0 at its port by case analysis. Shift mode holds the ``SE`` pin of every scan flop of both levels at 1, so that each flop takes its scan input, and times ``scan_en`` itself as an input, since it still reaches the clock gates' test pins: held at the port, it would make the timer drop the rising clock through every gate (see "What was checked").
 
-======= =================================== ============= ===================== ===================
-mode    constraints                         ``scan_en``   ``core_clk`` period   ``ring_clk`` period
-======= =================================== ============= ===================== ===================
-func    ``constraints/mqe_top_func.sdc``    0             914.286 ps            10 ns
-shift   ``constraints/mqe_top_shift.sdc``   1             10 ns                 10 ns
-======= =================================== ============= ===================== ===================
+======= =================================== ============================== ===================== ===================
+mode    constraints                         ``scan_en``                    ``core_clk`` period   ``ring_clk`` period
+======= =================================== ============================== ===================== ===================
+func    ``constraints/mqe_top_func.sdc``    0 at the port                  914.286 ps            10 ns
+shift   ``constraints/mqe_top_shift.sdc``   1 at every scan flop's ``SE``  10 ns                 10 ns
+======= =================================== ============================== ===================== ===================
 
-Each budget counts from the clock edge at the reference register of its clock. That is the top's register whose clock arrival lies nearest, at its worst corner, to the mean arrival of that clock over all the top's registers. A register's arrival is taken midway between its early and late latency, and clock gates, the SRAMs and the slices are left out, so the mean covers the top's flops alone. Before the clock tree is built, the constraints count from the ideal edge at the clock port instead. The hand-off constraints name the reference register in each delay (``-reference_pin``). It differs between the modes, because in shift mode the timer reaches only the ungated flops (see "What was checked").
+Each budget counts from the clock edge at the reference register of its clock. That is the top's register whose clock arrival lies nearest, at its worst corner, to the mean arrival of that clock over all the top's registers. A register's arrival is taken midway between its early and late latency, and clock gates, the SRAMs and the slices are left out, so the mean covers the top's flops alone. Before the clock tree is built, the constraints count from the ideal edge at the clock port instead. The hand-off constraints name the reference register in each delay (``-reference_pin``). Both modes name the same one, since every register is clocked in both.
 
 For an input, the maximum and the minimum bound the time after the reference edge at which the data may change at the pin. They cover your launching register, its wire and the skew between its clock and the reference. For an output, the maximum is the time that your side needs before the next reference edge (wire, skew and the receiving register's setup), and the minimum is the least delay of your side, less the receiving register's hold, that the engine assumed.
 
@@ -71,9 +71,10 @@ ports                                                                 dir   coun
 ``scan_out[5L+k]``, k = 0 to 3                                        out   ``core_clk`` reference register   274.3 ps    3 ns         0 ps
 ``scan_in[5L+4]``                                                     in    ``ring_clk`` reference register   3 ns        3 ns         0 ps
 ``scan_out[5L+4]``                                                    out   ``ring_clk`` reference register   3 ns        3 ns         0 ps
+``scan_en``                                                           in    ``core_clk`` reference register   held at 0   3 ns         0 ps
 ===================================================================== ===== ================================= =========== ============ ====
 
-The ingest, acknowledgement, replacement and ring budgets are those of the requirements (``signoff/mqe_top.limits.toml``). Each reset takes the budget of the port that it arrives with, and the tester's side of a scan port gets 30% of its clock's period (chain ``5L+k`` of level ``L`` is numbered as in ``doc/interface.rst``). ``scan_en`` has no budget, since each mode holds it constant. The engine's checks carry 27 ps of setup and 8 ps of hold uncertainty on its side of each path, so the budgets are left whole to you.
+The ingest, acknowledgement, replacement and ring budgets are those of the requirements (``signoff/mqe_top.limits.toml``). Each reset takes the budget of the port that it arrives with, and the tester's side of a scan port gets 30% of its clock's period, as ``scan_en`` does in shift mode (chain ``5L+k`` of level ``L`` is numbered as in ``doc/interface.rst``). The engine's checks carry 27 ps of setup and 8 ps of hold uncertainty on its side of each path, so the budgets are left whole to you.
 
 The constraints assume that a ``BUFx4_ASAP7_75t_R`` drives ``core_clk`` and ``ring_clk``, that a ``BUFx2_ASAP7_75t_R`` drives each other input, ``scan_en`` included, and that each output drives 5 fF, the first buffer of the neighbouring block over a short wire. The hand-off timing views are written without these drivers, so in your timing your cells drive the pins.
 
@@ -85,7 +86,7 @@ Resets and resynchronization
 Configuration ring
 ------------------
 
-Each node delays every byte by 16 ``ring_clk`` cycles, so one engine delays a frame by 80 cycles and the ring of eight engines by 640. An engine has five nodes, so the top of engine ``e`` (counting from 0 along the ring) is hop ``5e`` and its slice ``N`` is hop ``5e + N + 1``. Quote words are undefined after power-up, so the host writes every quote word it uses before traffic starts. A ring write of quote state emits no replacement, so the host that writes one tells the book shard itself.
+Each node delays every byte by 16 ``ring_clk`` cycles, so one engine delays a frame by 80 cycles and the ring of eight engines by 640. An engine has five nodes, so the top of engine ``e`` (counting from 0 along the ring) is hop ``5e`` and its slice ``N`` is hop ``5e + N + 1``. Every table word is undefined after power-up, so the host writes every word it uses before traffic starts. A ring write of quote state emits no replacement, so the host that writes one tells the book shard itself.
 
 Scan and test mode
 ------------------
@@ -115,7 +116,7 @@ To drive the engine in test mode:
 - Hold ``scan_en`` at 0 in normal operation. The functional constraints assume it there.
 - To shift, set ``scan_en`` to 1 and run ``core_clk`` and ``ring_clk`` at 100 MHz, the rate that the shift constraints time. Chains 5L to 5L+3 shift on ``core_clk`` and chain 5L+4 on ``ring_clk``. No chain crosses between the clocks, so they need no phase relation. The flush simulation ran ``ring_clk`` 3 ns behind ``core_clk``, so that the two never shared an edge.
 - Drive ``scan_in`` and sample ``scan_out`` within the shift budgets under "Port budgets".
-- Change ``scan_en`` only while both clocks are stopped, or far from any of their edges. No sign-off mode times it, because each holds it constant.
+- Change ``scan_en`` only while both clocks are stopped, or far from any of their edges, because its paths to the scan flops' ``SE`` pins are timed in neither mode. In shift mode its paths to the clock gates are timed with its budget under "Port budgets".
 - The resets are synchronous, so with ``scan_en`` at 1 they reach no flop. The flush simulation held ``core_rst_n`` and ``ring_rst_n`` low and left the functional inputs undriven.
 
 The engine is constrained in the functional and shift modes only. No capture mode and no test patterns are part of the repository.

@@ -100,7 +100,7 @@ The entries of an accepted block are steered to the slices. Two length errors ca
 ======== ============== ========================================================================
 code     name           condition and nibbles
 ======== ============== ========================================================================
-7        SHORT          ``in_last`` arrives on entry ``n`` with ``n`` below count. Nibbles ``n`` to count-1 are ABSENT.
+7        SHORT          ``in_last`` arrives on the ``n``-th entry beat (``n`` counted from 1), with ``n`` below count. Nibbles ``n`` to count-1 are ABSENT.
 8        LONG           more than count entry beats arrive. The entries past count are drained, and those at positions below 32 get LENGTH.
 ======== ============== ========================================================================
 
@@ -157,12 +157,12 @@ bits              field          meaning
 ``tag[15]``       pulled         both new quantities are 0
 ================= ============== ===============================================================
 
-The old state is the state after every earlier entry and ring write of the same series and maker slot has applied, exactly as if entries were applied one at a time. A quote word that has never been written since power-up holds an undefined value, so the host writes every quote word it uses through the ring before traffic starts.
+The old state is the state after every earlier entry and ring write of the same series and maker slot has applied, exactly as if entries were applied one at a time.
 
 Tables
 ------
 
-Every table is kept through a core reset and through a ring reset. Reserved bits read back as written and are ignored.
+Every table is kept through a core reset and through a ring reset. Reserved bits read back as written and are ignored. Every table word holds an undefined value until it is first written, so the host writes every word it uses before traffic starts.
 
 Session limits, 256 words of 64 bits, one per session:
 
@@ -222,7 +222,7 @@ byte      field        meaning
 
 The top's node is hop 0 and the node of ``u_sliceN`` is hop ``N+1``, so the next engine's top is hop 5. Tables are top 0 session limits (addresses 0 to 255), top 1 session state (0 to 255), top 2 class table (0 to 2047), slice 0 series definitions (0 to 511) and slice 1 quote state (0 to 2047). The class table returns its 39 bits with bits [63:39] zero, and takes bits [38:0] of a write.
 
-The selected node answers error, and changes nothing, for a nonzero bit in [6:2], an unknown table, an address out of range, a frame longer or shorter than 13 bytes, a core domain in reset, and a frame that a reset cuts. It answers done only where the access took place. A read takes place at most once and changes nothing. A write is started only when the cycle after byte 12 shows valid low, so it takes place at most once, and only for a frame of exact length. A ring read returns the table as it is at the access. Frames to one node may follow each other with the one idle cycle between them: an access waits until the node's previous access has finished its handshake, and the node answers error only where an access cannot finish before the bytes that it fills leave the node. The data bytes of a read that answers error are undefined. Back-pressure on a ``repN_`` port never delays an access to that slice's tables: the access takes the slice's next issue slot and finishes within ``RING_ACCESS_MAX_CYCLES`` (16) core cycles, so it answers done however long ``repN_ready`` stays low.
+The selected node answers error, and changes nothing, for a nonzero bit in [6:2], an unknown table, an address out of range, a frame longer or shorter than 13 bytes, a core domain in reset, and a frame that a reset cuts. It answers done only where the access took place. A read takes place at most once and changes nothing. A write is started only when the cycle after byte 12 shows valid low, so it takes place at most once, and only for a frame of exact length. A ring read returns the table as it is at the access. Frames to one node may follow each other with the one idle cycle between them: an access waits until the node's previous access has finished its handshake, and the node answers error only where an access cannot finish before the bytes that it fills leave the node. At the rated clocks every access finishes in time, so a well-formed frame for a node whose core domain is out of reset answers done, also back to back with one idle cycle. The data bytes of a read that answers error are undefined. Back-pressure on a ``repN_`` port never delays an access to that slice's tables: the access takes the slice's next issue slot and finishes within ``RING_ACCESS_MAX_CYCLES`` (16) core cycles, so it answers done however long ``repN_ready`` stays low.
 
 A node takes a frame only where ``ring_rx_valid`` rises, judged against its value in the previous cycle, also when that cycle was still in reset. A frame that was already under way when the ring reset ended is therefore dropped to its end and not forwarded, and a frame whose first byte comes in the first cycle after the reset is taken. While the ring domain is in reset the nodes send nothing.
 
@@ -257,7 +257,7 @@ core_rst_n     64 core_clk cycles   ingest framing, session arming, tracker, cre
 ring_rst_n     4 ring_clk cycles    the ring side of every ring node
 ============== ==================== ==============================================================
 
-The tables keep their contents. A reset of one domain alone leaves the other running. A core reset alone loses every block in flight with no acknowledgement and every replacement not yet taken, so the book shards must resync after it. The ring side of each node sees a core reset through a synchronizer and answers error to any frame for that node while it lasts.
+The tables keep their contents. A reset of one domain alone leaves the other running. A core reset alone loses every block in flight with no acknowledgement and every replacement not yet taken, so the book shards must resync after it. Of the blocks lost, each header's session write-back and each accepted entry's quote write either took place or did not. Those that did are the oldest of each session and of each slice, and no quote word is written in part. The ring side of each node sees a core reset through a synchronizer. Take a frame's time at a node as running from 4 ring cycles before its first byte arrives to one ring cycle after its result byte leaves. A well-formed frame whose time lies wholly outside a core reset answers done, one whose time lies wholly inside it answers error, and where the two overlap either answer can come, done meaning that the access took place.
 
 Let ``k`` be the first rising edge of ``core_clk`` at which ``core_rst_n`` is low and ``m`` the first later edge at which it is high again. No transfer completes on ``in_`` or ``ack_`` at edges ``k+1`` to ``m`` and none completes on ``repN`` at edges ``k+2`` to ``m+1``. After edge ``m`` ingest expects a header, and ``in_ready`` may rise for a beat at edge ``m+1``. The ring ports behave in the same way with ``ring_rst_n`` on ``ring_clk``. The top's node drops ``ring_rx_`` bytes at edges ``k+1`` to ``m``, and ``ring_tx_valid``, which the last slice drives, is low at edges ``k+2`` to ``m+1``.
 

@@ -76,24 +76,26 @@ A slice takes one entry every other cycle, because its macros have one port. Rea
 Latency and the tracker
 -----------------------
 
-The count below is in core cycles from the edge at which a beat is taken on ``in_`` (edge 0), with every ready high and no other traffic in the slice.
+The count below is in core cycles from the edge at which a beat is taken on ``in_`` (edge 0), with every ready high and no other traffic in the slice. Each row gives the edge that begins the cycle of its step.
 
 =========================================== ============ ============================================
 step                                        edge         note
 =========================================== ============ ============================================
 ingest register                             0
 cycle 1 (session or class read)             1
-top-side boundary register                  2
-slice-side boundary register                3
-issue (R1)                                  3 or 4       4 when the entry waits for an even cycle
-``rep_valid`` on the slice's pins           10 or 11
-``repN_valid`` on the top's pins            11 or 12     the replacement completes at the next edge
-``sts_valid`` on the slice's pins           9 or 10
-top status register, tracker update         11, 12
+cycle 2 (products, steering)                2
+top-side boundary register                  3
+slice-side boundary register                4
+issue (R1)                                  4 or 5       5 when the entry waits for an even cycle
+``rep_valid`` on the slice's pins           11 or 12
+``repN_valid`` on the top's pins            12 or 13     the replacement completes at the next edge
+``sts_valid`` on the slice's pins           10 or 11
+top status register                         11 or 12
+tracker update                              12 or 13
 ``ack_valid`` on the pins                   13 or 14     the acknowledgement completes at the next edge
 =========================================== ============ ============================================
 
-An entry's replacement therefore completes 12 or 13 cycles after the entry, against the limit of 14, and a block's acknowledgement 14 or 15 cycles after its last beat, against 17. The bench's latency run, whose blocks give a slice several entries in a row, reports 14 and 14 as its worst.
+An entry's replacement therefore completes 13 or 14 cycles after the entry, against the limit of 14, and a block's acknowledgement 14 or 15 cycles after its last beat, against 17, so the worst cases are 14 and 15. The bench's latency run, whose blocks give a slice several entries in a row, reports 14 and 14 as its worst.
 
 A tracker slot is reserved when a header enters cycle 1 and freed by the acknowledgement's handshake. For back-to-back blocks of a header and six entries, the header enters cycle 1 at edge 1, the last entry is taken at edge 6, and its acknowledgement completes at edge 20 or 21, so a slot is busy for 20 or 21 cycles. Blocks arrive every 7 cycles, so three slots (21 cycles) sustain them with no stall and two do not. The catalogue sets ``BLOCKS_IN_FLIGHT`` to 8, the largest accepted value, because it brings the design nearest the required size (see Size). Eight slots cover 56 cycles, 35 more than a slot's life, which is ample margin for a slice that waits on its even cycle or a ring access taking an issue slot. Up to eight blocks can then wait for their acknowledgement, and a ninth header waits in the ingest register.
 
@@ -118,7 +120,7 @@ The slice comes out below its estimate because its tables live in macros (quote 
 Flow control
 ------------
 
-An entry takes a credit of its slice when it enters cycle 1, and the credit returns when the slice pops the entry from its queue. The loop is the boundary registers on both sides (2 cycles), the issue decision, the registered ``ent_credit`` pulse and the top's credit register, about 6 cycles. A slice takes one entry every other cycle, so 3 credits keep it busy, and ``SLICE_QUEUE_DEPTH`` is 4. Entries already known to be drained enter cycle 1 without a credit. The first two entries of a block take a credit before their block's fate is registered, and the credit of such an entry returns in its cycle 2 if it is drained.
+An entry takes a credit of its slice when it enters cycle 1, and the credit returns when the slice pops the entry from its queue. The loop is the boundary registers on both sides (2 cycles), the issue decision, the registered ``ent_credit`` pulse and the top's credit register, about 6 cycles. A slice takes one entry every other cycle, so 3 credits keep it busy, and ``SLICE_QUEUE_DEPTH`` is 4. Entries already known to be drained enter cycle 1 without a credit. The first two entries of a block enter before their block's fate is registered. Each takes a credit if its slice has one and enters without one otherwise, and a credit taken returns in cycle 2 if the entry is drained. An entry of an accepted block that reaches cycle 2 without a credit is parked there together with the beat behind it, so at most two beats are parked. Ingest then waits, and the parked beats enter cycle 1 again in order, each entry once its slice has a credit. A drained entry therefore never waits on a slice, and an accepted entry never enters a slice without room.
 
 An entry issues only when the output buffer has room reserved for its replacement, so nothing after issue stalls. The buffer holds ``REP_BUFFER_DEPTH`` (4) words, which covers the three accesses in the pipeline and the skid register. A ring access takes the next issue slot, needs no room, and is answered within 16 core cycles.
 
@@ -149,9 +151,11 @@ ports                                 slice side       outside          derivati
 ``ent_*``, ``sts_*``, ``ent_credit``  502.9 ps         411.4 ps         the top-side register and its wire get 45% of 914.3 ps
 ``rep_*``                             502.9 ps         411.4 ps         as ``ent_*``, with the top's port registers at its rep pins
 ``ring_*``, ring chain                5.5 ns           4.5 ns           45% of the 10 ns ring period
-minimum input delay                                    -17 ps           fastest top scan flop clock-to-output at FF (22.9 ps) less the 40 ps between the trees
-minimum output delay                                   -51 ps           largest top flop hold at FF (10.8 ps) plus the 40 ps between the trees
+minimum input delay                                    -17 ps           fastest top scan flop clock-to-output at FF (22.9 ps) less the window's early side (40 ps)
+minimum output delay                                   -71 ps           largest top flop hold at FF (10.8 ps) plus the window's late side (60 ps)
 ===================================== ================ ================ =================================================================
+
+The hold budgets assume that a register of the other level, or of the next slice on the ring, is clocked from 40 ps before to 60 ps after the slice's mean clock, for ``core_clk`` and ``ring_clk``. The late side is set by FF, where the top's flops are clocked up to 55 ps after the earliest flop of ``u_slice0`` although the trees match within 20 ps at SS. ``make check-clock`` judges this window at SS and FF, and ``make check-flat-timing`` fails on any port group whose flat arrival at any instance leaves a negative margin against its budget.
 
 The replacement streams were first planned to pass the top without a register, with the slice's share of their ports 234 ps. After the top's clock tree the ready from the farthest pins missed that by 84.5 ps, so they now pass the top's port registers and take the entry latency to the limit of 14 in the bench (review row V3).
 

@@ -509,3 +509,28 @@ top hold buffers            at most 10%       4.52%                   4.52%
 
 Failing items by class after this run: none at either level (setup, hold, slew and
 capacitance, clock, IR, routing, DRC and LVS, and the project's own checks).
+
+Shift mode through the clock gates
+----------------------------------
+
+The shift constraints of release 1.1 held ``scan_en`` at 1 at its port, and the timer then
+dropped the rising clock through every clock gate, so the project's flat shift reports, its
+shift clock tables and the hand-off's shift constraints covered only the registers without a
+gate. The diagnosis, the change (commit ed657e1), the counting check's miss on the 1.1
+constraints and the reruns on the 1.1 layouts are in ``shift_gates.rst``. Commit 2c03a51
+recorded the sign-off figures that the change moves (``runs/signoff.csv``: 6 exceptions
+against 5, and the gates' ``SE`` checks in the timed endpoints), from ``--only`` timing runs
+with ``--record`` on the 1.1 layouts; a release run cannot record, and its record check
+compares with that file.
+
+``make signoff RELEASE=1`` then ran from a fresh clone of 2c03a51 with an empty build folder,
+on 8 threads a level, with CI beside the slice's first 25 minutes. The slice reached its views
+in 51.5 minutes and its sign-off ended SIGNOFF PASS in 29 checks (16.1 minutes). The top's
+stages took 8.0 minutes for the tree, 10.0 for global routing, 66.2 for detailed routing and
+6.3 for the ECO and fill, and its sign-off ended SIGNOFF PASS in 30 checks, with every recorded
+figure within the record. Both levels' final netlists and DEF were identical to release 1.1's.
+``make check-flat-timing`` passed in all four runs with every register of both levels clocked
+(20,648): functional SS setup +20.1 ps and hold +11.2 ps, functional FF +240.4 and +6.8 ps,
+shift SS +4368.5 and +11.2 ps, shift FF +4619.4 and +6.8 ps. The build folder was lost while
+``make checks`` was still in the scan flush simulation, so that run has no end and no record
+beyond these lines, and 2c03a51 is not a release.
