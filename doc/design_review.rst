@@ -80,8 +80,8 @@ The plan was reviewed against the statement of work by working concrete cases th
    * - S1
      - Entries that the top drains take slice credits that never come back. A block of a disabled session with eight entries for slice 0 takes all of its credits, none return, and ingest hangs.
      - high
-     - An entry already known to be drained enters cycle 1 with no credit. The first two entries of a block, whose fate is not yet known, take a credit where their slice has one and enter without one otherwise. A credit taken returns in cycle 2 if the entry is drained, and an accepted entry that has no credit is parked in cycle 2 with the beat behind it and enters cycle 1 again once its slice has room. A drained entry never waits on a slice.
-     - ``malformed`` (8 drained entries for slice 0, then 20 good ones; then every way of draining, each in eight blocks, twice slice 0's credits, then 20 good ones); ``held_ready`` (drained entries for a slice with its ready held low and no credit left; GAP and BAD_COUNT blocks of 32 entries behind 9 or 10 held entries take 32 cycles from header to last entry, and an accepted block behind them waits for room)
+     - An entry already known to be drained enters cycle 1 with no credit. The first two entries of a block, whose fate is not yet known, take a credit where their slice has one and enter without one otherwise. One that entered without a credit takes one in cycle 1 or 2 once its slice has one, ahead of the beats behind it. A credit taken returns in cycle 2 if the entry is drained, and an accepted entry still without a credit is parked in cycle 2 with the beat behind it and enters cycle 1 again once its slice has room. A drained entry never waits on a slice, and a slice fed without a break takes one entry every other cycle.
+     - ``malformed`` (8 drained entries for slice 0, then 20 good ones; then every way of draining, each in eight blocks, twice slice 0's credits, then 20 good ones); ``held_ready`` (drained entries for a slice with its ready held low and no credit left; GAP and BAD_COUNT blocks of 32 entries behind 9 or 10 held entries take 32 cycles from header to last entry, and an accepted block behind them waits for room; then 20 blocks of 32 entries for slice 0, fed without a break, give 400 replacements in 800 cycles)
    * - S2
      - A ring access to quote state can wait without limit behind a stalled replacement stream, but its frame cannot be held, so the host is told it failed while the write still takes place later.
      - high

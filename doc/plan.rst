@@ -53,7 +53,7 @@ cycle   header                                                    entry
         the block's fate
 ======= ========================================================= ===================================================================
 
-The top stalls only in front of cycle 1, because a beat's data lives on an SRAM output for one cycle after it. A header enters cycle 1 only with a tracker slot reserved, and an entry only with a credit for its slice. A ring access to a top table takes its macro slot as a bubble at cycle 1, never in the cycle of a header's write-back, so it is ordered with the headers. Two headers are at least two beats apart once malformed headers are removed in the ingest register, so the session state needs no forwarding, and the path from the state macro's output through the compare to its input closes in one cycle.
+The top stalls only in front of cycle 1, because a beat's data lives on an SRAM output for one cycle after it. A header enters cycle 1 only with a tracker slot reserved, and an entry of an accepted block only with a credit for its slice or with its block's fate not yet known. A ring access to a top table takes its macro slot as a bubble at cycle 1, never in the cycle of a header's write-back, so it is ordered with the headers. Two headers are at least two beats apart once malformed headers are removed in the ingest register, so the session state needs no forwarding, and the path from the state macro's output through the compare to its input closes in one cycle.
 
 Slice pipeline
 --------------
@@ -120,7 +120,7 @@ The slice comes out below its estimate because its tables live in macros (quote 
 Flow control
 ------------
 
-An entry takes a credit of its slice when it enters cycle 1, and the credit returns when the slice pops the entry from its queue. The loop is the boundary registers on both sides (2 cycles), the issue decision, the registered ``ent_credit`` pulse and the top's credit register, about 6 cycles. A slice takes one entry every other cycle, so 3 credits keep it busy, and ``SLICE_QUEUE_DEPTH`` is 4. Entries already known to be drained enter cycle 1 without a credit. The first two entries of a block enter before their block's fate is registered. Each takes a credit if its slice has one and enters without one otherwise, and a credit taken returns in cycle 2 if the entry is drained. An entry of an accepted block that reaches cycle 2 without a credit is parked there together with the beat behind it, so at most two beats are parked. Ingest then waits, and the parked beats enter cycle 1 again in order, each entry once its slice has a credit. A drained entry therefore never waits on a slice, and an accepted entry never enters a slice without room.
+An entry takes a credit of its slice when it enters cycle 1, and the credit returns when the slice pops the entry from its queue. The loop is the boundary registers on both sides (2 cycles), the issue decision, the registered ``ent_credit`` pulse and the top's credit register, about 6 cycles. A slice takes one entry every other cycle, so 3 credits keep it busy, and ``SLICE_QUEUE_DEPTH`` is 4. Entries already known to be drained enter cycle 1 without a credit. The first two entries of a block enter before their block's fate is registered. Each takes a credit if its slice has one and enters without one otherwise, and a credit taken returns in cycle 2 if the entry is drained. An entry that entered without a credit takes one in cycle 1 or 2 as soon as its slice has one, unless its block is known to be rejected. Each slice gives at most one credit a cycle, to the oldest entry that waits for it, so the entries behind never take a credit ahead of it and the slice is fed as if the entry had waited in front of cycle 1. An entry of an accepted block that is still without a credit in cycle 2 is parked there together with the beat behind it, so at most two beats are parked. Ingest then waits, and the parked beats enter cycle 1 again in order, each entry once its slice has a credit. A drained entry therefore never waits on a slice, a slice fed without a break takes one entry every other cycle, and an accepted entry never enters a slice without room.
 
 An entry issues only when the output buffer has room reserved for its replacement, so nothing after issue stalls. The buffer holds ``REP_BUFFER_DEPTH`` (4) words, which covers the three accesses in the pipeline and the skid register. A ring access takes the next issue slot, needs no room, and is answered within 16 core cycles.
 

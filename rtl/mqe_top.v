@@ -109,8 +109,7 @@ assign scan_out[0 +: CHAINS_PER_LEVEL] = {CHAINS_PER_LEVEL{1'b0}};
 // Pipeline and unit connections
 wire ring_take;
 wire reserve;
-wire credit_take;
-wire [SLICE_SELECT_BITS-1:0] credit_slice;
+wire [SLICES-1:0] credit_take;
 wire [SLICES-1:0] credit_available;
 wire slot_free;
 wire [TRACKER_INDEX_BITS-1:0] alloc_slot;
@@ -206,7 +205,6 @@ mqe_top_ingest u_ingest (
     .ring_take(ring_take),
     .reserve(reserve),
     .credit_take(credit_take),
-    .credit_slice(credit_slice),
     .c1_ring(c1_ring),
     .c1_header_access(c1_header_access),
     .c1_entry_read(c1_entry_read),
@@ -288,7 +286,6 @@ mqe_top_steer u_steer (
     .rst_n(core_reset_n),
     .scan_en(scan_en),
     .credit_take(credit_take),
-    .credit_slice(credit_slice),
     .c2_steer(c2_steer),
     .c2_refund(c2_refund),
     .c2_series(c2_series),

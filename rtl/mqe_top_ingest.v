@@ -17,7 +17,6 @@ module mqe_top_ingest (
     ring_take,
     reserve,
     credit_take,
-    credit_slice,
     c1_ring,
     c1_header_access,
     c1_entry_read,
@@ -80,8 +79,7 @@ input [STATUS_BITS-1:0] fate_status;
 
 output ring_take;
 output reserve;
-output credit_take;
-output [SLICE_SELECT_BITS-1:0] credit_slice;
+output [SLICES-1:0] credit_take;
 
 output c1_ring;
 output c1_header_access;
@@ -140,6 +138,7 @@ reg c1_entry;
 reg c1_replay;
 reg c1_access;
 reg c1_credit;
+reg c1_read;
 reg c1_last;
 reg [TRACKER_INDEX_BITS-1:0] c1_slot;
 reg [COUNT_BITS-1:0] c1_position;
@@ -155,6 +154,7 @@ reg [COUNT_BITS-1:0] c2_full_position;
 reg [COUNT_BITS-1:0] c2_count;
 reg c2_access;
 reg c2_credit;
+reg c2_read;
 reg c2_numbered;
 reg c2_within_count;
 reg c2_missing;
@@ -190,25 +190,44 @@ wire is_entry = ingest_valid & in_block;
 // Find entries that are drained whatever their fate
 wire past_count = position >= block_count;
 wire fate_known = ~c1_header & ~c2_header_q;
-wire fate_rejected = fate_status != BS_ACCEPTED;
-wire entry_drained = block_bad | past_count | (fate_known & fate_rejected);
+wire fate_accepted = fate_status == BS_ACCEPTED;
+wire entry_drained = block_bad | past_count | (fate_known & ~fate_accepted);
 wire [SLICE_SELECT_BITS-1:0] entry_slice = ingest_low[SLICE_SELECT_BITS-1:0];
-wire entry_credited = ~entry_drained & credit_available[entry_slice];
+
+// Give each credit to the oldest entry that waits for one
+// An entry whose block's fate is not yet known enters without a credit when its slice has none, so that a drained entry never waits on a slice. It then takes a credit in cycle 1 or 2, ahead of the beats behind it, as soon as its slice has one, so that it reaches the slice no later than it would have by waiting.
+wire [SLICE_SELECT_BITS-1:0] c1_slice = c1_low[SLICE_SELECT_BITS-1:0];
+wire [SLICE_SELECT_BITS-1:0] c2_slice = c2_low[SLICE_SELECT_BITS-1:0];
+wire steer_due = c2_entry & fate_accepted & c2_within_count;
+wire c2_wants = steer_due & c2_read & ~c2_credit & ~park_valid;
+wire c1_wants = c1_entry & c1_read & ~c1_credit & (c2_header_q | fate_accepted) & ~park_valid;
+wire c2_take = c2_wants & credit_available[c2_slice];
+wire c1_take = c1_wants & ~park_in & credit_available[c1_slice] & ~(c2_wants & (c2_slice == c1_slice));
+wire older_wants = (c2_wants & (c2_slice == entry_slice)) | (c1_wants & (c1_slice == entry_slice));
+wire entry_credited = ~entry_drained & credit_available[entry_slice] & ~older_wants;
 
 // Choose what enters cycle 1
 // A ring access never enters behind a header that checks its session, because that header writes the state back in the next cycle.
-// An entry whose block's fate is not yet known enters without a credit when its slice has none, so that a drained entry never waits on a slice. If its block is accepted, cycle 2 parks it and the beat behind it, and they enter cycle 1 again, in order and ahead of the ingest register, once the slice has room.
+// An accepted entry that still has no credit in cycle 2 is parked there with the beat behind it, and they enter cycle 1 again, in order and ahead of the ingest register, once the slice has room.
 assign ring_take = ring_pending & ~c1_header_access;
 wire park_hold = park_valid | park_in;
 wire header_go = is_header & ~ring_take & ~park_hold & slot_free;
-wire entry_go = is_entry & ~ring_take & ~park_hold & (entry_drained | ~fate_known | credit_available[entry_slice]);
+wire entry_go = is_entry & ~ring_take & ~park_hold & (entry_drained | ~fate_known | entry_credited);
 wire replay_go = park_valid & ~ring_take & (~head_need | credit_available[head_slice]);
 wire ingest_done = header_go | entry_go | is_stray;
 wire c1_load = header_go | entry_go | replay_go;
-
 assign reserve = header_go;
-assign credit_take = (entry_go & entry_credited) | (replay_go & head_need);
-assign credit_slice = park_valid ? head_slice : entry_slice;
+
+// Take at most one credit of each slice a cycle
+genvar slice;
+generate
+    for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_credit
+        localparam [SLICE_SELECT_BITS-1:0] INDEX = slice;
+        assign credit_take[slice] = (c2_take & (c2_slice == INDEX)) | (c1_take & (c1_slice == INDEX)) |
+                                    (entry_go & entry_credited & (entry_slice == INDEX)) |
+                                    (replay_go & head_need & (head_slice == INDEX));
+    end
+endgenerate
 
 // Move beats through the skid pair
 assign in_ready = ready_q & rst_n;
@@ -324,6 +343,7 @@ always @(posedge c1_clock) begin
     if (park_valid) begin
         c1_access <= head_access;
         c1_credit <= head_need;
+        c1_read <= head_need;
         c1_last <= head_last;
         c1_slot <= head_slot;
         c1_position <= head_position;
@@ -333,6 +353,7 @@ always @(posedge c1_clock) begin
     end else begin
         c1_access <= header_access;
         c1_credit <= entry_credited;
+        c1_read <= ~entry_drained;
         c1_last <= ingest_last;
         c1_slot <= is_header ? alloc_slot : block_slot;
         c1_position <= position;
@@ -343,7 +364,7 @@ always @(posedge c1_clock) begin
 end
 
 assign c1_header_access = c1_header & c1_access;
-assign c1_entry_read = c1_entry & c1_credit;
+assign c1_entry_read = c1_entry & c1_read;
 assign c1_session = c1_low[HDR_SESSION_LSB +: SESSION_BITS];
 assign c1_sequence = c1_low[HDR_SEQUENCE_LSB +: SEQUENCE_BITS];
 assign c1_class = c1_low[CLASS_LSB +: CLASS_BITS];
@@ -386,7 +407,8 @@ mqe_clock_gate u_c2_gate (
 
 always @(posedge c2_clock) begin
     c2_access <= c1_access;
-    c2_credit <= c1_credit;
+    c2_credit <= c1_credit | c1_take;
+    c2_read <= c1_read;
     c2_last <= c1_last;
     c2_slot <= c1_slot;
     c2_position <= c1_position[ENTRY_INDEX_BITS-1:0];
@@ -401,9 +423,7 @@ always @(posedge c2_clock) begin
 end
 
 // Park an accepted entry that has no credit, and every beat behind it
-wire fate_accepted = fate_status == BS_ACCEPTED;
-wire steer_due = c2_entry & fate_accepted & c2_within_count;
-assign park_in = (c2_header_q | c2_entry) & ~c2_replay & (park_valid | (steer_due & ~c2_credit));
+assign park_in = (c2_header_q | c2_entry) & ~c2_replay & (park_valid | (steer_due & ~c2_credit & ~c2_take));
 wire [PARK_BITS-1:0] park_beat = {c2_header_q, c2_last, c2_access, steer_due, c2_full_position, c2_count, c2_slot, c2_low, c2_quote};
 
 always @(posedge clk) begin
@@ -453,8 +473,8 @@ assign c2_class = c2_low[CLASS_LSB +: CLASS_BITS];
 wire short_block = c2_entry & c2_last & fate_accepted & c2_missing & ~park_in;
 wire long_block = c2_entry & fate_accepted & ~c2_within_count & ~park_in;
 
-// An entry steers only with a credit taken as it entered cycle 1, since only then were its products loaded.
-assign c2_steer = steer_due & c2_credit & ~park_in;
+// An entry steers only if cycle 1 loaded its products.
+assign c2_steer = steer_due & c2_read & (c2_credit | c2_take) & ~park_in;
 assign c2_refund = c2_entry & c2_credit & ~c2_steer;
 assign c2_nibble_write = c2_entry & ~steer_due & c2_numbered & ~park_in;
 assign c2_nibble_code = fate_accepted ? ST_LENGTH : ST_BLOCK;

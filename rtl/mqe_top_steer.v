@@ -5,7 +5,6 @@ module mqe_top_steer (
     rst_n,
     scan_en,
     credit_take,
-    credit_slice,
     c2_steer,
     c2_refund,
     c2_series,
@@ -45,8 +44,7 @@ input clk;
 input rst_n;
 input scan_en;
 
-input credit_take;
-input [SLICE_SELECT_BITS-1:0] credit_slice;
+input [SLICES-1:0] credit_take;
 input c2_steer;
 input c2_refund;
 input [SERIES_INDEX_BITS-1:0] c2_series;
@@ -109,7 +107,7 @@ generate
         reg [ENTRY_TAG_BITS-1:0] tag_q;
 
         // Count credits
-        wire used = credit_take & (credit_slice == INDEX);
+        wire used = credit_take[slice];
         wire refunded = c2_refund & (c2_slice == INDEX);
         wire [CREDIT_BITS-1:0] gained = {{(CREDIT_BITS-1){1'b0}}, refunded} + {{(CREDIT_BITS-1){1'b0}}, credit_return[slice]};
         wire [CREDIT_BITS-1:0] spent = {{(CREDIT_BITS-1){1'b0}}, used};

@@ -2175,6 +2175,7 @@ module tb_mqe;
       expect_quiet(300);
       print_counts("held ready checked");
       drain_at_full_rate();
+      feed_one_slice();
     endtask
 
     // Rejected blocks of MAX_ENTRIES entries behind a block that fills slice 0 with rep0_ready low. Each must pass
@@ -2262,6 +2263,44 @@ module tb_mqe;
       wait_streams();
       expect_quiet(300);
       print_counts("slice 0 released");
+    endtask
+
+    // Twenty blocks of 32 entries, all for slice 0, offered back to back with every ready high. Slice 0 takes one
+    // entry every other cycle, block boundaries included, so replacements 100 to 500 on rep0 span 800 edges.
+    task feed_one_slice();
+      localparam integer BLOCKS = 20;
+      localparam integer FIRST = 100;
+      localparam integer LAST = 500;
+      localparam integer EDGES_PER_ENTRY = 2;
+      int series[$];
+      int rep_base;
+      int last_id;
+      int first_edge;
+      int last_edge;
+      int cycles;
+
+      // queue every block at once, so that in_valid stays high
+      phase = "slice rate";
+      extend_watchdog(100000.0);
+      for (int e = 0; e < MAX_ENTRIES; e++) series.push_back(own_series[0] + (e % 2) * SLICES);
+      rep_base = rep_seen[0].size();
+      $display("[%0.3f ns] %s: %0d blocks of %0d entries on series %0d and %0d of slice 0, back to back", $realtime, phase,
+               BLOCKS, MAX_ENTRIES, series[0], series[1]);
+      for (int b = 0; b < BLOCKS; b++) void'(own_block(series));
+      last_id = in_next_id - 1;
+      wait_streams();
+      expect_quiet(300);
+      print_counts("blocks complete");
+
+      // time rep0 from replacement 100 to replacement 500
+      first_edge = rep_seen_edge[0][rep_base + FIRST - 1];
+      last_edge = rep_seen_edge[0][rep_base + LAST - 1];
+      cycles = last_edge - first_edge;
+      $display("[%0.3f ns] %s: rep0 replacements %0d to %0d taken at edges %0d to %0d, %0d edges for %0d entries", $realtime,
+               phase, FIRST, LAST, first_edge, last_edge, cycles, LAST - FIRST);
+      if (in_taken_edge[last_id] <= last_edge) fail($sformatf("the pins took the last entry before replacement %0d", LAST));
+      if (cycles != EDGES_PER_ENTRY * (LAST - FIRST))
+        fail($sformatf("%0d edges from replacement %0d to %0d on rep0, %0d expected", cycles, FIRST, LAST, EDGES_PER_ENTRY * (LAST - FIRST)));
     endtask
 
     // A core reset after a block's header and two of its six entries, with the third entry held at the pins

@@ -39,8 +39,7 @@ input [RING_DATA_BITS-1:0] req_data;
 wire in_ready;
 wire ring_take;
 wire reserve;
-wire credit_take;
-wire [SLICE_SELECT_BITS-1:0] credit_slice;
+wire [SLICES-1:0] credit_take;
 wire [SLICES-1:0] credit_available;
 wire [STATUS_BITS-1:0] header_status;
 wire [STATUS_BITS-1:0] fate_status;
@@ -111,7 +110,6 @@ mqe_top_ingest u_ingest (
     .ring_take(ring_take),
     .reserve(reserve),
     .credit_take(credit_take),
-    .credit_slice(credit_slice),
     .c1_ring(c1_ring),
     .c1_header_access(c1_header_access),
     .c1_entry_read(c1_entry_read),
@@ -193,7 +191,6 @@ mqe_top_steer u_steer (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .credit_take(credit_take),
-    .credit_slice(credit_slice),
     .c2_steer(c2_steer),
     .c2_refund(c2_refund),
     .c2_series(c2_series),
