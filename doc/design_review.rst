@@ -186,7 +186,12 @@ These cases were found on the build signed off at 02a8e6f, whose sign-off runs p
      - Shift mode held ``scan_en`` at 1 at its port. The platform's clock gate passes the rising clock only in an arc without a condition, and a constant that makes its falling-only arc's condition (``ENA + !ENA*SE``) true makes the timer drop that arc as well, so behind every gate the flow's timer saw no rising clock: 3,431 of the 3,921 registers of each slice and 3,869 of the 4,964 at the top, in the flat shift reports, the shift clock tables and the hand-off's shift constraints. The flat check passed with a note.
      - high
      - Shift mode holds ``SE`` at 1 on every scan flop's pin and leaves ``scan_en`` free at the gates' test pins, timed with the scan ports' budget (``constraints/mqe_common.sdc``). ``make check-flat-timing`` counts each level's clocked registers against the netlist's and misses on any unclocked one; it failed with five misses on the 1.1 shift constraints.
-     - ``make check-flat-timing`` in ``make signoff`` at ed657e1, every register of both levels clocked in both modes at SS and FF (``runs/shift_gates.rst``, ``runs/closure.rst``)
+     - ``make check-flat-timing`` on the layouts of 685506b, all 20,905 registers of both levels clocked in both modes at SS and FF (``runs/shift_gates.rst``, ``runs/closure.rst``)
+   * - C9
+     - The slice's hold budgets rested on the plan's 40 ps window at SS, while hold binds at FF, where top registers were clocked up to 55 ps after ``u_slice0``'s. The flat check printed the slice port budgets against flat timing and only noted a negative margin.
+     - high
+     - The slice's budgets take a window of 40 ps before to 60 ps after each slice's register mean (inputs -17 ps, outputs hold 71 ps), which ``make check-clock`` judges for ``core_clk`` and ``ring_clk`` in all four runs. ``make check-flat-timing`` fails on a port budget row with a negative margin at any instance and on a boundary side over its share.
+     - ``make check-clock`` and ``make check-flat-timing`` on the layouts of 685506b: the window holds (at most +34.5 ps late at FF); the budget rows of ``rep_valid``, ``ring_tx`` and the core scan ports and flat hold at FF miss, and stay open in ``signoff/pending`` (``runs/closure.rst``)
 
 Review of the sizing change
 ---------------------------

@@ -136,6 +136,8 @@ check                                          result
 scan, four-state, SLVT, hold buffers, channels every one of these checks of ``make checks`` passed
 ============================================== =============================================================================
 
+The layouts of commit 685506b, with the later drained-entry and slice-rate changes and the slice's hold budgets from the window between the levels, have no hand-off. Their top fails the sign-off command's ``rtl`` check, and flat timing on them misses the slice port budgets of ``rep_valid``, ``ring_tx`` and the core scan ports and holds ``in_data`` to ``u_ingest.skid_low`` 3.1 ps short at FF (``signoff/pending``).
+
 Flat timing counts each port's budget from the register nearest the mean clock arrival of all registers of both levels, while the top's own sign-off counts from the top's registers alone; the two references lie about 12 ps apart at FF. The top's hold repair after global routing moves the input ports' minimum delays earlier by that difference (``flow/mqe_top/port_reference.tcl``), so the input paths hold in both views: ``ack_ready`` to ``u_tracker.ack_taken``, which read -0.0 ps flat on the build of 9178b4b, reads +6.8 ps.
 
 The engine's sign-off runs time both modes. Note that in shift mode, with ``scan_en`` at 1, the timer passes no rising clock through the platform's clock gates (``ICGx1``), because their liberty switches the plain clock arc off when ``SE`` is high. Shift-mode timing, in the flow, in the flat reports and in the timing views, therefore covers only the ungated flops (119 in a slice and 727 at the top on the builds of commits be59ca0 and 6bd88c8), and the chip's shift-mode timing of the scan chains through gated flops must be judged with the gates' clock passed by hand. Figures that rest on the SRAMs' models are estimates, because the platform's fakeram views are typical-only abstracts.

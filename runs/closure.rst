@@ -534,3 +534,95 @@ figure within the record. Both levels' final netlists and DEF were identical to 
 shift SS +4368.5 and +11.2 ps, shift FF +4619.4 and +6.8 ps. The build folder was lost while
 ``make checks`` was still in the scan flush simulation, so that run has no end and no record
 beyond these lines, and 2c03a51 is not a release.
+
+Drained entries, slice rate and the budgets between the levels
+--------------------------------------------------------------
+
+Two RTL changes and one to the constraints and checks went into one layout of both levels.
+The park of 726f7d1 lets an entry whose block's fate is not yet known enter cycle 1 without a
+credit, so that the entries of a rejected block never wait on a full slice. As first built, an
+accepted entry that entered so went round cycle 2, the park and cycle 1 again, while the entry
+behind it took the credit that came back and gave it back unused: 20 blocks of 32 entries for
+slice 0 gave 400 replacements in 824 cycles. Commit 685506b gives each slice's credit to the
+oldest entry that waits for it (cycle 2, then cycle 1, then the ingest register), and loads an
+uncredited entry's products in cycle 1, so that it can still steer in cycle 2. The bench's
+``held_ready`` run now ends with those 20 blocks. It fails on the RTL of 3b2ec09 (824 edges,
+BENCH FAIL) and passes on 685506b (800 edges).
+
+Commit ddf0f28 sets the slice's hold budgets from a window of 40 ps before to 60 ps after a
+slice's register mean, taken at FF, and makes ``make check-flat-timing`` fail on any port
+budget row with a negative margin and any boundary side over its share. ``make check-clock``
+judges the window in all four runs. Each check was run once on a bad copy of
+``constraints/mqe_slice.sdc`` on the layouts of 685506b:
+
+=================================== =========================== ===========================================
+copy                                check                       result
+=================================== =========================== ===========================================
+``window_late`` 10 (was 60)         check-clock-func-fast       FAIL, 6 misses: core_clk windows of all four
+                                                                slices reach +26.9 to +34.5 ps, ring_clk of
+                                                                u_slice2 and u_slice3 +33.4 and +13.4 ps
+``output_min`` 0 (was -71)          check-flat-func-slow        FAIL: hold rows of the core outputs at
+                                                                u_slice0 and u_slice1 (-9.0, -11.1 ps) and
+                                                                four boundary hold sides, beside the rows
+                                                                that miss on the real constraints
+``input_min`` 100 (was -17)         check-flat-shift-fast       FAIL, 8 misses: hold rows of the core inputs
+                                                                at all four slices (-67.0 to -74.2 ps) and
+                                                                of the ring inputs at u_slice0 and u_slice1
+=================================== =========================== ===========================================
+
+Layout and sign-off of 685506b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's inputs are those of ddf0f28, and its stages stood in the build folder from an
+earlier run of the same inputs (``make slice-views``, 45 minutes). Its sign-off with
+``--record`` passed there and again at 685506b, after the top's run (SIGNOFF PASS, 28 checks,
+setup +36.3 ps, hold +8.6 ps). ``make top-final`` then rebuilt the top from synthesis in 1 h 56 min
+on 8 threads: placement 27,677 cells at setup WNS 0, the tree 31,431 cells (4,592.4 um2) at WNS
+0, global routing without overflow (M3 the fullest at 31.7%), detailed routing in 68.6 minutes,
+and the ECO in 6.8 minutes. The flow's own view, with ``scan_en`` free, ends at -40.6 ps, and
+the final report's worst path (-40.5 ps) runs from ``scan_en`` to the ``SE`` pin of
+``u_rep0_port.port_word[41]``, which neither sign-off mode times so, since each holds the
+scan flops' select pins.
+
+The top's sign-off run (``--record``, setup +8.1 ps at SS, hold +6.0 ps at FF, IR drop 1.70%
+and 1.96%, 173.5 mW, DRC and LVS clean) fails two checks. ``levels`` failed because the slice's
+sign-off had run before the top's RTL changed; the slice's run after it passed. ``rtl`` proves 4 of its 6 items:
+3,265 of 5,240 registers and 74 SRAM inputs are not proved, and the RTL's ``fate_status[1]``
+and ``fate_status[2]`` have no partner. Synthesis kept one flop of the four, named
+``u_session_check.fate_status[0]``, and loaded it with the block's acceptance (its QN drives
+``c2_nibble_code[2]``), since the ingest now reads the fate only as equal to ACCEPTED. Every
+register in the cone of the acceptance then differs. The gate-level bench (24 items) and the
+netlist comparison with synthesis pass.
+
+``make checks`` fails the flat timing check in all four runs. Every flat path meets its clock
+in setup (worst +0.0 ps, func at SS, at ``scan_in[6]``), but the slice's budgets do not match
+what the top takes, and flat hold misses by 3.1 ps at FF:
+
+====================================== ======================= ===================================
+item                                   func, SS                func, FF
+====================================== ======================= ===================================
+``rep_valid`` out, u_slice2, u_slice3   -61.0, -40.5 ps         within
+``ring_tx`` out, u_slice3               -842.9 ps               -742.0 ps (also in shift)
+core scan ports in, four slices         -64.6 to -134.7 ps      -17.5 to -54.1 ps
+core scan ports out, four slices        -71.6 to -93.8 ps       -8.5 to -21.8 ps
+slice side of output hold               within                  -3.5 to -6.2 ps at all four
+flat hold                               +25.7 ps                -3.1 ps (12 endpoints, also shift)
+====================================== ======================= ===================================
+
+The top side of ``rep_valid`` from the two far slices takes 472.4 and 451.9 ps of its 411.4 ps
+down the channels. ``ring_tx`` of u_slice3 goes straight to the engine's ``ring_tx`` pins,
+whose 5 ns budget alone exceeds the 4.5 ns that the slice leaves outside. The top's core scan
+ports carry 30% of the period and their wires to the slices take the rest and more. The flat
+hold endpoints are ``in_data`` to ``u_ingest.skid_low``: the top's ECO repairs input hold
+against the top's own register mean, and flat timing takes the mean of both levels'
+registers, which the slices' earlier flops pull down. None of these is mended on this build;
+each needs a new layout (``signoff/pending``).
+
+``make check-clock`` meets the requirements' bounds (insertion at most 521.0 ps, spread 65.3 ps
+at SS) and every window of the plan's budget but one: the SRAMs of both levels lie within
+12.9 ps of each other against 10, though each level's lie within 5.7 ps. The four slices, one
+layout behind clock pins within 3.2 ps of each other, put their SRAMs 206.7 to 216.3 ps behind
+the pins; the cause was not traced. The window between the levels holds in all four runs
+(``core_clk`` -15.4 to +34.5 ps, ``ring_clk`` -33.9 to +39.0 ps, against -40 to +60). The rest of
+``make checks`` passes: SLVT 8.86, 4.13 and 7.48% (slice, top, flat), hold buffers 3.25, 4.06
+and 3.48%, the channels, the scan flush of 5 and 25 chains, and the four-state simulation.
