@@ -115,7 +115,7 @@ wire slot_free;
 wire [TRACKER_INDEX_BITS-1:0] alloc_slot;
 wire ring_pending;
 wire [STATUS_BITS-1:0] header_status;
-wire [STATUS_BITS-1:0] fate_status;
+wire fate_accepted;
 wire [SLOT_BITS-1:0] fate_slot;
 wire [QUANTITY_BITS-1:0] fate_max_quantity;
 wire [NOTIONAL_BITS-1:0] fate_max_notional;
@@ -201,7 +201,7 @@ mqe_top_ingest u_ingest (
     .slot_free(slot_free),
     .alloc_slot(alloc_slot),
     .ring_pending(ring_pending),
-    .fate_status(fate_status),
+    .fate_accepted(fate_accepted),
     .ring_take(ring_take),
     .reserve(reserve),
     .credit_take(credit_take),
@@ -254,7 +254,7 @@ mqe_top_session u_session_check (
     .ring_address(req_addr[SESSION_BITS-1:0]),
     .ring_data(req_data),
     .header_status(header_status),
-    .fate_status(fate_status),
+    .fate_accepted(fate_accepted),
     .fate_slot(fate_slot),
     .fate_max_quantity(fate_max_quantity),
     .fate_max_notional(fate_max_notional),

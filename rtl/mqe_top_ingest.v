@@ -13,7 +13,7 @@ module mqe_top_ingest (
     slot_free,
     alloc_slot,
     ring_pending,
-    fate_status,
+    fate_accepted,
     ring_take,
     reserve,
     credit_take,
@@ -75,7 +75,7 @@ input [SLICES-1:0] credit_available;
 input slot_free;
 input [TRACKER_INDEX_BITS-1:0] alloc_slot;
 input ring_pending;
-input [STATUS_BITS-1:0] fate_status;
+input fate_accepted;
 
 output ring_take;
 output reserve;
@@ -190,7 +190,6 @@ wire is_entry = ingest_valid & in_block;
 // Find entries that are drained whatever their fate
 wire past_count = position >= block_count;
 wire fate_known = ~c1_header & ~c2_header_q;
-wire fate_accepted = fate_status == BS_ACCEPTED;
 wire entry_drained = block_bad | past_count | (fate_known & ~fate_accepted);
 wire [SLICE_SELECT_BITS-1:0] entry_slice = ingest_low[SLICE_SELECT_BITS-1:0];
 

@@ -18,7 +18,7 @@ module mqe_top_session (
     ring_address,
     ring_data,
     header_status,
-    fate_status,
+    fate_accepted,
     fate_slot,
     fate_max_quantity,
     fate_max_notional,
@@ -50,7 +50,7 @@ input [SESSION_BITS-1:0] ring_address;
 input [RING_DATA_BITS-1:0] ring_data;
 
 output [STATUS_BITS-1:0] header_status;
-output reg [STATUS_BITS-1:0] fate_status;
+output reg fate_accepted;
 output reg [SLOT_BITS-1:0] fate_slot;
 output reg [QUANTITY_BITS-1:0] fate_max_quantity;
 output reg [NOTIONAL_BITS-1:0] fate_max_notional;
@@ -167,7 +167,7 @@ mqe_clock_gate u_fate_gate (
 );
 
 always @(posedge fate_clock) begin
-    fate_status <= header_status;
+    fate_accepted <= header_status == BS_ACCEPTED;
     fate_slot <= limits_word[LIM_SLOT_LSB +: SLOT_BITS];
     fate_max_quantity <= limits_word[LIM_MAX_QUANTITY_LSB +: QUANTITY_BITS];
     fate_max_notional <= limits_word[LIM_MAX_NOTIONAL_LSB +: NOTIONAL_BITS];

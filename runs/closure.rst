@@ -592,7 +592,11 @@ and ``fate_status[2]`` have no partner. Synthesis kept one flop of the four, nam
 ``u_session_check.fate_status[0]``, and loaded it with the block's acceptance (its QN drives
 ``c2_nibble_code[2]``), since the ingest now reads the fate only as equal to ACCEPTED. Every
 register in the cone of the acceptance then differs. The gate-level bench (24 items) and the
-netlist comparison with synthesis pass.
+netlist comparison with synthesis pass. The next commit registers the acceptance itself
+(``fate_accepted``, one bit). In a scratch copy of the tree whose configuration names the
+synthesized database as the layout, ``signoff run --only rtl`` passed (7 of 7 items, 4 of
+17,779 points on random cycles) on the synthesis of that RTL, and failed with the same 3,265
+registers on the synthesis of 685506b. The top was not laid out again.
 
 ``make checks`` fails the flat timing check in all four runs. Every flat path meets its clock
 in setup (worst +0.0 ps, func at SS, at ``scan_in[6]``), but the slice's budgets do not match

@@ -42,7 +42,7 @@ wire reserve;
 wire [SLICES-1:0] credit_take;
 wire [SLICES-1:0] credit_available;
 wire [STATUS_BITS-1:0] header_status;
-wire [STATUS_BITS-1:0] fate_status;
+wire fate_accepted;
 wire [SLOT_BITS-1:0] fate_slot;
 wire [QUANTITY_BITS-1:0] fate_max_quantity;
 wire [NOTIONAL_BITS-1:0] fate_max_notional;
@@ -106,7 +106,7 @@ mqe_top_ingest u_ingest (
     .slot_free(slot_free),
     .alloc_slot(alloc_slot),
     .ring_pending(ring_pending),
-    .fate_status(fate_status),
+    .fate_accepted(fate_accepted),
     .ring_take(ring_take),
     .reserve(reserve),
     .credit_take(credit_take),
@@ -159,7 +159,7 @@ mqe_top_session u_session_check (
     .ring_address(req_addr[SESSION_BITS-1:0]),
     .ring_data(req_data),
     .header_status(header_status),
-    .fate_status(fate_status),
+    .fate_accepted(fate_accepted),
     .fate_slot(fate_slot),
     .fate_max_quantity(fate_max_quantity),
     .fate_max_notional(fate_max_notional),

@@ -4,7 +4,7 @@ Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an 
 
 ![The final top level built at commit 685506b: the L outline with the MAC's notch at the northeast, the four slices, the top logic with its three SRAMs between u_slice0 and the notch, and the channels between the slices](runs/mqe_top_final.png)
 
-The tree at this commit has no release. Its layouts were built at commit 685506b, which adds to release 1.1 (commit 6bd88c8) the shift-mode constraints that clock every register through the clock gates and three changes: the entries of a rejected block pass at one beat a cycle whatever the state of the slices that they name, a slice fed without a break takes one entry every other cycle across block boundaries, and the slice's hold budgets rest on a window of the two levels' clock trees (40 ps before to 60 ps after a slice's register mean) that `make check-clock` judges at SS and FF for `core_clk` and `ring_clk`. `make check-flat-timing` now fails on any slice port budget that flat timing leaves with a negative margin and on any boundary side over its share. On those layouts the slice ends SIGNOFF PASS, but the top fails the sign-off command's `rtl` check and the project's flat timing check, as the table and `signoff/pending` say. The figures below come from the runs on the layouts of 685506b unless the row says otherwise (`runs/closure.rst`, `runs/excerpts_685506b.rst`): the slice's stages were built from the same inputs at ddf0f28 in the same build folder, and none of the runs is a clean checkout's `make signoff`.
+The tree at this commit has no release. Its layouts were built at commit 685506b, whose RTL differs from this commit's only in the top's fate register (see Open below), which adds to release 1.1 (commit 6bd88c8) the shift-mode constraints that clock every register through the clock gates and three changes: the entries of a rejected block pass at one beat a cycle whatever the state of the slices that they name, a slice fed without a break takes one entry every other cycle across block boundaries, and the slice's hold budgets rest on a window of the two levels' clock trees (40 ps before to 60 ps after a slice's register mean) that `make check-clock` judges at SS and FF for `core_clk` and `ring_clk`. `make check-flat-timing` now fails on any slice port budget that flat timing leaves with a negative margin and on any boundary side over its share. On those layouts the slice ends SIGNOFF PASS, but the top fails the sign-off command's `rtl` check and the project's flat timing check, as the table and `signoff/pending` say. The figures below come from the runs on the layouts of 685506b unless the row says otherwise (`runs/closure.rst`, `runs/excerpts_685506b.rst`): the slice's stages were built from the same inputs at ddf0f28 in the same build folder, and none of the runs is a clean checkout's `make signoff`.
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
@@ -44,7 +44,7 @@ Closed on the layouts of 685506b:
 
 Open:
 
-- the top's sign-off fails `rtl`, because synthesis kept one bit of the fate register, loaded with the block's acceptance; the mend is a one-bit register in the RTL and a new layout of the top (`signoff/pending`);
+- the top's sign-off fails `rtl` on the layouts of 685506b, because synthesis kept one bit of the fate register, loaded with the block's acceptance. The RTL now registers the acceptance itself, and `signoff run --only rtl` passes on its synthesis, but the top has not been laid out again (`signoff/pending`);
 - the slice port budgets of `rep_valid`, `ring_tx` and the core scan ports do not match what the top takes in flat timing, and flat hold misses by 3.1 ps at FF from `in_data`; the mend is budgets per port group in the slice's constraints, input hold repair against both levels' register mean, and a new layout of both levels (`signoff/pending`);
 - all SRAMs of both levels lie within 12.9 ps against the plan's 10, while each level's own SRAM windows are met (`signoff/pending`);
 - the top's global-route database still differs between two runs of the stage on the same inputs, while its constraints, guides, reports and DEF are identical (`runs/shift_gates.rst`, `runs/closure.rst`);
