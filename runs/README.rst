@@ -114,11 +114,14 @@ top, placed 685506b      placed            0            0           --          
 top, tree 685506b        clock tree        0            0           +13.8 ps     --         --      4,592 um2     ``excerpts_685506b.rst``
 top, record 685506b      sign-off (FAIL)   +8.1         0           +6.0 ps      0          0       4,832 um2     ``excerpts_685506b.rst``
 top, 685506b, flat       own checks (FAIL) +0.0         --          -3.1 ps      --         --      --            ``closure.rst``
+top, bad SDC 685506b     own checks (FAIL) --           --          --           --         --      --            ``closure.rst``
+top, rtl synth 685506b   rtl only (FAIL)   --           --          --           --         --      --            ``closure.rst``
+top, rtl synth bf23735   rtl only          --           --          --           --         --      --            ``closure.rst``
 ======================== ================= ============ =========== ============ ========== ======= ============= =========================
 
 The first three rows come from each level's placement report (``build/LEVEL/place_timing.rpt``, written by ``make slice-place`` and ``make top-place``). The routed slice's figures come from OpenRCX extraction in the ECO stage: global routing ended with no overflow on any layer (M3 the fullest at 32.3%), detailed routing with 0 violations, and the one setup endpoint left is ``u_output.u_gate_rep`` (the clock gate enable that ``rep_ready`` reaches). The top's clock tree, with placement parasitics, left three setup endpoints, all on the replacement ready inputs (rep2_ready -84.5 ps, rep3_ready -61.4 ps, rep1_ready -0.0 ps), met hold at the fast corner with 1,682 hold buffers (3.9% of cell area), and was in global routing when these figures were taken. The slice passes its whole sign-off run (``slice_signoff.rst``). The top's global route ended without overflow once no net reached the feet of both south channels and the layers were derated by 15% (``top_channel_feet.rst``). Its global-route setup figure is the flow's own view with ``scan_en`` free, where 88 scan-enable pins were left up to 9.2 ps short, and its routed figures come from the ECO stage's OpenRCX extraction. The top's sign-off row counts one routing violation and 412 DRC markers of one rule in the windows that the deck sampled. Global-route overflow is counted after 20 extra iterations, or 15 where the run was stopped there. The round 2 dry run is the second round's plan on the first round's extracted wires, with design repair, before any route (its -8.5 ps is the flow's own view with ``scan_en`` free); design repair was then dropped for the halfway buffers. The run with slices at 0 W was a recorded run of the 744244d top started after ``make handoff`` had re-merged the slice's GDS; it was stopped in DRC. The three IR trials are ``--only ir`` runs on copies of the 744244d top's final database with wider M9 straps (VDD/VSS 1.844/2.003%, 1.717/2.012% and 1.715/1.959%); the centred one was taken into the flow.
 
-The rows from ``top, GRT trial 8c9cae9`` on are in ``closure.rst``: the global-route trial ran on a copy of the 9178b4b tree with the input ports held against both levels' registers, the second clone of f466534 rebuilt the top at low priority beside the clean run (its WNS and hold are the ECO's own view), the SRAM aim attempt reran that clone's ECO with another SRAM target and was not taken, and the first clean clone was stopped when the command refused a release run that records. The be59ca0 rows come from the one ``make signoff RELEASE=1`` of a clean checkout. The SRAM window trial ran the ECO of 6bd88c8, before its commit, on the routed top of be59ca0 and took it through the final stage and the flat clock report (its WNS and hold are the ECO's own view); the 6bd88c8 rows come from the second ``make signoff RELEASE=1`` of a clean checkout, where every own check passed. The three rows from ``top, merge of a copy`` checked later commits on copies or links of the release builds: the GDS merge of a copied top with its technology file stale and written again (0ad409a), the top's tree stage with the views and tree scripts of 614409b (identical to the byte), and the tree, global-route and ECO stages with the slice session launcher of 89ec2e2 (tree and ECO identical to the byte; WNS and hold are the ECO's own view). The 685506b rows are the layout of the drained-entry, slice-rate and budget changes: the slice record ran at 685506b on the slice built from ddf0f28's inputs, which 685506b leaves unchanged, the top's tree hold figure is before the tree, the top's sign-off failed ``rtl`` and ``levels``, and the flat row is ``make check-flat-timing``, which failed on the port budgets and on hold at FF.
+The rows from ``top, GRT trial 8c9cae9`` on are in ``closure.rst``: the global-route trial ran on a copy of the 9178b4b tree with the input ports held against both levels' registers, the second clone of f466534 rebuilt the top at low priority beside the clean run (its WNS and hold are the ECO's own view), the SRAM aim attempt reran that clone's ECO with another SRAM target and was not taken, and the first clean clone was stopped when the command refused a release run that records. The be59ca0 rows come from the one ``make signoff RELEASE=1`` of a clean checkout. The SRAM window trial ran the ECO of 6bd88c8, before its commit, on the routed top of be59ca0 and took it through the final stage and the flat clock report (its WNS and hold are the ECO's own view); the 6bd88c8 rows come from the second ``make signoff RELEASE=1`` of a clean checkout, where every own check passed. The three rows from ``top, merge of a copy`` checked later commits on copies or links of the release builds: the GDS merge of a copied top with its technology file stale and written again (0ad409a), the top's tree stage with the views and tree scripts of 614409b (identical to the byte), and the tree, global-route and ECO stages with the slice session launcher of 89ec2e2 (tree and ECO identical to the byte; WNS and hold are the ECO's own view). The 685506b rows are the layout of the drained-entry, slice-rate and budget changes: the slice record ran at 685506b on the slice built from ddf0f28's inputs, which 685506b leaves unchanged, the top's tree hold figure is before the tree, the top's sign-off failed ``rtl`` and ``levels``, and the flat row is ``make check-flat-timing``, which failed on the port budgets and on hold at FF. The bad SDC row stands for three runs of the clock and flat checks on bad copies of the slice constraints, each of which failed as it should. The two rtl rows are ``signoff run --only rtl`` in scratch copies of the tree whose configuration names the synthesized database as the layout: it failed on the synthesis of 685506b and passed on that of bf23735.
 
 The slice's global-route picture:
 
