@@ -64,9 +64,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set core_scan_budget [expr {$scan_share * $core_period}]
 set ring_scan_budget [expr {$scan_share * $ring_period}]
-set_input_delay {*}[at_mean_arrival core_clk] -max $core_scan_budget [get_ports $core_scan_in]
+
+# Keep a margin on the core chains' ports in the flow
+# The slices give the top's side of their core scan ports 60% of the period: the tester's
+# 30% and the top's wire between port and slice pin. On the layouts of 685506b that wire
+# took up to 272 ps, which left 2.4 ps of the 60% at SS in flat timing, since the top's
+# repair saw only the whole path to the slice's register. A flow run (MQE_SCAN_FREE) gives
+# the tester's side 10% more, so that repair shortens the wire; sign-off times the budget.
+set core_scan_ports_budget [expr {([info exists ::env(MQE_SCAN_FREE)] ? $scan_share + 0.10 : $scan_share) * $core_period}]
+set_input_delay {*}[at_mean_arrival core_clk] -max $core_scan_ports_budget [get_ports $core_scan_in]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $core_scan_in]
-set_output_delay {*}[at_mean_arrival core_clk] -max $core_scan_budget [get_ports $core_scan_out]
+set_output_delay {*}[at_mean_arrival core_clk] -max $core_scan_ports_budget [get_ports $core_scan_out]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $core_scan_out]
 set_input_delay {*}[at_mean_arrival ring_clk] -max $ring_scan_budget [get_ports $ring_scan_in]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports $ring_scan_in]

@@ -145,15 +145,20 @@ Boundary budgets
 
 Every path between the top and a slice has one register on each side of the boundary. One slice constraint set (``constraints/mqe_slice.sdc``) serves all four instances. It sets the trunk's 250 ps as the core clock's source latency, so the slice's registers are timed where the top's are, and gives each port a budget counted from the mean clock arrival at the registers.
 
-===================================== ================ ================ =================================================================
-ports                                 slice side       outside          derivation
-===================================== ================ ================ =================================================================
-``ent_*``, ``sts_*``, ``ent_credit``  502.9 ps         411.4 ps         the top-side register and its wire get 45% of 914.3 ps
-``rep_*``                             502.9 ps         411.4 ps         as ``ent_*``, with the top's port registers at its rep pins
-``ring_*``, ring chain                5.5 ns           4.5 ns           45% of the 10 ns ring period
-minimum input delay                                    -17 ps           fastest top scan flop clock-to-output at FF (22.9 ps) less the window's early side (40 ps)
-minimum output delay                                   -71 ps           largest top flop hold at FF (10.8 ps) plus the window's late side (60 ps)
-===================================== ================ ================ =================================================================
+======================================== ================ ================ ==============================================================
+ports                                    slice side       outside          derivation
+======================================== ================ ================ ==============================================================
+``ent_*``, ``rep_ready``, ``core_rst_n`` 502.9 ps         411.4 ps         the top's register and its wire get 45% of 914.3 ps
+``ent_credit``, ``sts_*``, ``rep_*``     411.4 ps         502.9 ps         55%: the top's side took up to 472.4 ps at 685506b
+``ring_rx_*``, ``ring_rst_n``            5.5 ns           4.5 ns           45% of the 10 ns ring period
+``ring_tx_*``                            4 ns             6 ns             60%: u_slice3 feeds the engine's ring_tx ports (5 ns budget)
+core chains' ``scan_in``, ``scan_out``   365.7 ps         548.6 ps         60%: the tester's 30% and the top's wire to its scan ports
+ring chain's ``scan_in``, ``scan_out``   4 ns             6 ns             as the core chains
+minimum input delay                                       -17 ps           fastest top scan flop clock-to-output at FF (22.9 ps) less the window's early side (40 ps)
+minimum output delay                                      -71 ps           largest top flop hold at FF (10.8 ps) plus the window's late side (60 ps)
+======================================== ================ ================ ==============================================================
+
+The scan ports hold for -40 ps on both sides: a top scan port holds for 0 ps against the top's mean clock. The flow asks two margins more than these budgets, which sign-off does not: the slice's core outputs hold for 20 ps more, since flat timing at FF read them 20 to 25 ps earlier than the slice alone (the top buffers them at the pins with 1.1 fF against the slice's 3 fF, and the early derate runs over the trunk too), and the top's core scan ports get 40% of the period in place of 30%, so that the top's repair shortens its wire to the slice pins.
 
 The hold budgets assume that a register of the other level, or of the next slice on the ring, is clocked from 40 ps before to 60 ps after the slice's mean clock, for ``core_clk`` and ``ring_clk``. The late side is set by FF, where the top's flops are clocked up to 55 ps after the earliest flop of ``u_slice0`` although the trees match within 20 ps at SS. ``make check-clock`` judges this window at SS and FF, and ``make check-flat-timing`` fails on any port group whose flat arrival at any instance leaves a negative margin against its budget.
 

@@ -153,149 +153,14 @@ proc mean_of {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Read the slice's budgets from its constraints
+# Read the slice's clock latency from its constraints
 set file [open [::check::input CHECK_SLICE_SDC]]
 set slice_constraints [read $file]
 close $file
-foreach {name pattern} {
-    source_latency {set_clock_latency -source (-?[0-9.]+)}
-    share {set boundary_share (-?[0-9.]+)}
-    input_min {set input_min (-?[0-9.]+)}
-    output_min {set output_min (-?[0-9.]+)}
-} {
-    if {![regexp $pattern $slice_constraints -> value]} {
-        error "cannot read $name from the slice constraints"
-    }
-    set $name $value
+if {![regexp {set_clock_latency -source (-?[0-9.]+)} $slice_constraints -> source_latency]} {
+    error "cannot read the source latency from the slice constraints"
 }
-::check::say "slice budgets: source latency $source_latency ps, outside share $share, input min $input_min ps, output min $output_min ps"
-
-# Report the clock at each slice against the slice's source latency
-# The pin's arrival is read at the nearest cell behind it.
-set rows [list {level "clock pin ps" "minus source ps" "register mean ps" "registers min ps" "registers max ps" registers}]
-foreach level [concat mqe_top $slices] {
-    if {![dict exists $means core_clk,$level]} {
-        error "no core_clk register found in $level"
-    }
-    set values [dict get $means core_clk,$level]
-    if {$level eq "mqe_top"} {
-        set pin_ps port
-        set offset ""
-    } else {
-        set pin_ps [ps [tcl::mathfunc::min {*}[lmap pin [clock_port_loads $level] {late_arrival $pin core_clk}]]]
-        set offset [ps [expr {$pin_ps - $source_latency}]]
-    }
-    lappend rows [list $level $pin_ps $offset [ps [mean_of $values]] [ps [tcl::mathfunc::min {*}$values]] \
-        [ps [tcl::mathfunc::max {*}$values]] [llength $values]]
-}
-::check::say "core_clk latency at the slices (late arrival at the pin, register arrivals midway)"
-::check::table $rows
-
-# Split each boundary path between the levels
-# The slice's constraints give the side outside its pins a share of the period from the
-# mean clock arrival at its registers, and keep the rest. The crossing is read at the first
-# cell inside the slice on the way in and the last one on the way out, which are its port
-# buffers next to the pins. The pins are taken by direction, because ent_* also matches
-# the output ent_credit. The capturing side carries setup time and uncertainty. For
-# hold, the inputs may change input_min after that mean, and the outputs must hold for
-# -output_min after it.
-if {$mode eq "func"} {
-    set crossings {
-        in core_clk {ent_* rep_ready core_rst_n}
-        in ring_clk {ring_rx_* ring_rst_n}
-        out core_clk {ent_credit sts_* rep_data* rep_tag* rep_valid}
-        out ring_clk {ring_tx_*}
-    }
-    set outside_percent [format %.0f [expr {100.0 * $share}]]
-    set slice_percent [expr {100 - $outside_percent}]
-    set setup_rows [list [list slice dir clock "slack ps" "outside ps" "outside % ($outside_percent)" "slice ps" "slice % ($slice_percent)" result]]
-    set hold_rows [list {slice dir clock "slack ps" "outside margin ps" "slice margin ps" result}]
-    set over {}
-    set listed {}
-    foreach slice $slices {
-        foreach {direction clock patterns} $crossings {
-            set period [get_property [get_clocks $clock] period]
-            set reference [mean_of [dict get $means $clock,$slice]]
-            set pins [get_pins -filter "direction == [dict get {in input out output} $direction]" \
-                          [lmap pattern $patterns {string cat $slice/ $pattern}]]
-            foreach check {max min} {
-                set found {}
-                foreach path [find_timing_paths -through $pins -path_delay $check -group_path_count 1 -endpoint_path_count 1] {
-                    set start_clock [get_property $path startpoint_clock]
-                    set end_clock [get_property $path endpoint_clock]
-                    if {$start_clock ne "" && $end_clock ne "" && [get_name $start_clock] eq $clock && [get_name $end_clock] eq $clock} {
-                        set found $path
-                    }
-                }
-                if {$found eq ""} {
-                    error "no $check path of $clock crosses $slice's $direction ports"
-                }
-                set crossing ""
-                foreach point [get_property $found points] {
-                    set inside [expr {[string first $slice/ [get_full_name [get_property $point pin]]] == 0}]
-                    if {$inside && ($direction eq "out" || $crossing eq "")} {
-                        set crossing [get_property $point arrival]
-                    }
-                }
-                if {$crossing eq ""} {
-                    error "the worst $check path through $slice's $direction ports never enters $slice"
-                }
-                set slack [get_property $found slack]
-                set arrival [expr {$crossing - $reference}]
-                if {$check eq "max"} {
-                    set outside_budget [expr {$share * $period}]
-                    set slice_budget [expr {$period - $outside_budget}]
-                    if {$direction eq "in"} {
-                        set outside $arrival
-                        set inside [expr {$period - $outside - $slack}]
-                    } else {
-                        set inside $arrival
-                        set outside [expr {$period - $inside - $slack}]
-                    }
-                    set fits [expr {$outside <= $outside_budget && $inside <= $slice_budget}]
-                    foreach {side used budget} [list outside $outside $outside_budget slice $inside $slice_budget] {
-                        if {$used > $budget} {
-                            lappend over "setup $slice $direction $clock: the $side side takes [ps $used] ps of its [ps $budget] ps"
-                        }
-                    }
-                    lappend setup_rows [list $slice $direction $clock [ps $slack] [ps $outside] [format %.1f [expr {100.0 * $outside / $period}]] \
-                        [ps $inside] [format %.1f [expr {100.0 * $inside / $period}]] [expr {$fits ? "within" : "over"}]]
-                } else {
-                    if {$direction eq "in"} {
-                        set outside [expr {$arrival - $input_min}]
-                        set inside [expr {$slack - $outside}]
-                    } else {
-                        set inside [expr {$arrival + $output_min}]
-                        set outside [expr {$slack - $inside}]
-                    }
-                    set fits [expr {$outside >= 0 && $inside >= 0}]
-                    foreach {side margin} [list outside $outside slice $inside] {
-                        if {$margin < 0} {
-                            lappend over "hold $slice $direction $clock: the $side side leaves [ps $margin] ps against its budget"
-                        }
-                    }
-                    lappend hold_rows [list $slice $direction $clock [ps $slack] [ps $outside] [ps $inside] [expr {$fits ? "within" : "over"}]]
-                }
-                lappend listed "[expr {$check eq "max" ? "setup" : "hold"}] $slice $direction $clock: [get_full_name [get_property $found startpoint]] -> [get_full_name [get_property $found endpoint]]"
-            }
-        }
-    }
-    ::check::say "boundary setup paths, share of the period used on each side"
-    ::check::table $setup_rows
-    ::check::say "boundary hold paths, margin of each side against its budget"
-    ::check::table $hold_rows
-    foreach line $listed {
-        ::check::say "  $line"
-    }
-    foreach line $over {
-        ::check::expect 0 "boundary $line"
-    }
-    if {![llength $over]} {
-        ::check::expect 1 "every side of every boundary path within its budget, [llength $listed] paths"
-    }
-} else {
-    ::check::say "note: no boundary share tables in shift mode, where the chains run from port to port"
-}
+::check::say "slice clock: source latency $source_latency ps"
 
 # Read the slice's port groups
 # The slice's constraints run in an interpreter of their own, in which each delay command
@@ -354,6 +219,154 @@ foreach delay $port_delays {
     dict set port_groups [list $direction $clock [lindex $delay end]] $side $value
 }
 ::check::nonempty [dict keys $port_groups] "port group in the slice constraints"
+
+# Find a port group's budgets by direction, clock and port patterns
+proc group_budgets {direction clock patterns} {
+    set found {}
+    dict for {key sides} $::port_groups {
+        lassign $key group_direction group_clock ports
+        if {$group_direction eq $direction && $group_clock eq $clock && [lsort [lindex $ports end]] eq [lsort $patterns]} {
+            lappend found $sides
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] port groups of the slice constraints match $direction $clock {$patterns}, not one"
+    }
+    set sides [lindex $found 0]
+    foreach side {max min} {
+        if {![dict exists $sides $side]} {
+            error "the slice's $direction ports $patterns have no $side delay"
+        }
+    }
+    return $sides
+}
+
+# Report the clock at each slice against the slice's source latency
+# The pin's arrival is read at the nearest cell behind it.
+set rows [list {level "clock pin ps" "minus source ps" "register mean ps" "registers min ps" "registers max ps" registers}]
+foreach level [concat mqe_top $slices] {
+    if {![dict exists $means core_clk,$level]} {
+        error "no core_clk register found in $level"
+    }
+    set values [dict get $means core_clk,$level]
+    if {$level eq "mqe_top"} {
+        set pin_ps port
+        set offset ""
+    } else {
+        set pin_ps [ps [tcl::mathfunc::min {*}[lmap pin [clock_port_loads $level] {late_arrival $pin core_clk}]]]
+        set offset [ps [expr {$pin_ps - $source_latency}]]
+    }
+    lappend rows [list $level $pin_ps $offset [ps [mean_of $values]] [ps [tcl::mathfunc::min {*}$values]] \
+        [ps [tcl::mathfunc::max {*}$values]] [llength $values]]
+}
+::check::say "core_clk latency at the slices (late arrival at the pin, register arrivals midway)"
+::check::table $rows
+
+# Split each boundary path between the levels
+# The slice's constraints give the side outside its pins a budget from the mean clock
+# arrival at its registers, each port group its own, and keep the rest of the period. The
+# budgets are those of the port groups read above. The crossing is read at the first
+# cell inside the slice on the way in and the last one on the way out, which are its port
+# buffers next to the pins. The pins are taken by direction, because ent_* also matches
+# the output ent_credit. The capturing side carries setup time and uncertainty. For
+# hold, the inputs may change at the group's minimum input delay after that mean, and the
+# outputs must hold for minus the group's minimum output delay after it.
+if {$mode eq "func"} {
+    set crossings {
+        in core_clk {ent_* rep_ready core_rst_n}
+        in ring_clk {ring_rx_* ring_rst_n}
+        out core_clk {ent_credit sts_* rep_data* rep_tag* rep_valid}
+        out ring_clk {ring_tx_*}
+    }
+    set setup_rows [list [list slice dir clock "slack ps" "outside ps" "outside budget ps" "slice ps" "slice budget ps" result]]
+    set hold_rows [list {slice dir clock "slack ps" "outside margin ps" "slice margin ps" result}]
+    set over {}
+    set listed {}
+    foreach slice $slices {
+        foreach {direction clock patterns} $crossings {
+            set period [get_property [get_clocks $clock] period]
+            set budgets [group_budgets $direction $clock $patterns]
+            set reference [mean_of [dict get $means $clock,$slice]]
+            set pins [get_pins -filter "direction == [dict get {in input out output} $direction]" \
+                          [lmap pattern $patterns {string cat $slice/ $pattern}]]
+            foreach check {max min} {
+                set found {}
+                foreach path [find_timing_paths -through $pins -path_delay $check -group_path_count 1 -endpoint_path_count 1] {
+                    set start_clock [get_property $path startpoint_clock]
+                    set end_clock [get_property $path endpoint_clock]
+                    if {$start_clock ne "" && $end_clock ne "" && [get_name $start_clock] eq $clock && [get_name $end_clock] eq $clock} {
+                        set found $path
+                    }
+                }
+                if {$found eq ""} {
+                    error "no $check path of $clock crosses $slice's $direction ports"
+                }
+                set crossing ""
+                foreach point [get_property $found points] {
+                    set inside [expr {[string first $slice/ [get_full_name [get_property $point pin]]] == 0}]
+                    if {$inside && ($direction eq "out" || $crossing eq "")} {
+                        set crossing [get_property $point arrival]
+                    }
+                }
+                if {$crossing eq ""} {
+                    error "the worst $check path through $slice's $direction ports never enters $slice"
+                }
+                set slack [get_property $found slack]
+                set arrival [expr {$crossing - $reference}]
+                if {$check eq "max"} {
+                    set outside_budget [dict get $budgets max]
+                    set slice_budget [expr {$period - $outside_budget}]
+                    if {$direction eq "in"} {
+                        set outside $arrival
+                        set inside [expr {$period - $outside - $slack}]
+                    } else {
+                        set inside $arrival
+                        set outside [expr {$period - $inside - $slack}]
+                    }
+                    set fits [expr {$outside <= $outside_budget && $inside <= $slice_budget}]
+                    foreach {side used budget} [list outside $outside $outside_budget slice $inside $slice_budget] {
+                        if {$used > $budget} {
+                            lappend over "setup $slice $direction $clock: the $side side takes [ps $used] ps of its [ps $budget] ps"
+                        }
+                    }
+                    lappend setup_rows [list $slice $direction $clock [ps $slack] [ps $outside] [ps $outside_budget] \
+                        [ps $inside] [ps $slice_budget] [expr {$fits ? "within" : "over"}]]
+                } else {
+                    if {$direction eq "in"} {
+                        set outside [expr {$arrival - [dict get $budgets min]}]
+                        set inside [expr {$slack - $outside}]
+                    } else {
+                        set inside [expr {$arrival + [dict get $budgets min]}]
+                        set outside [expr {$slack - $inside}]
+                    }
+                    set fits [expr {$outside >= 0 && $inside >= 0}]
+                    foreach {side margin} [list outside $outside slice $inside] {
+                        if {$margin < 0} {
+                            lappend over "hold $slice $direction $clock: the $side side leaves [ps $margin] ps against its budget"
+                        }
+                    }
+                    lappend hold_rows [list $slice $direction $clock [ps $slack] [ps $outside] [ps $inside] [expr {$fits ? "within" : "over"}]]
+                }
+                lappend listed "[expr {$check eq "max" ? "setup" : "hold"}] $slice $direction $clock: [get_full_name [get_property $found startpoint]] -> [get_full_name [get_property $found endpoint]]"
+            }
+        }
+    }
+    ::check::say "boundary setup paths, time used on each side against its budget"
+    ::check::table $setup_rows
+    ::check::say "boundary hold paths, margin of each side against its budget"
+    ::check::table $hold_rows
+    foreach line $listed {
+        ::check::say "  $line"
+    }
+    foreach line $over {
+        ::check::expect 0 "boundary $line"
+    }
+    if {![llength $over]} {
+        ::check::expect 1 "every side of every boundary path within its budget, [llength $listed] paths"
+    }
+} else {
+    ::check::say "note: no boundary share tables in shift mode, where the chains run from port to port"
+}
 
 # Find where a path crosses a slice's pins
 # The crossing is read at the first cell inside the slice on the way in and at the last one

@@ -179,7 +179,12 @@ foreach sram [$block getInsts] {
 }
 
 # Repair hold on the extracted wires
-# Into a slice, flat timing reads hold up to 6 ps worse than the slice's view.
+# Into a slice, flat timing reads hold up to 6 ps worse than the slice's view. The inputs
+# are held against the reference register of both levels, as after global routing, with the
+# lead measured on these wires and after the trims (port_reference.tcl); the delays are set
+# back once hold is repaired.
+source [file join [file dirname [info script]] port_reference.tcl]
+::mqe::shift_input_holds 0 0.0
 set hold_margin 10.0
 set setup_keep 10.0
 set left [::mqe::eco_flavour_hold $hold_margin $setup_keep]
@@ -235,6 +240,8 @@ foreach entry $left {
     }
     ::mqe::log [format "hold: %s at %.1f ps with its leaf %s at %.1f ps" $name $slack $leaf [::mqe::mean_late $pins]]
 }
+
+::mqe::restore_input_holds
 
 # Speed up the drivers of slow edges
 # A flavour swap cannot add a repeater, so the driver of a pin over the slew limit takes its

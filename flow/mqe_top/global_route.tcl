@@ -16,6 +16,10 @@ source [file join [file dirname [info script]] earliest.tcl]
 ::mqe::assign_slice_outputs
 
 # Hold the inputs against the reference register of both levels
-# global_route_post.tcl sets the input delays back before the stage writes its constraints.
+# Routing and the ECO's clock trims move the top's flops after this repair: on the layouts
+# of 685506b, in_data[42] to u_ingest.skid_low, repaired here against a lead of 9.5 ps with
+# the flow's 15 ps margin, read -3.1 ps in flat timing at FF. The inputs therefore keep
+# 10 ps more here. global_route_post.tcl sets the input delays back before the stage writes
+# its constraints.
 source [file join [file dirname [info script]] port_reference.tcl]
-::mqe::shift_input_holds
+::mqe::shift_input_holds 1 10.0

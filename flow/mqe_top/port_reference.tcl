@@ -11,7 +11,8 @@
 # registers and, for each slice, its clock pin's arrival plus the slice's own register mean
 # from its pin (slice_outputs.tcl writes it). Where that mean comes earlier than the top's,
 # every input's minimum delay on that clock moves earlier by the difference, so that hold
-# repair after global routing holds the input paths against the flat reference.
+# repair holds the input paths against the flat reference. Global routing moves them by a
+# further margin, and the ECO stage, on the extracted wires, by the difference alone.
 # ::mqe::restore_input_holds sets the delays back before the stage writes its constraints,
 # and fails if any input delay then differs from the one read.
 
@@ -95,12 +96,19 @@ proc ::mqe::is_min_delay {line} {
     return [expr {[regexp { -min( |$)} $line] && ![regexp { -max( |$)} $line]}]
 }
 
-proc ::mqe::shift_input_holds {} {
+# Move the minimum input delays earlier by the flat reference's lead and margin (ps). With
+# estimate, the wires are estimated as placed first: before global routing the session has
+# none. Returns the number of delays moved.
+proc ::mqe::shift_input_holds {estimate margin} {
     variable input_holds
     set input_holds [::mqe::input_delay_lines]
-    # Before global routing the session has no wires; the tree's own are estimated as placed.
-    estimate_parasitics -placement
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
     set shifts [::mqe::flat_reference_shifts fast]
+    dict for {clock shift} $shifts {
+        dict set shifts $clock [expr {$shift + $margin}]
+    }
     set moved 0
     foreach line $input_holds {
         if {![::mqe::is_min_delay $line]} continue
