@@ -106,7 +106,10 @@ foreach entry $order {
 
 # Trim the SRAM clocks on the extracted wires
 # Each pin's feed and driver take the flavours that bring it nearest 45 ps ahead of the
-# flops' mean late arrival.
+# flops' mean late arrival. Where the single swaps stop more than 1 ps off, the pair's
+# combinations are searched, as at the top: on the layouts of 685506b the single swaps left
+# u_def0 at 42.0 ps and u_quote1 at 47.7 ps, and flat timing then put the SRAMs of both
+# levels within 12.9 ps of each other against the plan's 10.
 set core_flops {}
 foreach flop [::mqe::flops] {
     if {[::mqe::flop_clock $flop] eq "core_clk"} {
@@ -122,7 +125,13 @@ foreach driver [$block getInsts] {
     set sram [[lindex [::mqe::loads [[::mqe::pin $driver Y] getNet]] 0] getInst]
     set sram_pin [get_pins [$sram getName]/clk]
     set before [expr {$flop_mean - [get_property $sram_pin arrival_max_rise]}]
-    set error [::mqe::eco_flavour_trim [list $feed $driver] [expr {$flop_mean - $sram_lead}] [list get_property $sram_pin arrival_max_rise]]
+    set measure [list get_property $sram_pin arrival_max_rise]
+    set error [::mqe::eco_flavour_trim [list $feed $driver] [expr {$flop_mean - $sram_lead}] $measure]
+    if {abs($error) > 1.0} {
+        set stopped $error
+        set error [::mqe::eco_flavour_fit [list $feed $driver] [expr {$flop_mean - $sram_lead}] $measure]
+        ::mqe::log [format "%s: single swaps stopped %.1f ps off, the combinations %.1f ps" [$sram getName] $stopped $error]
+    }
     ::mqe::log [format "%s was %.1f ps ahead of the flops, %.1f ps after trimming" [$sram getName] $before [expr {$sram_lead - $error}]]
 }
 
