@@ -37,7 +37,7 @@ slice-floorplan: slice-synth
 	$(SLICE_FLOW) floorplan
 
 slice-place: slice-floorplan
-	$(call restart,$(SLICE_RESULTS)/3_3_place_gp.odb,$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_SCRIPTS) flow/common/scan_stitch.tcl)
+	$(call restart,$(SLICE_RESULTS)/3_3_place_gp.odb,$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_SDC) $(SLICE_SCRIPTS) flow/common/scan_stitch.tcl)
 	$(SLICE_FLOW) place
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing \
 		MQE_REPORT_DB=3_place.odb MQE_REPORT=$(CURDIR)/build/mqe_slice/place_timing.rpt
@@ -45,11 +45,11 @@ slice-place: slice-floorplan
 		MQE_IMAGE_DB=3_place.odb MQE_IMAGE=$(CURDIR)/build/mqe_slice/place.png
 
 slice-cts: slice-place
-	$(call restart,$(SLICE_RESULTS)/4_1_cts.odb,$(SLICE_RESULTS)/3_place.odb $(SLICE_SCRIPTS) flow/mqe_slice/clock.tcl flow/mqe_slice/clock_repair.tcl flow/mqe_slice/clock_arrival.tcl)
+	$(call restart,$(SLICE_RESULTS)/4_1_cts.odb,$(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_SCRIPTS) flow/mqe_slice/clock.tcl flow/mqe_slice/clock_repair.tcl flow/mqe_slice/clock_arrival.tcl)
 	$(SLICE_FLOW) cts
 
 slice-grt: slice-cts
-	$(call restart,$(SLICE_RESULTS)/5_1_grt.odb,$(SLICE_RESULTS)/4_1_cts.odb flow/mqe_slice/config.mk)
+	$(call restart,$(SLICE_RESULTS)/5_1_grt.odb,$(SLICE_RESULTS)/4_1_cts.odb $(SLICE_SDC) flow/mqe_slice/config.mk)
 	$(SLICE_FLOW) grt
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=5_grt_image \
 		MQE_IMAGE_DB=5_1_grt.odb MQE_IMAGE=$(CURDIR)/build/mqe_slice/grt.png
@@ -60,7 +60,7 @@ slice-grt: slice-cts
 # route, so only the scripts are inputs here.
 slice-route: slice-grt
 	$(call restart,$(SLICE_RESULTS)/5_2_route.odb,$(SLICE_RESULTS)/5_1_grt.odb)
-	$(call restart,$(SLICE_RESULTS)/5_3_fillcell.odb,flow/mqe_slice/eco.tcl flow/common/eco.tcl flow/common/extract.tcl)
+	$(call restart,$(SLICE_RESULTS)/5_3_fillcell.odb,$(SLICE_SDC) flow/mqe_slice/eco.tcl flow/common/eco.tcl flow/common/extract.tcl)
 	$(SLICE_FLOW) $(CURDIR)/$(SLICE_RESULTS)/5_2_route.odb
 	$(call extract,$(SLICE_RESULTS),$(SLICE_FLOW))
 	$(SLICE_FLOW) route

@@ -4,6 +4,8 @@ TOP_RESULTS = build/mqe_top/results/asap7/mqe_top/base
 TOP_VIEWS = build/mqe_slice/views
 TOP_RTL = $(filter-out rtl/mqe_slice%,$(wildcard rtl/mqe_*.v)) rtl/mqe_params.vh \
 	constraints/mqe_common.sdc $(wildcard constraints/mqe_top*.sdc)
+# Every stage that times the top reads its constraints, so they are inputs of each.
+TOP_SDC = $(filter %.sdc,$(TOP_RTL))
 TOP_SCRIPTS = flow/common/setup.tcl flow/common/helpers.tcl flow/mqe_top/setup.tcl
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/mqe_top/config.mk \
@@ -21,7 +23,7 @@ top-synth: top-abstract
 	$(TOP_FLOW) synth
 
 top-floorplan: top-synth
-	$(call restart,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_RESULTS)/1_2_yosys.v $(filter %.sdc,$(TOP_RTL)) flow/mqe_top/config.mk $(TOP_SCRIPTS) \
+	$(call restart,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) flow/mqe_top/config.mk $(TOP_SCRIPTS) \
 		flow/mqe_top/outline.tcl flow/mqe_top/floorplan.tcl flow/mqe_top/boundary.tcl flow/mqe_top/layer_rc.tcl flow/mqe_top/pdn.tcl flow/mqe_top/edge_pins.tcl \
 		flow/common/scan_swap.tcl \
 		$(TOP_VIEWS)/mqe_slice.lef)
@@ -34,7 +36,7 @@ top-floorplan: top-synth
 	fi
 
 top-place: top-floorplan
-	$(call restart,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS) \
+	$(call restart,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) \
 		flow/common/scan_stitch.tcl flow/mqe_top/place.tcl flow/mqe_top/release.tcl flow/mqe_top/feet.tcl flow/mqe_top/feet_place.tcl)
 	$(TOP_FLOW) place
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing \
@@ -45,7 +47,7 @@ top-place: top-floorplan
 .PHONY: top-cts top-grt top-route top-final top-views handoff
 
 top-cts: top-place
-	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS) \
+	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SCRIPTS) \
 		flow/mqe_top/clock.tcl flow/mqe_top/clock_tree.tcl flow/mqe_top/feet.tcl flow/mqe_top/earliest.tcl flow/mqe_top/slice_outputs.tcl \
 		$(SLICE_RESULTS)/6_final.spef)
 	$(TOP_FLOW) cts
@@ -53,7 +55,7 @@ top-cts: top-place
 		MQE_REPORT_DB=4_cts.odb MQE_REPORT=$(CURDIR)/build/mqe_top/cts_timing.rpt
 
 top-grt: top-cts
-	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/4_1_cts.odb flow/mqe_top/config.mk $(TOP_SCRIPTS) flow/mqe_top/feet.tcl flow/mqe_top/global_route.tcl flow/mqe_top/route_layers.tcl \
+	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/4_1_cts.odb $(TOP_SDC) flow/mqe_top/config.mk $(TOP_SCRIPTS) flow/mqe_top/feet.tcl flow/mqe_top/global_route.tcl flow/mqe_top/route_layers.tcl \
 		flow/mqe_top/earliest.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/port_reference.tcl flow/mqe_top/global_route_post.tcl)
 	$(TOP_FLOW) grt
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=5_grt_image \
@@ -66,7 +68,7 @@ top-grt: top-cts
 # detailed route, so only the scripts are inputs here.
 top-route: top-grt
 	$(call restart,$(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_1_grt.odb)
-	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,$(TOP_SCRIPTS) flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/earliest.tcl flow/mqe_top/port_reference.tcl flow/common/eco.tcl flow/common/extract.tcl)
+	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,$(TOP_SDC) $(TOP_SCRIPTS) flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/earliest.tcl flow/mqe_top/port_reference.tcl flow/common/eco.tcl flow/common/extract.tcl)
 	$(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/5_2_route.odb
 	$(call extract,$(TOP_RESULTS),$(TOP_FLOW))
 	$(TOP_FLOW) route
@@ -93,7 +95,7 @@ HANDOFF_MODES = func shift
 
 top-views: top-final
 	$(call restart,$(HANDOFF_DIR)/mqe_top_fast.lib,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
-		flow/mqe_top/views.tcl flow/mqe_top/earliest.tcl flow/common/views.tcl flow/common/helpers.tcl flow/mqe_top/config.mk $(filter %.sdc,$(TOP_RTL)) \
+		flow/mqe_top/views.tcl flow/mqe_top/earliest.tcl flow/common/views.tcl flow/common/helpers.tcl flow/mqe_top/config.mk $(TOP_SDC) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/mqe_slice_$(corner).lib))
 	@if [ ! -e $(HANDOFF_DIR)/mqe_top_fast.lib ]; then \
 		rm -f $(HANDOFF_DIR)/mqe_top.lef $(HANDOFF_DIR)/mqe_top_*.lib $(HANDOFF_DIR)/mqe_top_*.sdc $(HANDOFF_DIR)/mqe_top_*.txt; \
