@@ -158,7 +158,7 @@ minimum input delay                                       -17 ps           faste
 minimum output delay                                      -71 ps           largest top flop hold at FF (10.8 ps) plus the window's late side (60 ps)
 ======================================== ================ ================ ==============================================================
 
-The scan ports hold for -40 ps on both sides: a top scan port holds for 0 ps against the top's mean clock. The flow asks two margins more than these budgets, which sign-off does not: the slice's core outputs hold for 20 ps more, since flat timing at FF read them 20 to 25 ps earlier than the slice alone (the top buffers them at the pins with 1.1 fF against the slice's 3 fF, and the early derate runs over the trunk too), and the top's core scan ports get 40% of the period in place of 30%, so that the top's repair shortens its wire to the slice pins.
+The scan ports hold for -40 ps on both sides: a top scan port holds for 0 ps against the top's mean clock. The flow asks two margins more than these budgets, which sign-off does not: the slice's core outputs hold for 20 ps more, since flat timing at FF read them 20 to 25 ps earlier than the slice alone (the top buffers them at the pins with 1.1 fF against the slice's 3 fF, and the early derate runs over the trunk too), and the top's core scan ports get 40% of the period in place of 30%, so that the top's repair shortens its wire to the slice pins. The top's own timer sees the slices' views, in which a pin that feeds a register near it leaves the top more than its share, so the top's ECO holds its side of every functional core port to these budgets by threshold flavours: inputs for setup at SS with 20 ps to spare, outputs' paths into the top for hold at SS and FF with 15 ps (``flow/mqe_top/eco.tcl``).
 
 The hold budgets assume that a register of the other level, or of the next slice on the ring, is clocked from 40 ps before to 60 ps after the slice's mean clock, for ``core_clk`` and ``ring_clk``. The late side is set by FF, where the top's flops are clocked up to 55 ps after the earliest flop of ``u_slice0`` although the trees match within 20 ps at SS. ``make check-clock`` judges this window at SS and FF, and ``make check-flat-timing`` fails on any port group whose flat arrival at any instance leaves a negative margin against its budget.
 

@@ -162,62 +162,9 @@ if {![regexp {set_clock_latency -source (-?[0-9.]+)} $slice_constraints -> sourc
 }
 ::check::say "slice clock: source latency $source_latency ps"
 
-# Read the slice's port groups
-# The slice's constraints run in an interpreter of their own, in which each delay command
-# only records its clock, side, value and ports. The periods are those of the flat clocks,
-# which the slice's mode files share. Sourced files are skipped, since mqe_common.sdc holds
-# no port group.
-proc ignore_command {args} {}
-proc same_name {name} {
-    return $name
-}
-proc record_delay {direction args} {
-    lappend ::port_delays [list $direction {*}$args]
-}
-set port_delays {}
-set sdc_reader [interp create]
-foreach command {create_clock set_clock_latency set_load all_outputs source} {
-    $sdc_reader alias $command ignore_command
-}
-$sdc_reader alias get_ports list
-$sdc_reader alias get_clocks same_name
-$sdc_reader alias at_mean_arrival list -clock
-$sdc_reader alias set_input_delay record_delay in
-$sdc_reader alias set_output_delay record_delay out
-$sdc_reader eval [list set core_period [get_property [get_clocks core_clk] period]]
-$sdc_reader eval [list set ring_period [get_property [get_clocks ring_clk] period]]
-$sdc_reader eval [list set scan_mode [expr {$mode eq "shift"}]]
-if {[catch {$sdc_reader eval $slice_constraints} message]} {
-    error "cannot read the port groups of the slice constraints: $message"
-}
-interp delete $sdc_reader
-
-set port_groups [dict create]
-foreach delay $port_delays {
-    set direction [lindex $delay 0]
-    set clock ""
-    set side ""
-    set arguments [lrange $delay 1 end-1]
-    while {[llength $arguments]} {
-        set arguments [lassign $arguments option]
-        switch -- $option {
-            -clock {
-                set arguments [lassign $arguments clock]
-            }
-            -max - -min {
-                set side [string range $option 1 end]
-                set arguments [lassign $arguments value]
-            }
-            default {
-                error "the slice constraints give a port delay the option $option, which is not read here"
-            }
-        }
-    }
-    if {$clock eq "" || $side eq ""} {
-        error "a port delay in the slice constraints has no clock or no side: $delay"
-    }
-    dict set port_groups [list $direction $clock [lindex $delay end]] $side $value
-}
+# Read the slice's port groups (flow/common/port_groups.tcl)
+source [file join [file dirname [info script]] .. flow common port_groups.tcl]
+set port_groups [::mqe::slice_port_groups [::check::input CHECK_SLICE_SDC] $mode]
 ::check::nonempty [dict keys $port_groups] "port group in the slice constraints"
 
 # Find a port group's budgets by direction, clock and port patterns

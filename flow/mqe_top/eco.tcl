@@ -243,6 +243,189 @@ foreach entry $left {
 
 ::mqe::restore_input_holds
 
+# Hold the top's side of each slice port to its budget
+# Flat timing judges every slice port against the budget of its group in the slice's
+# constraints (port_groups.tcl), counted from the mean clock arrival at that instance's
+# registers, while the top's own timer sees the slice's views, where a pin that feeds a
+# register near it leaves the top more than its share. Each instance's register mean at a
+# corner is its clock pin's arrival here plus the slice's register mean from its pin, timed
+# alone at that corner (slice_outputs.tcl). An input must reach its pin by the group's
+# setup budget less the margin at the slow corner: the cells of its path take faster
+# flavours, from the start, while each keeps the hold margin or what it had. An output's
+# paths into the top must hold for minus the group's hold budget plus the margin at both
+# corners: their cells take slower flavours, from the endpoint back, while each keeps the
+# setup margin. Clock cells are left alone. The ring ports' budgets leave microseconds, and
+# the scan ports carry the flow's wider top budget in this session (constraints/mqe_top.sdc),
+# so the functional core ports alone are held here. The margins are 20 ps for setup and
+# 15 ps for hold: on the final layout of 4865719 this session's references lay 7 to 9 ps
+# after flat timing's register means (slow and fast), and its arrivals at core_rst_n 4.5 to
+# 23 ps before flat timing's.
+source [file join [file dirname [info script]] .. common port_groups.tcl]
+set budget_setup_margin 20.0
+set budget_hold_margin 15.0
+set ::mqe::budget_means(fast) [::mqe::slice_means]
+set means_slow $::env(RESULTS_DIR)/slice_clock_means_slow.txt
+file delete $means_slow
+::mqe::run_slice_session $::env(SLOW_LIB_FILES) slice_clock_means_slow.log \
+    [list MQE_SLICE_OUTPUTS=$::env(RESULTS_DIR)/slice_outputs_slow.txt MQE_SLICE_MEANS=$means_slow]
+set ::env(MQE_SLICE_MEANS) $means_slow
+set ::mqe::budget_means(slow) [::mqe::slice_means]
+set ::env(MQE_SLICE_MEANS) $::env(RESULTS_DIR)/slice_clock_means.txt
+
+# Mean register arrival of a slice instance for a clock at a corner, in ps
+proc ::mqe::slice_reference {slice clock corner} {
+    upvar #0 ::mqe::budget_means means
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $slice/$clock] vertices] 0] rise]
+    if {![dict exists $arrival $clock $corner] || ![dict exists $means($corner) $clock]} {
+        error "no $clock arrival at $slice at $corner"
+    }
+    return [expr {[sta::time_sta_ui [dict get $arrival $clock $corner]] + [lindex [dict get $means($corner) $clock] 0]}]
+}
+
+# Arrival of a path at one of its pins, in ps
+proc ::mqe::point_arrival {path pin_name} {
+    foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq $pin_name} {
+            return [get_property $point arrival]
+        }
+    }
+    error "the path does not cross $pin_name"
+}
+
+# How far an input's latest rise or fall at the slow corner lies past its limit, in ps, and
+# the data cells of that path. A path found is freed by the next search, so each is read at
+# once.
+proc ::mqe::input_over {pin reference limit} {
+    set worst {}
+    foreach to {-rise_to -fall_to} {
+        set path [lindex [find_timing_paths $to $pin -path_delay max -scenes slow] 0]
+        if {$path eq ""} continue
+        set over [expr {[get_property [lindex [get_property $path points] end] arrival] - $reference - $limit}]
+        if {![llength $worst] || $over > [lindex $worst 0]} {
+            set worst [list $over [::mqe::data_cells $path]]
+        }
+    }
+    return $worst
+}
+
+# The data cells of a path as {inst output_pin}, from its start
+proc ::mqe::data_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK" || [$iterm getInst] eq "NULL"} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lappend cells [list [$iterm getInst] $pin]
+    }
+    return $cells
+}
+
+set groups [::mqe::slice_port_groups [file join $::mqe::root constraints mqe_slice.sdc] func]
+set slice_names [lmap inst [::mqe::instances_of $::mqe::slice_master] {$inst getName}]
+set budget_swaps 0
+set budget_left {}
+dict for {key sides} $groups {
+    lassign $key direction clock ports
+    set patterns [lindex $ports end]
+    if {$clock ne "core_clk" || [lsearch -glob $patterns scan_*] >= 0} continue
+    foreach slice $slice_names {
+        set pins [get_pins -quiet [lmap pattern $patterns {string cat $slice/ $pattern}]]
+        if {![llength $pins]} {
+            error "$slice has no $direction pin among $patterns"
+        }
+        if {$direction eq "in"} {
+            # Setup of each input at the slow corner
+            set limit [expr {[dict get $sides max] - $budget_setup_margin}]
+            set reference [::mqe::slice_reference $slice $clock slow]
+            foreach pin $pins {
+                set name [get_full_name $pin]
+                lassign [::mqe::input_over $pin $reference $limit] over cells
+                if {$over eq "" || $over <= 0} continue
+                set first $over
+                foreach entry $cells {
+                    lassign $entry inst cell_pin
+                    if {[$inst isDoNotTouch]} continue
+                    set hold_floor [expr {min($hold_margin, [::mqe::path_slack min -through $cell_pin])}]
+                    set current [[$inst getMaster] getName]
+                    set choices [::mqe::flavours $current]
+                    for {set index [expr {[lsearch $choices $current] - 1}]} {$index >= 0 && $over > 0} {incr index -1} {
+                        ::mqe::swap_flavour $inst [lindex $choices $index]
+                        sta::arrivals_invalid
+                        set trial_over [lindex [::mqe::input_over $pin $reference $limit] 0]
+                        if {$trial_over >= $over || [::mqe::path_slack min -through $cell_pin] < $hold_floor} {
+                            ::mqe::swap_flavour $inst $current
+                            sta::arrivals_invalid
+                            break
+                        }
+                        set current [lindex $choices $index]
+                        set over $trial_over
+                        incr budget_swaps
+                    }
+                    if {$over <= 0} break
+                }
+                ::mqe::log [format "port budgets: %s setup %.1f ps over at first, %.1f ps after" $name $first $over]
+                if {$over > 0} {
+                    lappend budget_left [format "%s setup %.1f ps over" $name $over]
+                }
+            }
+        } else {
+            # Hold of each output's paths into the top at both corners
+            set limit [expr {-[dict get $sides min] - $budget_hold_margin}]
+            foreach corner {slow fast} {
+                set reference [::mqe::slice_reference $slice $clock $corner]
+                foreach {pin through} [concat {*}[lmap one $pins {list $one -rise_through $one -fall_through}]] {
+                    set name [get_full_name $pin]
+                    set short {}
+                    foreach path [find_timing_paths $through $pin -path_delay min -scenes $corner \
+                                      -group_path_count 50 -endpoint_path_count 1] {
+                        set need [expr {[::mqe::point_arrival $path $name] - $reference - $limit}]
+                        set slack [get_property $path slack]
+                        if {$slack < $need} {
+                            lappend short [list [get_property $path endpoint] $need $slack [lreverse [::mqe::data_cells $path]]]
+                        }
+                    }
+                    foreach item $short {
+                        lassign $item endpoint need slack cells
+                        set first $slack
+                        foreach entry $cells {
+                            lassign $entry inst cell_pin
+                            if {[$inst isDoNotTouch]} continue
+                            set current [[$inst getMaster] getName]
+                            set choices [::mqe::flavours $current]
+                            for {set index [expr {[lsearch $choices $current] + 1}]} {$index < [llength $choices] && $slack < $need} {incr index} {
+                                ::mqe::swap_flavour $inst [lindex $choices $index]
+                                sta::arrivals_invalid
+                                set trial [::mqe::path_slack min $through $pin -to $endpoint -scenes $corner]
+                                if {$trial <= $slack || [::mqe::path_slack max -through $cell_pin] < $setup_keep} {
+                                    ::mqe::swap_flavour $inst $current
+                                    sta::arrivals_invalid
+                                    break
+                                }
+                                set current [lindex $choices $index]
+                                set slack $trial
+                                incr budget_swaps
+                            }
+                            if {$slack >= $need} break
+                        }
+                        ::mqe::log [format "port budgets: %s to %s hold at %s needs %.1f ps, %.1f at first, %.1f after" $name \
+                            [get_full_name $endpoint] $corner $need $first $slack]
+                        if {$slack < $need} {
+                            lappend budget_left [format "%s to %s hold at %s %.1f ps short" $name \
+                                [get_full_name $endpoint] $corner [expr {$need - $slack}]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+::mqe::log "port budgets: $budget_swaps flavour swaps, [llength $budget_left] paths left"
+foreach entry $budget_left {
+    ::mqe::log "port budgets: $entry"
+}
+
 # Speed up the drivers of slow edges
 # A flavour swap cannot add a repeater, so the driver of a pin over the slew limit takes its
 # fastest flavour, after hold repair so that hold repair does not slow it again.
