@@ -1,10 +1,10 @@
-.. Written by scripts/clock_tables.py from the reports of make check-clock (make check-clock on the final layouts of commit 685506b).
+.. Written by scripts/clock_tables.py from the reports of make check-clock (make check-clock on the final layouts of commit 8c58814).
 .. Edit the generator or run it again, not this file.
 
 Clock figures
 =============
 
-Late arrivals in ps from the engine's ``core_clk`` pin, from make check-clock on the final layouts of commit 685506b.
+Late arrivals in ps from the engine's ``core_clk`` pin, from make check-clock on the final layouts of commit 8c58814.
 
 Budget at SS, functional mode
 -----------------------------
@@ -12,25 +12,25 @@ Budget at SS, functional mode
 ================================= ========================= ================================== ======
 segment                           target                    measured                           result
 ================================= ========================= ================================== ======
-port to slice clock pins          250 ps, matched within 10 249.1 to 252.3, matched within 3.2 met
-u_slice0 clock pin to its flops   260 +/- 15 ps             250.3 to 268.8                     met
-u_slice1 clock pin to its flops   260 +/- 15 ps             250.3 to 268.7                     met
-u_slice2 clock pin to its flops   260 +/- 15 ps             246.4 to 264.8                     met
-u_slice3 clock pin to its flops   260 +/- 15 ps             247.2 to 265.7                     met
-port to top flops                 510 +/- 20 ps             496.1 to 520.2                     met
-mqe_top SRAMs before its flops    40 to 50 ps               46.4 to 46.8                       met
-mqe_top SRAMs among themselves    within 10 ps              within 0.3                         met
-u_slice0 SRAMs before its flops   40 to 50 ps               42.0 to 47.7                       met
-u_slice0 SRAMs among themselves   within 10 ps              within 5.7                         met
-u_slice1 SRAMs before its flops   40 to 50 ps               42.0 to 47.7                       met
-u_slice1 SRAMs among themselves   within 10 ps              within 5.7                         met
-u_slice2 SRAMs before its flops   40 to 50 ps               42.1 to 47.8                       met
-u_slice2 SRAMs among themselves   within 10 ps              within 5.7                         met
-u_slice3 SRAMs before its flops   40 to 50 ps               42.1 to 47.8                       met
-u_slice3 SRAMs among themselves   within 10 ps              within 5.7                         met
-all SRAMs, both levels            within 10 ps              within 12.9                        MISS
-largest insertion delay, any sink at most 595.0 ps          521.0 ps                           met
-spread of all sinks, both levels  at most 100.0 ps          65.3 ps                            met
+port to slice clock pins          250 ps, matched within 10 248.3 to 251.4, matched within 3.1 met
+u_slice0 clock pin to its flops   260 +/- 15 ps             247.1 to 262.6                     met
+u_slice1 clock pin to its flops   260 +/- 15 ps             247.8 to 263.3                     met
+u_slice2 clock pin to its flops   260 +/- 15 ps             247.6 to 263.2                     met
+u_slice3 clock pin to its flops   260 +/- 15 ps             247.7 to 263.2                     met
+port to top flops                 510 +/- 20 ps             497.8 to 544.9                     MISS
+mqe_top SRAMs before its flops    40 to 50 ps               49.2 to 50.0                       MISS
+mqe_top SRAMs among themselves    within 10 ps              within 0.8                         met
+u_slice0 SRAMs before its flops   40 to 50 ps               40.7 to 46.9                       met
+u_slice0 SRAMs among themselves   within 10 ps              within 6.2                         met
+u_slice1 SRAMs before its flops   40 to 50 ps               41.0 to 46.9                       met
+u_slice1 SRAMs among themselves   within 10 ps              within 5.9                         met
+u_slice2 SRAMs before its flops   40 to 50 ps               40.9 to 46.9                       met
+u_slice2 SRAMs among themselves   within 10 ps              within 6.0                         met
+u_slice3 SRAMs before its flops   40 to 50 ps               40.9 to 46.9                       met
+u_slice3 SRAMs among themselves   within 10 ps              within 5.9                         met
+all SRAMs, both levels            within 10 ps              within 11.1                        MISS
+largest insertion delay, any sink at most 595.0 ps          544.9 ps                           met
+spread of all sinks, both levels  at most 100.0 ps          88.9 ps                            met
 ================================= ========================= ================================== ======
 
 Window between the levels
@@ -41,38 +41,38 @@ The top's flops, and on ``ring_clk`` the other slices' flops as well, must be cl
 ============== ======== ======== ===== ======= =========== =========== ========= =============== ============== ======
 run            clock    instance flops mean ps other flops earliest ps latest ps early margin ps late margin ps result
 ============== ======== ======== ===== ======= =========== =========== ========= =============== ============== ======
-SS, functional core_clk u_slice0 3550  478.1   4853        462.7       485.3     24.6            52.8           met
-SS, functional core_clk u_slice1 3550  476.3   4853        462.7       485.3     26.5            51.0           met
-SS, functional core_clk u_slice2 3550  470.9   4853        462.7       485.3     31.8            45.6           met
-SS, functional core_clk u_slice3 3550  472.7   4853        462.7       485.3     30.0            47.4           met
-SS, functional ring_clk u_slice0 365   333.2   1460        299.5       342.7     6.3             50.6           met
-SS, functional ring_clk u_slice1 365   333.4   1460        299.5       342.5     6.1             50.8           met
-SS, functional ring_clk u_slice2 365   303.7   1460        305.5       342.7     41.8            21.0           met
-SS, functional ring_clk u_slice3 365   326.8   1460        299.5       342.7     12.7            44.1           met
-FF, functional core_clk u_slice0 3550  280.2   4853        272.0       307.1     31.9            33.1           met
-FF, functional core_clk u_slice1 3550  278.7   4853        272.0       307.1     33.4            31.6           met
-FF, functional core_clk u_slice2 3550  276.4   4853        272.0       307.1     35.6            29.3           met
-FF, functional core_clk u_slice3 3550  272.6   4853        272.0       307.1     39.5            25.5           met
-FF, functional ring_clk u_slice0 365   226.6   1460        196.6       233.3     10.1            53.2           met
-FF, functional ring_clk u_slice1 365   226.7   1460        196.6       233.2     10.0            53.5           met
-FF, functional ring_clk u_slice2 365   200.0   1460        200.1       233.3     40.1            26.6           met
-FF, functional ring_clk u_slice3 365   219.9   1460        196.6       233.3     16.7            46.6           met
-SS, shift      core_clk u_slice0 3550  478.1   4853        462.7       485.3     24.6            52.8           met
-SS, shift      core_clk u_slice1 3550  476.3   4853        462.7       485.3     26.5            51.0           met
-SS, shift      core_clk u_slice2 3550  470.9   4853        462.7       485.3     31.8            45.6           met
-SS, shift      core_clk u_slice3 3550  472.7   4853        462.7       485.3     30.0            47.4           met
-SS, shift      ring_clk u_slice0 365   333.2   1460        299.5       342.7     6.3             50.6           met
-SS, shift      ring_clk u_slice1 365   333.4   1460        299.5       342.5     6.1             50.8           met
-SS, shift      ring_clk u_slice2 365   303.7   1460        305.5       342.7     41.8            21.0           met
-SS, shift      ring_clk u_slice3 365   326.8   1460        299.5       342.7     12.7            44.1           met
-FF, shift      core_clk u_slice0 3550  280.2   4853        272.0       307.1     31.9            33.1           met
-FF, shift      core_clk u_slice1 3550  278.7   4853        272.0       307.1     33.4            31.6           met
-FF, shift      core_clk u_slice2 3550  276.4   4853        272.0       307.1     35.6            29.3           met
-FF, shift      core_clk u_slice3 3550  272.6   4853        272.0       307.1     39.5            25.5           met
-FF, shift      ring_clk u_slice0 365   226.6   1460        196.6       233.3     10.1            53.2           met
-FF, shift      ring_clk u_slice1 365   226.7   1460        196.6       233.2     10.0            53.5           met
-FF, shift      ring_clk u_slice2 365   200.0   1460        200.1       233.3     40.1            26.6           met
-FF, shift      ring_clk u_slice3 365   219.9   1460        196.6       233.3     16.7            46.6           met
+SS, functional core_clk u_slice0 3550  470.4   4853        465.0       508.8     34.6            21.6           met
+SS, functional core_clk u_slice1 3550  473.2   4853        465.0       508.8     31.9            24.3           met
+SS, functional core_clk u_slice2 3550  472.9   4853        465.0       508.8     32.1            24.1           met
+SS, functional core_clk u_slice3 3550  472.9   4853        465.0       508.8     32.1            24.1           met
+SS, functional ring_clk u_slice0 365   335.7   1460        302.1       345.6     6.4             50.2           met
+SS, functional ring_clk u_slice1 365   336.0   1460        302.1       345.3     6.1             50.6           met
+SS, functional ring_clk u_slice2 365   307.4   1460        311.1       345.6     43.7            21.9           met
+SS, functional ring_clk u_slice3 365   329.8   1460        302.1       345.6     12.3            44.2           met
+FF, functional core_clk u_slice0 3550  278.7   4853        271.8       324.7     33.1            14.0           met
+FF, functional core_clk u_slice1 3550  278.8   4853        271.8       324.7     33.0            14.1           met
+FF, functional core_clk u_slice2 3550  276.6   4853        271.8       324.7     35.2            11.9           met
+FF, functional core_clk u_slice3 3550  278.7   4853        271.8       324.7     33.1            14.0           met
+FF, functional ring_clk u_slice0 365   227.9   1460        197.6       235.0     9.6             52.9           met
+FF, functional ring_clk u_slice1 365   228.2   1460        197.6       234.8     9.4             53.3           met
+FF, functional ring_clk u_slice2 365   202.5   1460        200.2       235.0     37.7            27.5           met
+FF, functional ring_clk u_slice3 365   221.9   1460        197.6       235.0     15.7            46.8           met
+SS, shift      core_clk u_slice0 3550  470.4   4853        465.0       508.8     34.6            21.6           met
+SS, shift      core_clk u_slice1 3550  473.2   4853        465.0       508.8     31.9            24.3           met
+SS, shift      core_clk u_slice2 3550  472.9   4853        465.0       508.8     32.1            24.1           met
+SS, shift      core_clk u_slice3 3550  472.9   4853        465.0       508.8     32.1            24.1           met
+SS, shift      ring_clk u_slice0 365   335.7   1460        302.1       345.6     6.4             50.2           met
+SS, shift      ring_clk u_slice1 365   336.0   1460        302.1       345.3     6.1             50.6           met
+SS, shift      ring_clk u_slice2 365   307.4   1460        311.1       345.6     43.7            21.9           met
+SS, shift      ring_clk u_slice3 365   329.8   1460        302.1       345.6     12.3            44.2           met
+FF, shift      core_clk u_slice0 3550  278.7   4853        271.8       324.7     33.1            14.0           met
+FF, shift      core_clk u_slice1 3550  278.8   4853        271.8       324.7     33.0            14.1           met
+FF, shift      core_clk u_slice2 3550  276.6   4853        271.8       324.7     35.2            11.9           met
+FF, shift      core_clk u_slice3 3550  278.7   4853        271.8       324.7     33.1            14.0           met
+FF, shift      ring_clk u_slice0 365   227.9   1460        197.6       235.0     9.6             52.9           met
+FF, shift      ring_clk u_slice1 365   228.2   1460        197.6       234.8     9.4             53.3           met
+FF, shift      ring_clk u_slice2 365   202.5   1460        200.2       235.0     37.7            27.5           met
+FF, shift      ring_clk u_slice3 365   221.9   1460        197.6       235.0     15.7            46.8           met
 ============== ======== ======== ===== ======= =========== =========== ========= =============== ============== ======
 
 Insertion at SS, functional mode
@@ -81,25 +81,25 @@ Insertion at SS, functional mode
 ====================== ============ ===== ======== ======= =======
 group                  clock pin ps sinks least ps most ps skew ps
 ====================== ============ ===== ======== ======= =======
-u_slice0 all sinks     252.3        3556  462.9    521.0   58.2
-u_slice0 flops                      3550  502.6    521.0   18.4
-u_slice0 quote macros               4     462.9    466.6   3.7
-u_slice0 series macros              2     466.0    468.6   2.6
-u_slice1 all sinks     250.3        3556  460.9    519.0   58.2
-u_slice1 flops                      3550  500.6    519.0   18.4
-u_slice1 quote macros               4     460.9    464.6   3.7
-u_slice1 series macros              2     464.1    466.6   2.6
-u_slice2 all sinks     249.1        3556  455.8    513.9   58.2
-u_slice2 flops                      3550  495.5    513.9   18.4
-u_slice2 quote macros               4     455.8    461.2   5.4
-u_slice2 series macros              2     460.6    461.5   0.9
-u_slice3 all sinks     250.3        3556  457.7    515.9   58.2
-u_slice3 flops                      3550  497.5    515.9   18.4
-u_slice3 quote macros               4     457.7    463.0   5.2
-u_slice3 series macros              2     462.4    463.5   1.1
-mqe_top flops                       4853  496.1    520.2   24.1
-mqe_top session macros              2     463.1    463.4   0.3
-mqe_top class table                 1     463.4    463.4   0.0
+u_slice0 all sinks     248.3        3556  455.9    510.9   55.0
+u_slice0 flops                      3550  495.3    510.9   15.5
+u_slice0 quote macros               4     455.9    462.1   6.2
+u_slice0 series macros              2     456.4    461.0   4.6
+u_slice1 all sinks     250.4        3556  458.8    513.8   55.0
+u_slice1 flops                      3550  498.2    513.8   15.5
+u_slice1 quote macros               4     458.8    464.7   5.9
+u_slice1 series macros              2     459.3    463.6   4.3
+u_slice2 all sinks     251.4        3556  459.6    514.5   55.0
+u_slice2 flops                      3550  499.0    514.5   15.5
+u_slice2 quote macros               4     459.6    465.6   6.0
+u_slice2 series macros              2     460.0    464.4   4.4
+u_slice3 all sinks     250.6        3556  458.8    513.8   55.0
+u_slice3 flops                      3550  498.3    513.8   15.5
+u_slice3 quote macros               4     458.8    464.8   5.9
+u_slice3 series macros              2     459.3    463.7   4.4
+mqe_top flops                       4853  497.8    544.9   47.0
+mqe_top session macros              2     466.2    467.0   0.8
+mqe_top class table                 1     466.6    466.6   0.0
 ====================== ============ ===== ======== ======= =======
 
 Insertion at FF, functional mode
@@ -108,25 +108,25 @@ Insertion at FF, functional mode
 ====================== ============ ===== ======== ======= =======
 group                  clock pin ps sinks least ps most ps skew ps
 ====================== ============ ===== ======== ======= =======
-u_slice0 all sinks     146.5        3556  260.9    309.9   49.0
-u_slice0 flops                      3550  292.4    309.9   17.5
-u_slice0 quote macros               4     260.9    270.0   9.1
-u_slice0 series macros              2     266.1    274.5   8.5
-u_slice1 all sinks     145.0        3556  259.3    308.4   49.0
-u_slice1 flops                      3550  290.8    308.4   17.5
-u_slice1 quote macros               4     259.3    268.4   9.1
-u_slice1 series macros              2     264.5    273.0   8.5
-u_slice2 all sinks     144.4        3556  257.2    306.2   49.0
-u_slice2 flops                      3550  288.7    306.2   17.5
-u_slice2 quote macros               4     257.2    267.0   9.9
-u_slice2 series macros              2     262.3    271.6   9.2
-u_slice3 all sinks     140.1        3556  253.1    302.2   49.0
-u_slice3 flops                      3550  284.6    302.2   17.5
-u_slice3 quote macros               4     253.1    262.9   9.8
-u_slice3 series macros              2     258.3    267.4   9.1
-mqe_top flops                       4853  287.9    327.2   39.3
-mqe_top session macros              2     257.1    259.0   1.9
-mqe_top class table                 1     251.6    251.6   0.0
+u_slice0 all sinks     146.2        3556  259.9    306.8   46.9
+u_slice0 flops                      3550  291.6    306.8   15.2
+u_slice0 quote macros               4     260.9    269.6   8.8
+u_slice0 series macros              2     259.9    278.1   18.2
+u_slice1 all sinks     146.2        3556  260.0    306.9   46.9
+u_slice1 flops                      3550  291.7    306.9   15.2
+u_slice1 quote macros               4     261.0    269.7   8.7
+u_slice1 series macros              2     260.0    278.2   18.1
+u_slice2 all sinks     144.2        3556  258.1    304.9   46.8
+u_slice2 flops                      3550  289.8    304.9   15.1
+u_slice2 quote macros               4     259.0    267.7   8.7
+u_slice2 series macros              2     258.1    276.2   18.1
+u_slice3 all sinks     146.2        3556  260.0    306.9   46.9
+u_slice3 flops                      3550  291.7    306.9   15.2
+u_slice3 quote macros               4     261.0    269.8   8.8
+u_slice3 series macros              2     260.0    278.2   18.2
+mqe_top flops                       4853  287.8    346.6   58.8
+mqe_top session macros              2     262.2    266.2   4.0
+mqe_top class table                 1     266.1    266.1   0.0
 ====================== ============ ===== ======== ======= =======
 
 Insertion at SS, shift mode
@@ -135,25 +135,25 @@ Insertion at SS, shift mode
 ====================== ============ ===== ======== ======= =======
 group                  clock pin ps sinks least ps most ps skew ps
 ====================== ============ ===== ======== ======= =======
-u_slice0 all sinks     252.3        3556  462.9    521.0   58.2
-u_slice0 flops                      3550  502.6    521.0   18.4
-u_slice0 quote macros               4     462.9    466.6   3.7
-u_slice0 series macros              2     466.0    468.6   2.6
-u_slice1 all sinks     250.3        3556  460.9    519.0   58.2
-u_slice1 flops                      3550  500.6    519.0   18.4
-u_slice1 quote macros               4     460.9    464.6   3.7
-u_slice1 series macros              2     464.1    466.6   2.6
-u_slice2 all sinks     249.1        3556  455.8    513.9   58.2
-u_slice2 flops                      3550  495.5    513.9   18.4
-u_slice2 quote macros               4     455.8    461.2   5.4
-u_slice2 series macros              2     460.6    461.5   0.9
-u_slice3 all sinks     250.3        3556  457.7    515.9   58.2
-u_slice3 flops                      3550  497.5    515.9   18.4
-u_slice3 quote macros               4     457.7    463.0   5.2
-u_slice3 series macros              2     462.4    463.5   1.1
-mqe_top flops                       4853  496.1    520.2   24.1
-mqe_top session macros              2     463.1    463.4   0.3
-mqe_top class table                 1     463.4    463.4   0.0
+u_slice0 all sinks     248.3        3556  455.9    510.9   55.0
+u_slice0 flops                      3550  495.3    510.9   15.5
+u_slice0 quote macros               4     455.9    462.1   6.2
+u_slice0 series macros              2     456.4    461.0   4.6
+u_slice1 all sinks     250.4        3556  458.8    513.8   55.0
+u_slice1 flops                      3550  498.2    513.8   15.5
+u_slice1 quote macros               4     458.8    464.7   5.9
+u_slice1 series macros              2     459.3    463.6   4.3
+u_slice2 all sinks     251.4        3556  459.6    514.5   55.0
+u_slice2 flops                      3550  499.0    514.5   15.5
+u_slice2 quote macros               4     459.6    465.6   6.0
+u_slice2 series macros              2     460.0    464.4   4.4
+u_slice3 all sinks     250.6        3556  458.8    513.8   55.0
+u_slice3 flops                      3550  498.3    513.8   15.5
+u_slice3 quote macros               4     458.8    464.8   5.9
+u_slice3 series macros              2     459.3    463.7   4.4
+mqe_top flops                       4853  497.8    544.9   47.0
+mqe_top session macros              2     466.2    467.0   0.8
+mqe_top class table                 1     466.6    466.6   0.0
 ====================== ============ ===== ======== ======= =======
 
 Insertion at FF, shift mode
@@ -162,23 +162,23 @@ Insertion at FF, shift mode
 ====================== ============ ===== ======== ======= =======
 group                  clock pin ps sinks least ps most ps skew ps
 ====================== ============ ===== ======== ======= =======
-u_slice0 all sinks     146.5        3556  260.9    309.9   49.0
-u_slice0 flops                      3550  292.4    309.9   17.5
-u_slice0 quote macros               4     260.9    270.0   9.1
-u_slice0 series macros              2     266.1    274.5   8.5
-u_slice1 all sinks     145.0        3556  259.3    308.4   49.0
-u_slice1 flops                      3550  290.8    308.4   17.5
-u_slice1 quote macros               4     259.3    268.4   9.1
-u_slice1 series macros              2     264.5    273.0   8.5
-u_slice2 all sinks     144.4        3556  257.2    306.2   49.0
-u_slice2 flops                      3550  288.7    306.2   17.5
-u_slice2 quote macros               4     257.2    267.0   9.9
-u_slice2 series macros              2     262.3    271.6   9.2
-u_slice3 all sinks     140.1        3556  253.1    302.2   49.0
-u_slice3 flops                      3550  284.6    302.2   17.5
-u_slice3 quote macros               4     253.1    262.9   9.8
-u_slice3 series macros              2     258.3    267.4   9.1
-mqe_top flops                       4853  287.9    327.2   39.3
-mqe_top session macros              2     257.1    259.0   1.9
-mqe_top class table                 1     251.6    251.6   0.0
+u_slice0 all sinks     146.2        3556  259.9    306.8   46.9
+u_slice0 flops                      3550  291.6    306.8   15.2
+u_slice0 quote macros               4     260.9    269.6   8.8
+u_slice0 series macros              2     259.9    278.1   18.2
+u_slice1 all sinks     146.2        3556  260.0    306.9   46.9
+u_slice1 flops                      3550  291.7    306.9   15.2
+u_slice1 quote macros               4     261.0    269.7   8.7
+u_slice1 series macros              2     260.0    278.2   18.1
+u_slice2 all sinks     144.2        3556  258.1    304.9   46.8
+u_slice2 flops                      3550  289.8    304.9   15.1
+u_slice2 quote macros               4     259.0    267.7   8.7
+u_slice2 series macros              2     258.1    276.2   18.1
+u_slice3 all sinks     146.2        3556  260.0    306.9   46.9
+u_slice3 flops                      3550  291.7    306.9   15.2
+u_slice3 quote macros               4     261.0    269.8   8.8
+u_slice3 series macros              2     260.0    278.2   18.2
+mqe_top flops                       4853  287.8    346.6   58.8
+mqe_top session macros              2     262.2    266.2   4.0
+mqe_top class table                 1     266.1    266.1   0.0
 ====================== ============ ===== ======== ======= =======

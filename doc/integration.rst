@@ -93,21 +93,22 @@ Scan and test mode
 
 Each flop of both levels is a scan flop (``SDFH``, swapped in for the plain flop of the same size and flavour), and ``scan_en`` selects its scan input. The engine has 25 chains, five to a level and numbered as in ``doc/interface.rst``. No chain crosses a level or a clock domain. The top's five chains are stitched by location after global placement. The slices' chains reach the top's ports with no flop of the top in between. Pins ``scan_in[k]`` and ``scan_out[k]`` of ``u_sliceN`` are wired to the top's ``scan_in[5N+5+k]`` and ``scan_out[5N+5+k]``.
 
-``make check-scan-chains`` traces the chains in the final layouts of both levels (``build/checks/scan_chains.rpt``). On the build of ``make signoff`` at commit 6bd88c8 it lists these chains (the same as on the earlier builds of be59ca0 and 9178b4b), with N from 0 to 3:
+``make check-scan-chains`` traces the chains in the final layouts of both levels (``build/checks/scan_chains.rpt``). On the layouts of commit 8c58814 it lists these chains, with N from 0 to 3:
 
 ================== ============== ============== ======= =====================
 chains             level          clock          flops   ``scan_out`` inverted
 ================== ============== ============== ======= =====================
-0 to 3             top            ``core_clk``   1,149   yes
+0 to 2             top            ``core_clk``   1,213   yes
+3                  top            ``core_clk``   1,214   no
 4                  top            ``ring_clk``   365     yes
-5N+5               ``u_sliceN``   ``core_clk``   886     no
-5N+6               ``u_sliceN``   ``core_clk``   889     yes
+5N+5               ``u_sliceN``   ``core_clk``   888     no
+5N+6               ``u_sliceN``   ``core_clk``   887     yes
 5N+7               ``u_sliceN``   ``core_clk``   887     yes
 5N+8               ``u_sliceN``   ``core_clk``   888     no
 5N+9               ``u_sliceN``   ``ring_clk``   365     yes
 ================== ============== ============== ======= =====================
 
-They hold all 4,961 scan flops of the top and all 3,915 of each slice. Each stage inverts, since ``SDFH`` has only an inverted output, and the last column gives the polarity of the whole chain from ``scan_in`` to ``scan_out`` as traced. ``make check-scan-slice`` and ``make check-scan-top`` shift a pattern through each chain in a simulation of the final netlists, without back-annotated delays, with both clocks at 100 MHz, and compare 256 bits at each output. All 25 chains passed on that build (``build/checks/scan_top.rpt`` and ``build/checks/scan_slice.rpt``).
+They hold all 5,218 scan flops of the top and all 3,915 of each slice. Each stage inverts, since ``SDFH`` has only an inverted output, and the last column gives the polarity of the whole chain from ``scan_in`` to ``scan_out`` as traced. ``make check-scan-slice`` and ``make check-scan-top`` shift a pattern through each chain in a simulation of the final netlists, without back-annotated delays, with both clocks at 100 MHz, and compare 256 bits at each output. All 25 chains passed on that build (``build/checks/scan_top.rpt`` and ``build/checks/scan_slice.rpt``).
 
 ``scan_en`` drives the ``SE`` pin of each scan flop and each clock gate at the top, and each slice's ``scan_en`` pin, which does the same inside the slice. The clock gates are ``ICGx1_ASAP7_75t_R`` cells inside the ``mqe_clock_gate`` wrapper (``rtl/mqe_clock_gate.v``), whose ``SE`` is ``scan_en``. The cell ORs ``SE`` with its enable ahead of its latch. With ``scan_en`` at 1, therefore, every gate is open and each flop takes its scan input at each rising edge of its clock. With ``scan_en`` at 0 the flops take their data inputs and the gates follow their enables.
 
@@ -124,20 +125,20 @@ The engine is constrained in the functional and shift modes only. No capture mod
 What was checked
 ----------------
 
-The views of the hand-off come from the layouts that one ``make signoff RELEASE=1`` built from a clean checkout of commit 6bd88c8 (release 1.1). On them:
+The views of the last hand-off come from the layouts of commit 8c58814, written by ``make handoff-files`` and ``make handoff-reports handoff-list`` in the build folder in which both levels were built and signed off; no clean checkout's ``make signoff`` built them, and they are no release. On them:
 
 ============================================== =============================================================================
 check                                          result
 ============================================== =============================================================================
-``signoff run --release`` on the slice         SIGNOFF PASS, 29 checks, setup +32.3 ps at SS, hold +8.5 ps at FF, 37.7 mW
-``signoff run --release`` on the top           SIGNOFF PASS, 30 checks, setup +20.1 ps at SS, hold +10.3 ps at FF, drop 1.78% (VDD) and 1.96% (VSS), 173.4 mW
-``make check-clock``                           insertion 457.1 to 518.9 ps at SS, spread 61.8 ps; every window of the budget met, all SRAMs of both levels within 8.6 ps (``doc/clocking.rst``)
-``make check-flat-timing``                     setup and hold met in both modes at SS and FF: worst hold +6.8 ps (functional, FF), worst setup +20.1 ps (functional, SS)
+``signoff run --release`` on the slice         SIGNOFF PASS, 29 checks, setup +17.4 ps at SS, hold +8.2 ps at FF, 37.7 mW
+``signoff run --release`` on the top           SIGNOFF PASS, 30 checks, setup +12.7 ps at SS, hold +10.0 ps at FF, 174.0 mW
+``make check-clock``                           insertion 455.9 to 544.9 ps at SS, spread 88.9 ps; three windows of the budget missed: the top's flops up to 544.9 ps, the top's SRAMs up to 50.0 ps ahead of its flops, all SRAMs of both levels within 11.1 ps (``doc/clocking.rst``)
+``make check-flat-timing``                     setup and hold met in both modes at SS and FF: worst hold +8.1 ps (FF), worst setup +11.7 ps (functional, SS); the port budget row of u_slice1's core outputs' hold misses by 1.8 ps at SS and 3.2 ps at FF
 scan, four-state, SLVT, hold buffers, channels every one of these checks of ``make checks`` passed
 ============================================== =============================================================================
 
-The layouts of commit 685506b, with the later drained-entry and slice-rate changes and the slice's hold budgets from the window between the levels, have no hand-off. Their top fails the sign-off command's ``rtl`` check, and flat timing on them misses the slice port budgets of ``rep_valid``, ``ring_tx`` and the core scan ports and holds ``in_data`` to ``u_ingest.skid_low`` 3.1 ps short at FF (``signoff/pending``).
+Release 1.1 (commit 6bd88c8) is the last hand-off that one ``make signoff RELEASE=1`` built from a clean checkout, with every own check passed.
 
-Flat timing counts each port's budget from the register nearest the mean clock arrival of all registers of both levels, while the top's own sign-off counts from the top's registers alone; the two references lie about 12 ps apart at FF. The top's hold repair after global routing moves the input ports' minimum delays earlier by that difference (``flow/mqe_top/port_reference.tcl``), so the input paths hold in both views: ``ack_ready`` to ``u_tracker.ack_taken``, which read -0.0 ps flat on the build of 9178b4b, reads +6.8 ps.
+Flat timing counts each port's budget from the register nearest the mean clock arrival of all registers of both levels, while the top's own sign-off counts from the top's registers alone; on the layouts of 8c58814 the two references lay 19.8 ps apart at FF (303.0 ps for the top's registers, 283.2 ps for both levels'). The top's hold repair after global routing and in the ECO moves the input ports' minimum delays earlier by that difference (``flow/mqe_top/port_reference.tcl``), so the input paths hold in both views: flat hold at FF is +8.1 ps there.
 
-The engine's sign-off runs time both modes. Note that in shift mode, with ``scan_en`` at 1, the timer passes no rising clock through the platform's clock gates (``ICGx1``), because their liberty switches the plain clock arc off when ``SE`` is high. Shift-mode timing, in the flow, in the flat reports and in the timing views, therefore covers only the ungated flops (119 in a slice and 727 at the top on the builds of commits be59ca0 and 6bd88c8), and the chip's shift-mode timing of the scan chains through gated flops must be judged with the gates' clock passed by hand. Figures that rest on the SRAMs' models are estimates, because the platform's fakeram views are typical-only abstracts.
+The engine's sign-off runs time both modes. Shift mode holds the scan flops' select pins at 1 and leaves ``scan_en`` free at the clock gates' test pins, so the timer passes the clock through every gate: the flat check counts all 20,905 registers of both levels clocked in both modes on the layouts of 8c58814. The hand-off timing views hold ``scan_en`` at 0, so the chip's shift-mode timing reads the netlists, SPEF and shift constraints. Figures that rest on the SRAMs' models are estimates, because the platform's fakeram views are typical-only abstracts.
