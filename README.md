@@ -46,7 +46,7 @@ Closed on the layouts of 8c58814:
 
 Open:
 
-- the hold of u_slice1's core outputs into `u_rep1_port` misses its budget in flat timing by 1.8 ps at SS and 3.2 ps at FF: that port's registers are clocked about 30 ps after the top's flop target, and no data cell on the paths can be slowed by flavour; two attempts were made, the third (delay cells by an ECO with incremental routing, or an earlier branch from the top's tree) was not run on this build (`signoff/pending`);
+- the hold of u_slice1's core outputs into `u_rep1_port` misses its budget in flat timing by 1.8 ps at SS and 3.2 ps at FF: that port's registers are clocked about 30 ps after the top's flop target, and no data cell on the paths can be slowed by flavour; two attempts were made, and a third, delay cells by an ECO with incremental routing on a copy of the final top, stopped in detailed routing on a pin without access point (`flow/mqe_top/trials/hold_delay_cells.tcl`, run at b9410e6, outside the flow and CI; `signoff/pending`);
 - three windows of the plan's clock budget miss: the top's flops up to 544.9 ps against 530, the top's SRAMs up to 50.0 ps ahead of its flops against 50, and all SRAMs of both levels within 11.1 ps against 10 (`signoff/pending`);
 - the top's global-route database still differs between two runs of the stage on the same inputs, while its constraints, guides, reports and DEF are identical (`runs/shift_gates.rst`, `runs/closure.rst`);
 - the capture-leaf step of the top's ECO stands beside the shared hold repair in `flow/common/eco.tcl`, since it works on the top's leaf chains, and its budget step repeats the shape of that step's flavour loop;
