@@ -4,7 +4,7 @@ Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an 
 
 ![The final top level built at commit 8c58814: the L outline with the MAC's notch at the northeast, the four slices, the top logic with its three SRAMs between u_slice0 and the notch, and the channels between the slices](runs/mqe_top_final.png)
 
-The tree at this commit has no release. Its layouts were built in one build folder: both levels from the inputs of 4865719 (the slice from placement, the top from synthesis), then the top's ECO, fill and final stages again at 8c58814, whose ECO holds the top's side of each functional core slice port to its budget. They add to release 1.1 (commit 6bd88c8) the shift-mode constraints that clock every register through the clock gates and four changes: the entries of a rejected block pass at one beat a cycle whatever the state of the slices that they name, a slice fed without a break takes one entry every other cycle across block boundaries, the slice's hold budgets rest on a window of the two levels' clock trees (40 ps before to 60 ps after a slice's register mean) that `make check-clock` judges at SS and FF for `core_clk` and `ring_clk`, and each slice port group has its own budget, which `make check-flat-timing` judges against flat timing at every instance, in both modes and at both corners. Both levels end SIGNOFF PASS with the release bars. `make checks` fails two of its checks: flat timing, on one port budget row (the hold of u_slice1's core outputs into the top, short by 1.8 ps at SS and 3.2 ps at FF), and the clock budget, on three windows of the plan. None of these runs is a clean checkout's `make signoff`; the figures below come from the runs named in each row (`runs/closure.rst`, `runs/excerpts_8c58814.rst`).
+The tree at this commit has no release. Its layouts were built in one build folder: both levels from the inputs of 4865719 (the slice from placement, the top from synthesis), then the top's ECO, fill and final stages again at 8c58814, whose ECO holds the top's side of each functional core slice port to its budget; the commits after 8c58814 change only records, documents and a trial script outside the flow. They add to release 1.1 (commit 6bd88c8) the shift-mode constraints that clock every register through the clock gates and four changes: the entries of a rejected block pass at one beat a cycle whatever the state of the slices that they name, a slice fed without a break takes one entry every other cycle across block boundaries, the slice's hold budgets rest on a window of the two levels' clock trees (40 ps before to 60 ps after a slice's register mean) that `make check-clock` judges at SS and FF for `core_clk` and `ring_clk`, and each slice port group has its own budget, which `make check-flat-timing` judges against flat timing at every instance, in both modes and at both corners. Both levels end SIGNOFF PASS with the release bars. `make checks` fails two of its checks: flat timing, on one port budget row (the hold of u_slice1's core outputs into the top, short by 1.8 ps at SS and 3.2 ps at FF), and the clock budget, on three windows of the plan. None of these runs is a clean checkout's `make signoff`; the figures below come from the runs named in each row (`runs/closure.rst`, `runs/excerpts_8c58814.rst`).
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
