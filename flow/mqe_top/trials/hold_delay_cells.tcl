@@ -9,9 +9,10 @@
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/mqe_top/config.mk \
 #       WORK_HOME=$PWD/build/mqe_top run RUN_SCRIPT=$PWD/flow/mqe_top/trials/hold_delay_cells.tcl
 # On that layout it found 134 endpoints, where the ECO's budget step had read 48 paths 0.1
-# to 2.2 ps short (the cause of the difference was not traced), and inserted 134 buffers; detailed routing reported
-# 4,400 violations after its first pass and stopped in the second with DRT-1231 on
-# u_slice3/ent_band[11], a net that the trial had not touched (runs/closure.rst).
+# to 2.2 ps short (the cause of the difference was not traced), and inserted 134 buffers;
+# detailed routing reported 4,400 violations after its first pass and stopped in the second
+# with DRT-1231 on u_slice3/ent_band[11], a net that the trial had not touched
+# (runs/closure.rst).
 set ::mqe_trial_root [file normalize [file join [file dirname [info script]] .. .. ..]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -66,7 +67,6 @@ remove_fillers
 source $::mqe_trial_root/flow/mqe_top/route_layers.tcl
 global_route -start_incremental
 set block [ord::get_db_block]
-set added {}
 set index 0
 dict for {end short} $targets {
     set iterm [sta::sta_to_db_pin [get_pins $end]]
@@ -75,7 +75,6 @@ dict for {end short} $targets {
     set net [$iterm getNet]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins [get_pins $end] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name trial_hold_$index -net_name trial_hold_net_$index
-    lappend added trial_hold_$index
     incr index
 }
 detailed_placement
