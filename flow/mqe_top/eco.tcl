@@ -75,9 +75,12 @@ foreach flop [::mqe::flops] {
     dict lappend leaves [[$source getInst] getName] [get_pins [$flop getName]/CLK]
 }
 # Trim the gated branches on the extracted wires
-# A clock gate's buffers in front of it and above its leaves serve the whole branch. The
-# route moved the rep3 port's branch 50 ps early against the tree's estimate, more than its
-# leaves can take, so each branch that drifted is trimmed there first.
+# A clock gate, the buffers in front of it and those above its leaves serve the whole
+# branch. The route moved the rep3 port's branch 50 ps early against the tree's estimate,
+# more than its leaves can take, so each branch that drifted is trimmed there first. The
+# gate takes part, as in the slice's ECO: on the final top of 8c58814, with the gates left
+# at R, the rep1 port's branch stayed at 547.5 ps with its own buffers at SL, and a faster
+# gate would have taken 14 ps from it at SS and 5 ps at FF.
 set branches [dict create]
 dict for {leaf pins} $leaves {
     set inst [$block findInst $leaf]
@@ -98,8 +101,8 @@ dict for {gate branch_leaves} $branches {
     set before [::mqe::mean_late $pins]
     if {abs($before - $flop_target) <= 5.0} continue
 
-    # Collect the buffers that serve this branch alone
-    set cells {}
+    # Collect the gate and the buffers that serve its branch alone
+    set cells [list [$block findInst $gate]]
     set net [[::mqe::pin [$block findInst $gate] CLK] getNet]
     while {[llength [::mqe::loads $net]] == 1} {
         set source [::mqe::driver $net]
@@ -121,8 +124,60 @@ dict for {gate branch_leaves} $branches {
         set below $next
     }
     set error [::mqe::eco_flavour_trim $cells $flop_target [list ::mqe::mean_late $pins]]
-    ::mqe::log [format "branch %s: %d flops from %.1f to %.1f ps by %d buffers" $gate [llength $pins] \
-        $before [expr {$flop_target + $error}] [llength $cells]]
+    ::mqe::log [format "branch %s: %d flops from %.1f to %.1f ps by the gate and %d buffers" $gate [llength $pins] \
+        $before [expr {$flop_target + $error}] [expr {[llength $cells] - 1}]]
+}
+
+# Trim the chains that feed clock gates alone
+# A buffer whose loads are clock gates, or buffers that lead to clock gates alone, serves
+# those gates' branches together, and the step above leaves it out. On the final top of
+# 8c58814 two such buffers fed the gates of the rep0 and rep1 ports alone, and both
+# branches stayed late (531.8 and 547.5 ps). Each chain is trimmed towards the flop target
+# by the mean of all the flops below it, the chains that feed the most gates first.
+proc ::mqe::gates_below {inst gates} {
+    set found {}
+    foreach load [::mqe::loads [[lindex [::mqe::signal_iterms $inst output] 0] getNet]] {
+        if {[::mqe::is_bterm $load]} {
+            return {}
+        }
+        set next [$load getInst]
+        if {[$next getName] in $gates} {
+            lappend found [$next getName]
+        } elseif {[::mqe::is_repeater $next] && [llength [set below [::mqe::gates_below $next $gates]]]} {
+            lappend found {*}$below
+        } else {
+            return {}
+        }
+    }
+    return [lsort -unique $found]
+}
+set gate_names [dict keys $branches]
+set chains [dict create]
+foreach gate $gate_names {
+    set net [[::mqe::pin [$block findInst $gate] CLK] getNet]
+    while {1} {
+        set source [::mqe::driver $net]
+        if {$source eq "NULL" || [::mqe::is_bterm $source] || ![::mqe::is_repeater [$source getInst]]} break
+        set inst [$source getInst]
+        set below [::mqe::gates_below $inst $gate_names]
+        if {![llength $below]} break
+        if {[llength $below] > 1 && (![dict exists $chains $below] || $inst ni [dict get $chains $below])} {
+            dict lappend chains $below $inst
+        }
+        set net [[lindex [::mqe::signal_iterms $inst input] 0] getNet]
+    }
+}
+foreach below [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [dict keys $chains]] {
+    set cells [dict get $chains $below]
+    set pins {}
+    foreach gate $below {
+        lappend pins {*}[concat {*}[lmap leaf [dict get $branches $gate] {dict get $leaves $leaf}]]
+    }
+    set before [::mqe::mean_late $pins]
+    if {abs($before - $flop_target) <= 5.0} continue
+    set error [::mqe::eco_flavour_trim $cells $flop_target [list ::mqe::mean_late $pins]]
+    ::mqe::log [format "chain of %d buffers in front of %s: %d flops from %.1f to %.1f ps" [llength $cells] \
+        [join $below ", "] [llength $pins] $before [expr {$flop_target + $error}]]
 }
 
 set trimmed 0
@@ -189,6 +244,33 @@ set hold_margin 10.0
 set setup_keep 10.0
 set left [::mqe::eco_flavour_hold $hold_margin $setup_keep]
 
+# Step a cell through its flavours, one at a time
+# direction is -1 for faster flavours and 1 for slower ones. Steps go on while the figure
+# is short of its goal, where better says whether a lower or a higher figure is better. A
+# step stands where measure then gives a better figure and test still holds; otherwise it
+# is undone and the cell stays there. measure and test are read in the caller's frame.
+# Returns the figure and the number of steps that stand.
+proc ::mqe::step_flavours {inst direction figure better goal measure test} {
+    set current [[$inst getMaster] getName]
+    set choices [::mqe::flavours $current]
+    set steps 0
+    for {set index [expr {[lsearch $choices $current] + $direction}]} {$index >= 0 && $index < [llength $choices]} {incr index $direction} {
+        if {$better eq "lower" ? ($figure <= $goal) : ($figure >= $goal)} break
+        ::mqe::swap_flavour $inst [lindex $choices $index]
+        sta::arrivals_invalid
+        set trial [uplevel 1 $measure]
+        if {($better eq "lower" ? $trial >= $figure : $trial <= $figure) || ![uplevel 1 [list expr $test]]} {
+            ::mqe::swap_flavour $inst $current
+            sta::arrivals_invalid
+            break
+        }
+        set current [lindex $choices $index]
+        set figure $trial
+        incr steps
+    }
+    return [list $figure $steps]
+}
+
 # Speed up the capture clock of the endpoints left
 # Where every data cell of a hold path is already at its slowest flavour, the capture flop's
 # leaf and its delay cells take faster flavours, one swap at a time, as long as the leaf's
@@ -222,21 +304,10 @@ foreach entry $left {
     set setup_floor [expr {min($setup_keep, [::mqe::leaf_slack max $pins])}]
     set hold_floor [expr {min($hold_margin, [::mqe::leaf_slack min $pins])}]
     foreach inst $cells {
-        set current [[$inst getMaster] getName]
-        set choices [::mqe::flavours $current]
-        for {set index [expr {[lsearch $choices $current] - 1}]} {$index >= 0 && $slack < $hold_margin} {incr index -1} {
-            ::mqe::swap_flavour $inst [lindex $choices $index]
-            sta::arrivals_invalid
-            set trial [::mqe::path_slack min -to $endpoint]
-            if {$trial <= $slack || [::mqe::leaf_slack max $pins] < $setup_floor || [::mqe::leaf_slack min $pins] < $hold_floor
-                    || [::mqe::mean_late $pins] < $flop_target - 15.0} {
-                ::mqe::swap_flavour $inst $current
-                sta::arrivals_invalid
-                break
-            }
-            set current [lindex $choices $index]
-            set slack $trial
-        }
+        set slack [lindex [::mqe::step_flavours $inst -1 $slack higher $hold_margin \
+            {::mqe::path_slack min -to $endpoint} \
+            {[::mqe::leaf_slack max $pins] >= $setup_floor && [::mqe::leaf_slack min $pins] >= $hold_floor
+                && [::mqe::mean_late $pins] >= $flop_target - 15.0}] 0]
     }
     ::mqe::log [format "hold: %s at %.1f ps with its leaf %s at %.1f ps" $name $slack $leaf [::mqe::mean_late $pins]]
 }
@@ -261,6 +332,7 @@ foreach entry $left {
 # after flat timing's register means (slow and fast), and its arrivals at core_rst_n 4.5 to
 # 23 ps before flat timing's.
 source [file join [file dirname [info script]] .. common port_groups.tcl]
+source [file join [file dirname [info script]] budgets.tcl]
 set budget_setup_margin 20.0
 set budget_hold_margin 15.0
 set ::mqe::budget_means(fast) [::mqe::slice_means]
@@ -271,26 +343,6 @@ file delete $means_slow
 set ::env(MQE_SLICE_MEANS) $means_slow
 set ::mqe::budget_means(slow) [::mqe::slice_means]
 set ::env(MQE_SLICE_MEANS) $::env(RESULTS_DIR)/slice_clock_means.txt
-
-# Mean register arrival of a slice instance for a clock at a corner, in ps
-proc ::mqe::slice_reference {slice clock corner} {
-    upvar #0 ::mqe::budget_means means
-    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $slice/$clock] vertices] 0] rise]
-    if {![dict exists $arrival $clock $corner] || ![dict exists $means($corner) $clock]} {
-        error "no $clock arrival at $slice at $corner"
-    }
-    return [expr {[sta::time_sta_ui [dict get $arrival $clock $corner]] + [lindex [dict get $means($corner) $clock] 0]}]
-}
-
-# Arrival of a path at one of its pins, in ps
-proc ::mqe::point_arrival {path pin_name} {
-    foreach point [get_property $path points] {
-        if {[get_full_name [get_property $point pin]] eq $pin_name} {
-            return [get_property $point arrival]
-        }
-    }
-    error "the path does not cross $pin_name"
-}
 
 # How far an input's latest rise or fall at the slow corner lies past its limit, in ps, and
 # the data cells of that path. A path found is freed by the next search, so each is read at
@@ -348,21 +400,10 @@ dict for {key sides} $groups {
                     lassign $entry inst cell_pin
                     if {[$inst isDoNotTouch]} continue
                     set hold_floor [expr {min($hold_margin, [::mqe::path_slack min -through $cell_pin])}]
-                    set current [[$inst getMaster] getName]
-                    set choices [::mqe::flavours $current]
-                    for {set index [expr {[lsearch $choices $current] - 1}]} {$index >= 0 && $over > 0} {incr index -1} {
-                        ::mqe::swap_flavour $inst [lindex $choices $index]
-                        sta::arrivals_invalid
-                        set trial_over [lindex [::mqe::input_over $pin $reference $limit] 0]
-                        if {$trial_over >= $over || [::mqe::path_slack min -through $cell_pin] < $hold_floor} {
-                            ::mqe::swap_flavour $inst $current
-                            sta::arrivals_invalid
-                            break
-                        }
-                        set current [lindex $choices $index]
-                        set over $trial_over
-                        incr budget_swaps
-                    }
+                    lassign [::mqe::step_flavours $inst -1 $over lower 0.0 \
+                        {lindex [::mqe::input_over $pin $reference $limit] 0} \
+                        {[::mqe::path_slack min -through $cell_pin] >= $hold_floor}] over steps
+                    incr budget_swaps $steps
                     if {$over <= 0} break
                 }
                 ::mqe::log [format "port budgets: %s setup %.1f ps over at first, %.1f ps after" $name $first $over]
@@ -392,21 +433,10 @@ dict for {key sides} $groups {
                         foreach entry $cells {
                             lassign $entry inst cell_pin
                             if {[$inst isDoNotTouch]} continue
-                            set current [[$inst getMaster] getName]
-                            set choices [::mqe::flavours $current]
-                            for {set index [expr {[lsearch $choices $current] + 1}]} {$index < [llength $choices] && $slack < $need} {incr index} {
-                                ::mqe::swap_flavour $inst [lindex $choices $index]
-                                sta::arrivals_invalid
-                                set trial [::mqe::path_slack min $through $pin -to $endpoint -scenes $corner]
-                                if {$trial <= $slack || [::mqe::path_slack max -through $cell_pin] < $setup_keep} {
-                                    ::mqe::swap_flavour $inst $current
-                                    sta::arrivals_invalid
-                                    break
-                                }
-                                set current [lindex $choices $index]
-                                set slack $trial
-                                incr budget_swaps
-                            }
+                            lassign [::mqe::step_flavours $inst 1 $slack higher $need \
+                                {::mqe::path_slack min $through $pin -to $endpoint -scenes $corner} \
+                                {[::mqe::path_slack max -through $cell_pin] >= $setup_keep}] slack steps
+                            incr budget_swaps $steps
                             if {$slack >= $need} break
                         }
                         ::mqe::log [format "port budgets: %s to %s hold at %s needs %.1f ps, %.1f at first, %.1f after" $name \

@@ -68,7 +68,7 @@ top-grt: top-cts
 # detailed route, so only the scripts are inputs here.
 top-route: top-grt
 	$(call restart,$(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_1_grt.odb)
-	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,$(TOP_SDC) $(TOP_SCRIPTS) constraints/mqe_slice.sdc flow/common/port_groups.tcl flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/earliest.tcl flow/mqe_top/port_reference.tcl flow/common/eco.tcl flow/common/extract.tcl)
+	$(call restart,$(TOP_RESULTS)/5_3_fillcell.odb,$(TOP_SDC) $(TOP_SCRIPTS) constraints/mqe_slice.sdc flow/common/port_groups.tcl flow/mqe_top/budgets.tcl flow/mqe_top/eco.tcl flow/mqe_top/slice_outputs.tcl flow/mqe_top/earliest.tcl flow/mqe_top/port_reference.tcl flow/common/eco.tcl flow/common/extract.tcl)
 	$(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/5_2_route.odb
 	$(call extract,$(TOP_RESULTS),$(TOP_FLOW))
 	$(TOP_FLOW) route

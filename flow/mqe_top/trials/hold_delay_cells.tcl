@@ -30,17 +30,7 @@ puts [format "trial: before, worst setup %.1f ps, worst hold %.1f ps" [sta::time
 set ::mqe::budget_means(fast) [::mqe::slice_means]
 set ::env(MQE_SLICE_MEANS) $::env(RESULTS_DIR)/slice_clock_means_slow.txt
 set ::mqe::budget_means(slow) [::mqe::slice_means]
-proc ::mqe::slice_reference {slice clock corner} {
-    upvar #0 ::mqe::budget_means means
-    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $slice/$clock] vertices] 0] rise]
-    return [expr {[sta::time_sta_ui [dict get $arrival $clock $corner]] + [lindex [dict get $means($corner) $clock] 0]}]
-}
-proc ::mqe::point_arrival {path pin_name} {
-    foreach point [get_property $path points] {
-        if {[get_full_name [get_property $point pin]] eq $pin_name} { return [get_property $point arrival] }
-    }
-    error "no $pin_name"
-}
+source $::mqe_trial_root/flow/mqe_top/budgets.tcl
 set limit [expr {71.0 - 15.0}]
 set targets [dict create]
 foreach corner {slow fast} {
