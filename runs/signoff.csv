@@ -23,11 +23,11 @@ mqe_top,core_area_um2,131794
 mqe_top,die_area_um2,131794
 mqe_top,excepted_endpoints,2376
 mqe_top,exceptions,6
-mqe_top,hold_slack_ns,0.010005
+mqe_top,hold_slack_ns,0.010062
 mqe_top,max_delays_ns,10.9143
 mqe_top,period_ns,0.914286
-mqe_top,power_mw,174.033
-mqe_top,setup_slack_ns,0.012732
+mqe_top,power_mw,173.925
+mqe_top,setup_slack_ns,0.018648
 mqe_top,synth_cells,25934
 mqe_top,timed_endpoints,25170
 mqe_top,wire_length_um,395366
