@@ -39,18 +39,18 @@ Measured figures
 
 ``make check-clock`` times both levels flat on the final layouts, with one SPEF that joins each slice pin's two halves (``scripts/flat_spef.py``), at SS and FF in both modes. Its run in functional mode at SS judges the budget, and every run judges the window between the levels below. ``make handoff`` writes the four reports and the same tables (``reports/clock_tables.rst``) into the hand-off folder. The tables below are generated from the reports by ``scripts/clock_tables.py``, in ``doc/clock_figures.rst``.
 
-On the final layouts of commit 8c58814 three windows of the budget miss. The top's flops lie 497.8 to 544.9 ps from the pin against 510 +/- 20: the ECO's trims brought the gated branch of ``u_rep1_port`` from 558.5 to only 547.5 ps, and its leaves sit 540.5 to 543.8 ps in the ECO's view. The top's SRAMs lie 49.2 to 50.0 ps ahead of its flops against 40 to 50, and all SRAMs of both levels within 11.1 ps of each other (``u_slice0``'s from 455.9 ps, the top's up to 467.0 ps) against 10. Each slice's SRAMs lie within 6.2 ps of each other and 40.7 to 46.9 ps ahead of its flops, and the slices' clock pins within 3.1 ps (248.3 to 251.4 ps). The slices' SRAMs are fixed by the slice's own tree and ECO, so the top's ECO aims its three SRAMs at the middle of the window that both SRAM rules leave, with the slices' SRAMs timed from each slice's clock pin: 466.2 to 467.0 ps. Over all sinks of both levels:
+On the final layouts of commit c4d0d59 every window of the budget is met. The top's flops lie 497.8 to 520.8 ps from the pin (510.0 ps on average) against 510 +/- 20, since the ECO trims each gated branch with its clock gate among its cells and the buffer chains that feed gates alone by the mean of their gates' flops. The top's SRAMs lie 45.8 to 46.8 ps ahead of its flops against 40 to 50, and all SRAMs of both levels within 9.6 ps of each other (``u_slice0``'s from 455.9 ps, ``u_slice2``'s up to 465.6 ps) against 10. Each slice's SRAMs lie within 6.2 ps of each other and 40.7 to 46.9 ps ahead of its flops, and the slices' clock pins within 3.1 ps (248.3 to 251.4 ps). The slices' SRAMs are fixed by the slice's own tree and ECO, so the top's ECO aims its three SRAMs at the middle of the window that both SRAM rules leave, with the slices' SRAMs timed from each slice's clock pin. Over all sinks of both levels:
 
 ============== ======= ========= ======== ========
 run            sinks   least ps  most ps  spread ps
 ============== ======= ========= ======== ========
-SS, func       19,080  455.9     544.9    88.9
-FF, func       19,080  258.1     346.6    88.5
-SS, shift      19,080  455.9     544.9    88.9
-FF, shift      19,080  258.1     346.6    88.5
+SS, func       19,080  455.9     520.8    64.9
+FF, func       19,080  258.1     339.0    80.9
+SS, shift      19,080  455.9     520.8    64.9
+FF, shift      19,080  258.1     339.0    80.9
 ============== ======= ========= ======== ========
 
-The kit has one extraction corner, so wire delay is the same at FF as at SS, and the top's tree, with its long wires, keeps more of its delay than the slices' trees do: at FF the top's flops lie between 287.8 and 346.6 ps (323.4 ps on average), the slices' sinks 296.4 ps on average.
+The kit has one extraction corner, so wire delay is the same at FF as at SS, and the top's tree, with its long wires, keeps more of its delay than the slices' trees do: at FF the top's flops lie between 287.8 and 339.0 ps (321.0 ps on average), the slices' sinks 296.4 ps on average.
 
 For each slice the tables give the insertion of all its sinks, its flops, its quote macros and its series macros, and for the top its flops, its session macros and its class table. The skew of a group is its most minus its least.
 

@@ -190,8 +190,8 @@ These cases were found on the build signed off at 02a8e6f, whose sign-off runs p
    * - C9
      - The slice's hold budgets rested on the plan's 40 ps window at SS, while hold binds at FF, where top registers were clocked up to 55 ps after ``u_slice0``'s. The flat check printed the slice port budgets against flat timing and only noted a negative margin.
      - high
-     - The slice's budgets take a window of 40 ps before to 60 ps after each slice's register mean (inputs -17 ps, outputs hold 71 ps), which ``make check-clock`` judges for ``core_clk`` and ``ring_clk`` in all four runs. Each port group has its own budget, and the top's ECO holds its side of each functional core port to it. ``make check-flat-timing`` fails on a port budget row with a negative margin at any instance and on a boundary side over its share.
-     - ``make check-clock`` and ``make check-flat-timing`` on the layouts of 8c58814: the window holds (at most +48.1 ps late at FF); every port budget row meets flat timing but the hold of u_slice1's core outputs into ``u_rep1_port`` (-1.8 ps at SS, -3.2 ps at FF), which stays open in ``signoff/pending`` (``runs/closure.rst``)
+     - The slice's budgets take a window of 40 ps before to 60 ps after each slice's register mean (inputs -17 ps, outputs hold 71 ps), which ``make check-clock`` judges for ``core_clk`` and ``ring_clk`` in all four runs. Each port group has its own budget, and the top's ECO holds its side of each functional core port to it and trims each gated branch, its clock gate included, towards the top's flop target. ``make check-flat-timing`` fails on a port budget row with a negative margin at any instance and on a boundary side over its share.
+     - ``make check-clock`` and ``make check-flat-timing`` on the layouts of c4d0d59: the window holds (at most +40.4 ps late, at FF), and every port budget row meets flat timing at every instance, in both modes and at both corners (least margins +2.5 ps at SS and +5.3 ps at FF; u_slice1's core outputs' hold +22.3 and +5.3 ps) (``runs/closure.rst``)
 
 Review of the sizing change
 ---------------------------

@@ -93,7 +93,7 @@ Scan and test mode
 
 Each flop of both levels is a scan flop (``SDFH``, swapped in for the plain flop of the same size and flavour), and ``scan_en`` selects its scan input. The engine has 25 chains, five to a level and numbered as in ``doc/interface.rst``. No chain crosses a level or a clock domain. The top's five chains are stitched by location after global placement. The slices' chains reach the top's ports with no flop of the top in between. Pins ``scan_in[k]`` and ``scan_out[k]`` of ``u_sliceN`` are wired to the top's ``scan_in[5N+5+k]`` and ``scan_out[5N+5+k]``.
 
-``make check-scan-chains`` traces the chains in the final layouts of both levels (``build/checks/scan_chains.rpt``). On the layouts of commit 8c58814 it lists these chains, with N from 0 to 3:
+``make check-scan-chains`` traces the chains in the final layouts of both levels (``build/checks/scan_chains.rpt``). On the layouts of commit c4d0d59 it lists these chains, with N from 0 to 3:
 
 ================== ============== ============== ======= =====================
 chains             level          clock          flops   ``scan_out`` inverted
@@ -110,7 +110,7 @@ chains             level          clock          flops   ``scan_out`` inverted
 
 They hold all 5,218 scan flops of the top and all 3,915 of each slice. Each stage inverts, since ``SDFH`` has only an inverted output, and the last column gives the polarity of the whole chain from ``scan_in`` to ``scan_out`` as traced. ``make check-scan-slice`` and ``make check-scan-top`` shift a pattern through each chain in a simulation of the final netlists, without back-annotated delays, with both clocks at 100 MHz, and compare 256 bits at each output. All 25 chains passed on that build (``build/checks/scan_top.rpt`` and ``build/checks/scan_slice.rpt``).
 
-``scan_en`` drives the ``SE`` pin of each scan flop and each clock gate at the top, and each slice's ``scan_en`` pin, which does the same inside the slice. The clock gates are ``ICGx1_ASAP7_75t_R`` cells inside the ``mqe_clock_gate`` wrapper (``rtl/mqe_clock_gate.v``), whose ``SE`` is ``scan_en``. The cell ORs ``SE`` with its enable ahead of its latch. With ``scan_en`` at 1, therefore, every gate is open and each flop takes its scan input at each rising edge of its clock. With ``scan_en`` at 0 the flops take their data inputs and the gates follow their enables.
+``scan_en`` drives the ``SE`` pin of each scan flop and each clock gate at the top, and each slice's ``scan_en`` pin, which does the same inside the slice. The clock gates are ``ICGx1_ASAP7_75t`` cells inside the ``mqe_clock_gate`` wrapper (``rtl/mqe_clock_gate.v``), whose ``SE`` is ``scan_en``; the RTL names the R flavour, and the ECOs of both levels swap some gates for the L or SL flavour of the same cell to trim their branches. The cell ORs ``SE`` with its enable ahead of its latch. With ``scan_en`` at 1, therefore, every gate is open and each flop takes its scan input at each rising edge of its clock. With ``scan_en`` at 0 the flops take their data inputs and the gates follow their enables.
 
 To drive the engine in test mode:
 
@@ -125,20 +125,20 @@ The engine is constrained in the functional and shift modes only. No capture mod
 What was checked
 ----------------
 
-The views of the last hand-off come from the layouts of commit 8c58814, written by ``make handoff-files`` and ``make handoff-reports handoff-list`` in the build folder in which both levels were built and signed off; no clean checkout's ``make signoff`` built them, and they are no release. On them:
+The views of the last hand-off come from the layouts of commit c4d0d59 (the top's ECO, fill and final stages run again at c4d0d59 on the routed top of 4865719; the slice as built from 4865719), written by ``make handoff-files`` and ``make handoff-reports handoff-list`` in the build folder in which both levels were built and signed off; no clean checkout's ``make signoff`` built them, and they are no release. On them:
 
 ============================================== =============================================================================
 check                                          result
 ============================================== =============================================================================
 ``signoff run --release`` on the slice         SIGNOFF PASS, 29 checks, setup +17.4 ps at SS, hold +8.2 ps at FF, 37.7 mW
-``signoff run --release`` on the top           SIGNOFF PASS, 30 checks, setup +12.7 ps at SS, hold +10.0 ps at FF, 174.0 mW
-``make check-clock``                           insertion 455.9 to 544.9 ps at SS, spread 88.9 ps; three windows of the budget missed: the top's flops up to 544.9 ps, the top's SRAMs up to 50.0 ps ahead of its flops, all SRAMs of both levels within 11.1 ps (``doc/clocking.rst``)
-``make check-flat-timing``                     setup and hold met in both modes at SS and FF: worst hold +8.1 ps (FF), worst setup +11.7 ps (functional, SS); the port budget row of u_slice1's core outputs' hold misses by 1.8 ps at SS and 3.2 ps at FF
+``signoff run --record`` on the top            SIGNOFF PASS, 29 checks, setup +18.6 ps at SS, hold +10.1 ps at FF, 173.9 mW; the run with the release bars had not passed (``runs/closure.rst``)
+``make check-clock``                           insertion 455.9 to 520.8 ps at SS, spread 64.9 ps; every window of the budget and between the levels met (``doc/clocking.rst``)
+``make check-flat-timing``                     setup and hold met in both modes at SS and FF: worst hold +8.1 ps (FF), worst setup +14.1 ps (functional, SS); every port budget row met, the least margin +2.5 ps (SS) and +5.3 ps (FF)
 scan, four-state, SLVT, hold buffers, channels every one of these checks of ``make checks`` passed
 ============================================== =============================================================================
 
 Release 1.1 (commit 6bd88c8) is the last hand-off that one ``make signoff RELEASE=1`` built from a clean checkout, with every own check passed.
 
-Flat timing counts each port's budget from the register nearest the mean clock arrival of all registers of both levels, while the top's own sign-off counts from the top's registers alone; on the layouts of 8c58814 the two references lay 19.8 ps apart at FF (303.0 ps for the top's registers, 283.2 ps for both levels'). The top's hold repair after global routing and in the ECO moves the input ports' minimum delays earlier by that difference (``flow/mqe_top/port_reference.tcl``), so the input paths hold in both views: flat hold at FF is +8.1 ps there.
+Flat timing counts each port's budget from the register nearest the mean clock arrival of all registers of both levels, while the top's own sign-off counts from the top's registers alone; on the layouts of c4d0d59 the ECO read them 18.1 ps apart at FF (300.7 ps for the top's registers, 282.6 ps for both levels'). The top's hold repair after global routing and in the ECO moves the input ports' minimum delays earlier by that difference (``flow/mqe_top/port_reference.tcl``), so the input paths hold in both views: flat hold at FF is +8.1 ps there.
 
-The engine's sign-off runs time both modes. Shift mode holds the scan flops' select pins at 1 and leaves ``scan_en`` free at the clock gates' test pins, so the timer passes the clock through every gate: the flat check counts all 20,905 registers of both levels clocked in both modes on the layouts of 8c58814. The hand-off timing views hold ``scan_en`` at 0, so the chip's shift-mode timing reads the netlists, SPEF and shift constraints. Figures that rest on the SRAMs' models are estimates, because the platform's fakeram views are typical-only abstracts.
+The engine's sign-off runs time both modes. Shift mode holds the scan flops' select pins at 1 and leaves ``scan_en`` free at the clock gates' test pins, so the timer passes the clock through every gate: the flat check counts all 20,905 registers of both levels clocked in both modes on the layouts of c4d0d59. The hand-off timing views hold ``scan_en`` at 0, so the chip's shift-mode timing reads the netlists, SPEF and shift constraints. Figures that rest on the SRAMs' models are estimates, because the platform's fakeram views are typical-only abstracts.

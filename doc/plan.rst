@@ -182,6 +182,8 @@ spread of all sinks, SRAMs included, both levels    100 ps
 
 The SRAMs are clocked early because their inputs need 50 ps of hold at every corner. Clocking them early meets that with few hold buffers and gives their read paths the time back.
 
+After routing, the ECO of each level brings each gated branch to its target by the threshold flavours of its clock gate and of clock buffers that serve that branch (in the slice those within two stages of the gate, at the top those in front of the gate and above its leaves), and at the top a buffer chain that feeds clock gates alone is also trimmed, by the mean of all their flops (``flow/mqe_slice/eco.tcl``, ``flow/mqe_top/eco.tcl``).
+
 Floorplan
 ---------
 
