@@ -133,6 +133,7 @@ top, gate probe 8c58814  timing probe      --           --          --          
 top, gate ECO c4d0d59    final (ECO)       -17.3        --          +10.0 ps     --         --      --            ``excerpts_c4d0d59.rst``
 top, record c4d0d59      sign-off          +18.6        0           +10.1 ps     0          0       4,844 um2     ``excerpts_c4d0d59.rst``
 top, signoff 6ebcdf7     release (FAIL)    +18.6        0           +10.1 ps     0          0       4,844 um2     ``excerpts_c4d0d59.rst``
+top, signoff 95f3ad4     sign-off, release +18.6        0           +10.1 ps     0          0       4,844 um2     ``excerpts_c4d0d59.rst``
 slice, signoff 6ebcdf7   sign-off, release +17.4        0           +8.2 ps      0          0       3,096 um2     ``excerpts_c4d0d59.rst``
 top, c4d0d59, flat       own checks        +14.1        --          +8.1 ps      --         --      --            ``excerpts_c4d0d59.rst``
 ======================== ================= ============ =========== ============ ========== ======= ============= =========================
@@ -141,7 +142,7 @@ The first three rows come from each level's placement report (``build/LEVEL/plac
 
 The rows from ``top, GRT trial 8c9cae9`` on are in ``closure.rst``: the global-route trial ran on a copy of the 9178b4b tree with the input ports held against both levels' registers, the second clone of f466534 rebuilt the top at low priority beside the clean run (its WNS and hold are the ECO's own view), the SRAM aim attempt reran that clone's ECO with another SRAM target and was not taken, and the first clean clone was stopped when the command refused a release run that records. The be59ca0 rows come from the one ``make signoff RELEASE=1`` of a clean checkout. The SRAM window trial ran the ECO of 6bd88c8, before its commit, on the routed top of be59ca0 and took it through the final stage and the flat clock report (its WNS and hold are the ECO's own view); the 6bd88c8 rows come from the second ``make signoff RELEASE=1`` of a clean checkout, where every own check passed. The three rows from ``top, merge of a copy`` checked later commits on copies or links of the release builds: the GDS merge of a copied top with its technology file stale and written again (0ad409a), the top's tree stage with the views and tree scripts of 614409b (identical to the byte), and the tree, global-route and ECO stages with the slice session launcher of 89ec2e2 (tree and ECO identical to the byte; WNS and hold are the ECO's own view). The 685506b rows are the layout of the drained-entry, slice-rate and budget changes: the slice record ran at 685506b on the slice built from ddf0f28's inputs, which 685506b leaves unchanged, the top's tree hold figure is before the tree, the top's sign-off failed ``rtl`` and ``levels``, and the flat row is ``make check-flat-timing``, which failed on the port budgets and on hold at FF. The bad SDC row stands for three runs of the clock and flat checks on bad copies of the slice constraints, each of which failed as it should. The two rtl rows are ``signoff run --only rtl`` in scratch copies of the tree whose configuration names the synthesized database as the layout: it failed on the synthesis of 685506b and passed on that of bf23735.
 
-The rows from ``top, new flat 685506b`` on are the layouts of the per-group budgets and the top's budget ECO. The new flat row is ``make check-flat-timing`` with the constraints of 39a2562 on the layouts of 685506b, before they were replaced: func at SS passed with +2.4 ps of least margin, func at FF failed with 5 misses. The 4865719 rows come from one ``make top-final`` in the build folder (the slice from placement, the top from synthesis); the top's final row is the ECO's own view with ``scan_en`` free, whose worst path runs from ``scan_en`` to a scan flop's ``SE`` pin, which neither sign-off mode times, and global routing ended without overflow (M3 the fullest at 31.6%). The flat row of 4865719 failed on ``core_rst_n`` at u_slice1 and u_slice3 and on u_slice1's output hold. The three ECO trials ran the new ECO step on the routed top of 4865719: two sessions that load the routed database and source the ECO without writing it (the first stopped on a property that a path end does not have; the second completed and showed that the scan ports, timed with the flow's wider top budget, must be left out), and one stage run that crashed (signal 11) on a path freed by the next search. The budget ECO row is the stage run of 8c58814 through fill and the final stage. Each level's sign-off then ran with ``--record`` and again with ``--release``; the slice's release run ran on the same slice before the record was committed. The 8c58814 flat row is ``make -k checks``, which failed flat timing on u_slice1's output hold and the clock budget on three windows. The hold trial is ``flow/mqe_top/trials/hold_delay_cells.tcl`` on the final top of 8c58814, stopped by the detailed router with DRT-1231. The gate probe is a session on the final top of 8c58814 that traced the clock to ``u_rep1_port`` and swapped its gate and the buffers in front of it by hand, without writing the database. The c4d0d59 rows are the top's ECO, fill and final stages of that commit on the route of 4865719 (the ECO row is its own view, whose worst setup figure goes stale across flavour swaps), its sign-off with ``--record`` at c4d0d59 and with ``--release`` at 6ebcdf7, which failed ``levels`` and ``record`` because the slice's release run at 6ebcdf7 (on the slice of 4865719) ran beside it and emptied the slice's sign-off folder that both read, and ``make -k checks``, which passed every check.
+The rows from ``top, new flat 685506b`` on are the layouts of the per-group budgets and the top's budget ECO. The new flat row is ``make check-flat-timing`` with the constraints of 39a2562 on the layouts of 685506b, before they were replaced: func at SS passed with +2.4 ps of least margin, func at FF failed with 5 misses. The 4865719 rows come from one ``make top-final`` in the build folder (the slice from placement, the top from synthesis); the top's final row is the ECO's own view with ``scan_en`` free, whose worst path runs from ``scan_en`` to a scan flop's ``SE`` pin, which neither sign-off mode times, and global routing ended without overflow (M3 the fullest at 31.6%). The flat row of 4865719 failed on ``core_rst_n`` at u_slice1 and u_slice3 and on u_slice1's output hold. The three ECO trials ran the new ECO step on the routed top of 4865719: two sessions that load the routed database and source the ECO without writing it (the first stopped on a property that a path end does not have; the second completed and showed that the scan ports, timed with the flow's wider top budget, must be left out), and one stage run that crashed (signal 11) on a path freed by the next search. The budget ECO row is the stage run of 8c58814 through fill and the final stage. Each level's sign-off then ran with ``--record`` and again with ``--release``; the slice's release run ran on the same slice before the record was committed. The 8c58814 flat row is ``make -k checks``, which failed flat timing on u_slice1's output hold and the clock budget on three windows. The hold trial is ``flow/mqe_top/trials/hold_delay_cells.tcl`` on the final top of 8c58814, stopped by the detailed router with DRT-1231. The gate probe is a session on the final top of 8c58814 that traced the clock to ``u_rep1_port`` and swapped its gate and the buffers in front of it by hand, without writing the database. The c4d0d59 rows are the top's ECO, fill and final stages of that commit on the route of 4865719 (the ECO row is its own view, whose worst setup figure goes stale across flavour swaps), its sign-off with ``--record`` at c4d0d59 and with ``--release`` at 6ebcdf7, which failed ``levels`` and ``record`` because the slice's release run at 6ebcdf7 (on the slice of 4865719) ran beside it and emptied the slice's sign-off folder that both read, its second ``--release`` run alone at 95f3ad4, which passed, and ``make -k checks``, which passed every check.
 
 The slice's global-route picture:
 

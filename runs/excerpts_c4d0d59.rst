@@ -107,6 +107,46 @@ Top sign-off with the release bars (``signoff run signoff/mqe_top.toml -j 8 --re
     figures: bench_ingest_gbps=140 bench_entry_latency_cycles=14 bench_ack_latency_cycles=14 synth_cells=25934 die_area_um2=1.3179e+05 core_area_um2=1.3179e+05 cell_area_um2=4843.8 wire_length_um=3.9537e+05 power_mw=23.057 period_ns=0.91429 setup_slack_ns=0.018648 hold_slack_ns=0.010062 timed_endpoints=25170 exceptions=6 excepted_endpoints=2376 max_delays_ns=10.914
     SIGNOFF FAIL mqe_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
+Top sign-off with the release bars, run alone (``signoff run signoff/mqe_top.toml -j 8 --release``, at 95f3ad4)::
+
+    signoff 1.6d: mqe_top (block, asap7); logs in /var/cache/mqe-r13/signoff/mqe_top
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 22 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  grid         7 of 7 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  design       14 of 14 items passed, 65 s
+    PASS  parasitics   3 of 3 items passed, 146 s
+    PASS  electrical   13 of 13 items passed, 147 s
+    PASS  slack        36 of 36 items passed, 148 s
+    PASS  corners      11 of 11 items passed, 160 s
+    PASS  crossings    6 of 6 items passed, 172 s
+    PASS  bench        16 of 16 items passed, 338 s
+    PASS  equiv        6 of 6 items passed, 350 s
+    PASS  coverage     3 of 3 items passed, 372 s
+    PASS  exceptions   3 of 3 items passed, 414 s
+    PASS  constrained  19 of 19 items passed, 414 s
+    PASS  clocks       16 of 16 items passed, 414 s
+    PASS  sdc          21 of 21 items passed, 422 s
+    PASS  power        4 of 4 items passed, 426 s
+    PASS  macros       15 of 15 items passed, 433 s
+    PASS  gatesim      24 of 24 items passed, 447 s
+    PASS  routing      6 of 6 items passed, 464 s
+    PASS  rtl          7 of 7 items passed, 534 s
+    PASS  ir           2 of 2 items passed, 562 s
+    PASS  lvs          7 of 7 items passed, 592 s
+    PASS  mutants      2 of 2 items passed, 991 s
+    PASS  drc          3 of 3 items passed, 1688 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_ingest_gbps=140 bench_entry_latency_cycles=14 bench_ack_latency_cycles=14 synth_cells=25934 die_area_um2=1.3179e+05 core_area_um2=1.3179e+05 cell_area_um2=4843.8 wire_length_um=3.9537e+05 power_mw=173.93 period_ns=0.91429 setup_slack_ns=0.018648 hold_slack_ns=0.010062 timed_endpoints=25170 exceptions=6 excepted_endpoints=2376 max_delays_ns=10.914
+    SIGNOFF PASS mqe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Slice sign-off with the release bars (``signoff run signoff/mqe_slice.toml -j 4 --release``, at 6ebcdf7, on the slice of 4865719)::
 
     signoff 1.6d: mqe_slice (block, asap7); logs in /var/cache/mqe-r13/signoff/mqe_slice

@@ -4,7 +4,7 @@ Cloquet-MQE is the mass quote ingest engine behind one 100GbE client port of an 
 
 ![The final top level built at commit c4d0d59: the L outline with the MAC's notch at the northeast, the four slices, the top logic with its three SRAMs between u_slice0 and the notch, and the channels between the slices](runs/mqe_top_final.png)
 
-The tree at this commit has no release. Its layouts were built in one build folder: both levels from the inputs of 4865719 (the slice from placement, the top from synthesis), then the top's ECO, fill and final stages again at c4d0d59, whose ECO holds the top's side of each functional core slice port to its budget and trims each gated branch with its clock gate among its cells; the commits after c4d0d59 change only records and documents. They add to release 1.1 (commit 6bd88c8) the shift-mode constraints that clock every register through the clock gates and four changes: the entries of a rejected block pass at one beat a cycle whatever the state of the slices that they name, a slice fed without a break takes one entry every other cycle across block boundaries, the slice's hold budgets rest on a window of the two levels' clock trees (40 ps before to 60 ps after a slice's register mean) that `make check-clock` judges at SS and FF for `core_clk` and `ring_clk`, and each slice port group has its own budget, which `make check-flat-timing` judges against flat timing at every instance, in both modes and at both corners. The slice ends SIGNOFF PASS with the release bars and the top SIGNOFF PASS with `--record`; the top's first run with the release bars failed two checks that read the slice's sign-off folder, which a slice run beside it was rewriting, and its second had not ended when this landed. Every check of `make checks` passes. None of these runs is a clean checkout's `make signoff`; the figures below come from the runs named in each row (`runs/closure.rst`, `runs/excerpts_c4d0d59.rst`).
+The tree at this commit has no release. Its layouts were built in one build folder: both levels from the inputs of 4865719 (the slice from placement, the top from synthesis), then the top's ECO, fill and final stages again at c4d0d59, whose ECO holds the top's side of each functional core slice port to its budget and trims each gated branch with its clock gate among its cells; the commits after c4d0d59 change only records and documents. They add to release 1.1 (commit 6bd88c8) the shift-mode constraints that clock every register through the clock gates and four changes: the entries of a rejected block pass at one beat a cycle whatever the state of the slices that they name, a slice fed without a break takes one entry every other cycle across block boundaries, the slice's hold budgets rest on a window of the two levels' clock trees (40 ps before to 60 ps after a slice's register mean) that `make check-clock` judges at SS and FF for `core_clk` and `ring_clk`, and each slice port group has its own budget, which `make check-flat-timing` judges against flat timing at every instance, in both modes and at both corners. Both levels end SIGNOFF PASS with the release bars; the top's first run with them failed two checks that read the slice's sign-off folder, which a slice run beside it was rewriting, and its second, alone, passed. Every check of `make checks` passes. None of these runs is a clean checkout's `make signoff`; the figures below come from the runs named in each row (`runs/closure.rst`, `runs/excerpts_c4d0d59.rst`).
 
 | target | limit | measured | state | run |
 | --- | --- | --- | --- | --- |
@@ -14,7 +14,7 @@ The tree at this commit has no release. Its layouts were built in one build fold
 | drained entries and slice rate | rejected blocks at one beat a cycle; one entry every other cycle for each slice | GAP and BAD_COUNT blocks of 32 entries behind a full slice take 32 edges from header to last entry, `in_ready` low on 0 cycles; 400 replacements of one slice take 800 cycles | met | bench `held_ready` in the top's record at c4d0d59 |
 | testbench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control | every run passes; the three survivors (top 96 and 101, slice 16) proved equivalent by `make check-mutant-proofs` | met | the top's record at c4d0d59 and the slice's release run at 6ebcdf7; `make check-mutant-proofs` at 685506b |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars: setup +17.4 ps (SS), hold +8.2 ps (FF), 37.7 mW | met | `signoff run signoff/mqe_slice.toml --record` at 8c58814 and `--release` at 6ebcdf7, on the slice built from the inputs of 4865719 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 29 checks: setup +18.6 ps (SS), hold +10.1 ps (FF), 173.9 mW with the slices, `rtl` and `levels` included; with the release bars not yet passed (the first run failed `levels` and `record`, see below) | met with `--record`; release bars open | `signoff run signoff/mqe_top.toml --record` at c4d0d59, `--release` at 6ebcdf7 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars: setup +18.6 ps (SS), hold +10.1 ps (FF), 173.9 mW with the slices, `rtl` and `levels` included | met | `signoff run signoff/mqe_top.toml --record` at c4d0d59, `--release` at 95f3ad4 (the run at 6ebcdf7 failed, see below) |
 | outlines | slice at most 20,300 um2; top at most 134,400 um2, box within 1% of three slices and two 12 um channels by two and one | slice 19,873 um2; top 131,794 um2 (365.4 x 360.7 um against 365.8 x 360.8) | met | the sign-off runs' goals; `make top-check` at a84fe71 |
 | clock insertion and spread | at most 595 ps to every flop and SRAM pin, spread within 100 ps across both levels | at most 520.8 ps, spread 64.9 ps (SS, func) | met | `make check-clock` at c4d0d59 (`doc/clocking.rst`, `doc/clock_figures.rst`) |
 | plan's clock windows | slice pins 250 within 10; slice pin to flops 260 +/- 15; top flops 510 +/- 20; SRAMs 40 to 50 ahead, within 10 of each other | slice pins 248.3 to 251.4; pin to flops 247.1 to 263.3; top flops 497.8 to 520.8; SRAM leads 40.7 to 46.9 in the slices and 45.8 to 46.8 at the top; all SRAMs within 9.6 (455.9 to 465.6 ps) | met | the same run |
@@ -31,7 +31,7 @@ The tree at this commit has no release. Its layouts were built in one build fold
 
 Release 1.1 is commit 6bd88c8. One `make signoff RELEASE=1` from a clean checkout built both levels, signed both off with the release bars (slice setup +32.3 ps and hold +8.5 ps, top +20.1 and +10.3 ps, IR drop 1.96%, 173.4 mW) and passed every own check, and its hand-off folder is described in `doc/integration.rst` and `doc/clocking.rst`. Its shift-mode constraints and reports covered only the registers without a clock gate, and the project's flat check then printed the slice port budgets without judging them. Commit 2c03a51 signed off both levels with the shift-mode change, but its build was lost before `make checks` ended, so it is not a release (`runs/closure.rst`).
 
-The layouts of c4d0d59 were built in steps in one build folder, with 8 threads a stage: `make top-final` at 4865719 rebuilt the slice from placement and the top from synthesis (the top's detailed routing 51.7 min), and at c4d0d59 the same command ran the top's ECO, fill and final stages again on that route in 17 min. The top's sign-off ran with `--record`, and `make -k checks` ran beside it; the slice, which c4d0d59 leaves as it was, signed off with `--record` at 8c58814 and again with `--release` at 6ebcdf7. The top's `--release` run at 6ebcdf7 ran beside that slice run, which empties the slice's sign-off folder first, and it failed `levels` (no run of the slice's own had judged its GDS) and `record` (its power read 23.1 mW without the slices' share, against 173.9 recorded); every other check passed. A second `--release` run of the top started after the slice's had ended and had not ended when this landed. No `make signoff RELEASE=1` ran on them, since a clean build of both levels takes longer than the time that was left.
+The layouts of c4d0d59 were built in steps in one build folder, with 8 threads a stage: `make top-final` at 4865719 rebuilt the slice from placement and the top from synthesis (the top's detailed routing 51.7 min), and at c4d0d59 the same command ran the top's ECO, fill and final stages again on that route in 17 min. The top's sign-off ran with `--record`, and `make -k checks` ran beside it; the slice, which c4d0d59 leaves as it was, signed off with `--record` at 8c58814 and again with `--release` at 6ebcdf7. The top's `--release` run at 6ebcdf7 ran beside that slice run, which empties the slice's sign-off folder first, and it failed `levels` (no run of the slice's own had judged its GDS) and `record` (its power read 23.1 mW without the slices' share, against 173.9 recorded); every other check passed. A second `--release` run of the top, started after the slice's had ended, passed at 95f3ad4 (30 checks). No `make signoff RELEASE=1` ran on them, since a clean build of both levels takes longer than the time that was left.
 
 ## Closed and open
 
@@ -47,7 +47,6 @@ Closed on the layouts of c4d0d59:
 
 Open:
 
-- the top's sign-off with the release bars: its first run failed `levels` and `record` while the slice's run beside it rewrote the slice's sign-off folder, and its second had not ended when this landed;
 - `signoff/pending` is empty; the release needs one `make signoff RELEASE=1` of a clean checkout, which has not run on this tree;
 - the top's global-route database still differs between two runs of the stage on the same inputs, while its constraints, guides, reports and DEF are identical (`runs/shift_gates.rst`, `runs/closure.rst`);
 - the capture-leaf step of the top's ECO stands beside the shared hold repair in `flow/common/eco.tcl`, since it works on the top's leaf chains; the budget step's path filter (`::mqe::data_cells`) repeats the one in that repair; the budget step starts a slow-corner slice session of its own for the register means, beside the one that reads the slices' SRAM arrivals, and writes an output file that nothing reads; and `::mqe::slice_means` takes its file from an environment variable that the budget step sets and resets. Each mend would change a script that restarts the slice's ECO or the top's tree or global routing. `scripts/flat_timing.tcl` reads the slice's constraints twice, once for the source latency and once for the port groups;
